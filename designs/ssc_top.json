@@ -1,0 +1,127 @@
+{
+  "top": "ssc_top",
+  "files": [
+    "rtl/ssc_pkg.sv",
+    "rtl/ssc_clock_gate.sv",
+    "rtl/ssc_sync.sv",
+    "rtl/ssc_reset_sync.sv",
+    "rtl/ssc_ram_1r1w.sv",
+    "rtl/ssc_ram_2clk.sv",
+    "rtl/ssc_ingress.sv",
+    "rtl/ssc_scheduler.sv",
+    "rtl/ssc_write_queue.sv",
+    "rtl/ssc_formatter.sv",
+    "rtl/ssc_read_fifo.sv",
+    "rtl/ssc_response.sv",
+    "rtl/ssc_trainer.sv",
+    "rtl/ssc_ring_node.sv",
+    "rtl/ssc_channel.sv",
+    "rtl/ssc_fabric_port.sv",
+    "rtl/ssc_request_xbar.sv",
+    "rtl/ssc_response_xbar.sv",
+    "rtl/ssc_ring_hub.sv",
+    "rtl/ssc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy0_rx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy1_rx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy2_rx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy3_rx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy0_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy1_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy2_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy3_rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ssc_tb",
+    "files": [
+      "tb/ssc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/ssc_ref_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ssc_top/config.mk",
+    "sdc": [
+      "constraints/ssc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Spreadwing-SSC requirements",
+      "Spreadwing-SSC architecture plan",
+      "Design review of the architecture plan"
+    ]
+  }
+}

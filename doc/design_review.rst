@@ -1,0 +1,126 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design work began, by reviewers who
+had no part in it. Each finding below was shown with a concrete failing case and fixed in the plan. The
+specification was then read against the requirements a second time, and the cases that held are listed
+as S1 to S5. Findings that the project made itself while counting its own loops and budgets are P1
+onwards. The last column names the testbench run, model or flow run that covers each finding. A finding
+whose cover has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With two credits into a spine buffer at the crossbar centre, a channel launches two beats in six
+       cycles (43 GB/s in all).
+     - serious
+     - Response buffers beside the partition pins, and every credit or ready loop gets as many entries
+       as its counted round trip (see P1).
+     - bench run ``workload`` (``throughput_gbps``)
+   * - R2
+     - A bank timer loaded with 4 holds a bank five cycles, so traffic over exactly four banks moves four
+       beats in five cycles.
+     - serious
+     - The timer is loaded with 3, so a bank is busy four cycles counting the issue cycle.
+     - bench run ``banks4``, pipeline model
+   * - R3
+     - A read held back by credits is passed by a younger write to its line and returns the new data.
+     - serious
+     - An entry is eligible only when no older valid entry targets its bank.
+     - bench run ``same_line``, pipeline model
+   * - R4
+     - A port holding ``rsp_ready`` low while another streams writes leaves completions with no storage.
+     - serious
+     - Every command takes a tag FIFO entry at its pick, and responses leave each channel in issue order.
+     - bench run ``stall``, message model
+   * - R5
+     - Resets leak credits and misalign the read-return FIFO (a late line shifts every later read).
+     - serious
+     - Realign the read pointer at the end of the drain, and count credits so that none is made or lost
+       (see S1 and S2).
+     - bench run ``resets``, message model
+   * - R6
+     - Training starts with reads in flight, displaces commands in the formatter and ignores bank
+       timers.
+     - serious
+     - Training waits for an idle scheduler and an empty formatter, and uses the bank timers and the tag
+       FIFO. A lane without a window sets a failure bit, and reads then return errors.
+     - bench run ``training``
+   * - R7
+     - A top tree balanced to the partition clock pins breaks PHY transmit setup and boundary hold.
+     - serious
+     - The top's tree is balanced to the registers inside the partitions.
+     - flat timing run (not run yet)
+   * - R8
+     - Cell estimates leave out boundary registers, port buffers, repeaters and hold cells.
+     - serious
+     - ``QUEUE_DEPTH`` is set from the placed partition's count, and the spine's estimate is corrected
+       from its first synthesis and placement.
+     - run table, cell counts
+   * - R9
+     - Receive inputs fail hold at FF by about 60 ps with a 0 ps minimum delay.
+     - minor
+     - The south strip holds room for about four delay cells per receive bit.
+     - partition timing at FF (not run yet)
+   * - R10
+     - A second training run overwrites fabric data in its pattern block.
+     - minor
+     - Row 8191 is reserved for training, and fabric requests to it get an error response.
+     - bench run ``ring`` (reserved row)
+   * - R11
+     - A 64 um partition misses the 8.64 um grid, and an 86 um spine cannot carry its bus wires.
+     - minor
+     - Partitions 60.48 um tall, a spine about 94 um tall, a die about 340 um by 220 um.
+     - floorplan check script, first global route (not run yet)
+   * - S1
+     - After a receive reset with ``rsp_ready`` held low, about 30 old reads are still in the tag FIFO
+       when the drain ends. New reads resume, and the head old read takes the first new line without an
+       error, so every later read gets the wrong line.
+     - serious
+     - Reads go to the PHY again only when the drain has passed and no read that went to the PHY is left
+       in the tag FIFO. Until then every such read is answered with an error.
+     - bench run ``resets`` (receive reset with a stalled port)
+   * - S2
+     - Reloading 64 tag credits after a receive reset while 8 writes are still in the tag FIFO makes 72
+       credits, and 72 reads overwrite eight FIFO entries. Error answers that return no credit stop
+       writes.
+     - serious
+     - Every entry that leaves the tag FIFO returns one credit, error answers included, and there is no
+       reload after a receive reset.
+     - bench run ``resets``, message model
+   * - S3
+     - A channel held in receive reset stops picking reads, its queue fills, its credits stop, and the
+       in-order fabric port buffers then stop all four channels.
+     - serious
+     - The stopped channel keeps picking and answers its reads with errors without sending them to the
+       PHY, so its credits keep flowing. Writes are served.
+     - bench run ``resets`` (long receive reset under traffic from every port)
+   * - S4
+     - A core reset during training leaves the PHY at a sweep code, and reads afterwards return wrong
+       data without an error.
+     - serious
+     - A core-domain ``trained`` flag, cleared by a core reset and at the start of a run and set only by
+       a successful run. Reads return errors while it is clear.
+     - bench run ``training`` (core reset during a run)
+   * - S5
+     - The ring accepts a command while the core logic behind it is in reset, and the command is lost.
+     - serious
+     - The hub holds ``ring_cmd_ready`` low until the core drain has passed, and a node answers with an
+       error a command whose core handshake is cut by a core reset. The core side ignores a request that
+       is already high when it leaves reset.
+     - bench run ``ring`` (ring command during core reset)
+   * - P1
+     - The plan counts the channel's response loop from the launch (four cycles). The response decision
+       comes two cycles earlier because of the read-return FIFO's macro read, so four credits carry two
+       thirds of a beat per cycle.
+     - serious
+     - The loop is counted from the decision (six cycles), and the spine's buffer beside each partition
+       has six entries.
+     - bench run ``workload`` (``throughput_gbps``)

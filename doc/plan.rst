@@ -1,0 +1,412 @@
+Spreadwing-SSC specification
+============================
+
+Spreadwing-SSC is the only path between the accelerator fabric and a four-die SRAM stack bonded face to face
+above the logic die. Four identical channel partitions (``ssc_channel``, instances ``u_ch0`` to ``u_ch3``)
+each drive one PHY. A spine between them (flat in ``ssc_top``) holds four 256-bit fabric ports, a 4x4
+request crossbar, a 4x4 response crossbar, per-channel credits and the hub of a configuration ring.
+The design is built in ASAP7 at 1.0 GHz. Ports and registers are listed in the interface description
+(``doc/interface.rst``). The floorplan, pin plan and partition port budgets are in ``doc/floorplan.rst``.
+
+Address map
+-----------
+
+A fabric request carries a 20-bit line address (32-byte lines, 32 MB in all).
+
+============  ================================  =====================================
+Bits          Field                             Use
+============  ================================  =====================================
+1:0           channel                           selects ``u_ch0`` to ``u_ch3``
+4:2           bank                              ``phyN_cmd_bank``
+6:5           die                               ``phyN_cmd_die``, sent one-hot
+19:7          row                               ``phyN_cmd_row``
+============  ================================  =====================================
+
+Sequential lines rotate over the four channels and then over the eight banks of a die. The partition
+receives bits 19:2 as ``req_addr[17:0]``. Its bank identifier is ``{die, bank}``, five bits, so a channel
+has 32 banks. Row 8191 of every bank is reserved for training. A fabric request to that row is answered
+with an error response and never reaches the PHY.
+
+Normal operation
+----------------
+
+A request is accepted by a fabric port, crosses the request crossbar to the channel that its address
+selects, and waits in that channel's request queue until the scheduler picks it. A picked request
+becomes one PHY command. Its write data leaves with the command, and its read data returns on the
+PHY's receive clock some cycles later, in command order. Every request gets exactly one response on
+the port that sent it, carrying the request's tag. A write's response is a completion without data.
+
+Responses from one channel leave in the order in which that channel issued the commands. Responses
+from different channels are merged by the response crossbar in any order, so a port can receive its
+responses out of request order and must match them by tag.
+
+Request latency
+~~~~~~~~~~~~~~~
+
+Counted from the edge at which a fabric port accepts a request (``fabN_req_valid`` and
+``fabN_req_ready`` high) to the edge at which the PHY command register launches the command, with no
+other traffic:
+
+=====  ===========================================================
+Edge   Event
+=====  ===========================================================
+0      fabric port buffer written
+1      crossbar register beside the partition pins
+2      channel ingress register
+3      queue entry valid, write data written to its line
+4      pick register
+5      write-data line read from the macro
+6      PHY command register (``phyN_cmd_valid``)
+=====  ===========================================================
+
+This is six cycles against the limit of eight.
+
+Read latency
+~~~~~~~~~~~~
+
+Counted from the receive clock edge that samples ``phyN_rd_valid`` to the edge at which
+``fabN_rsp_valid`` rises:
+
+=====  ===========================================================
+Edge   Event
+=====  ===========================================================
+0      receive capture register (``phy_rx_clk``)
+1      FIFO macro write and Gray write pointer (``phy_rx_clk``)
+2, 3   two synchronizer stages (``core_clk``), plus up to one cycle of phase
+4      response decision and FIFO read address register
+5      FIFO macro read
+6      channel response output register
+7      response buffer beside the partition pins (spine)
+8      response crossbar register at the centre of the spine
+9      fabric port response register (``fabN_rsp_valid``)
+=====  ===========================================================
+
+That is ten core cycles at most, or eleven when the synchronizer misses an edge, against the limit of
+twelve.
+
+Channel partition
+-----------------
+
+Data moves across the partition's short dimension. Requests enter on the spine edge, commands and
+write data leave on the PHY edge, and read data returns the other way. Every partition port is
+registered next to its pin, and no combinational path crosses the partition. The units below are
+listed in the order a request meets them. The cycle numbers refer to the request latency table.
+
+Ingress
+~~~~~~~
+
+``ssc_ingress`` registers the request at the spine edge (edge 2). In the following cycle it presents
+the request to the scheduler as an allocation and, for a write, writes its data to the line at the
+head of the write-data queue's free list. Both take effect at edge 3. A request whose row is 8191 is
+allocated as an error entry and gets no line.
+
+The ingress also owns ``req_credit``. It keeps a count of credits owed to the spine, adds one for every
+queue entry that the scheduler frees, and sends one credit pulse per cycle while the count is not zero.
+After a core reset the count is loaded with ``QUEUE_DEPTH`` at the end of the read drain, so the spine
+receives its initial credits only then.
+
+Scheduler
+~~~~~~~~~
+
+``ssc_scheduler`` holds ``QUEUE_DEPTH`` entries. Each entry keeps the request's direction, bank,
+row, tag, write-data line and an error flag. An allocation takes the lowest free entry. The spine's
+credits guarantee that one is free.
+
+An entry is eligible when all of the following hold:
+
+* it is valid and training does not hold the queue (``train_hold`` low);
+* no older valid entry targets its bank (the same-bank rule);
+* its bank timer is zero;
+* a tag credit is free.
+
+A write's data line is always written at least one cycle before the entry can be picked, because the
+line is written at the same edge that makes the entry valid. The pick is the eligible entry that no
+other eligible entry is older than. Age is kept in an age matrix that is updated at allocation (the new
+entry is younger than every valid entry) and read in one cycle. The same-bank rule uses a dependency
+matrix written at allocation: the new entry depends on every valid entry of its bank. An entry is
+blocked while any entry that it depends on is still valid.
+
+The picked entry's bank timer is loaded with 3 and the entry is freed at the same edge. The timer then
+counts down once per cycle, so a bank picked at edge e can be picked again at edge e+4. This one-cycle
+loop from timers and valid bits through the pick and back is what lets four banks issue back to back.
+Requests to different banks may pass each other. Requests to one bank, and therefore to one line, are
+issued in arrival order, even while a credit holds the oldest one back.
+
+There are 64 tag credits, one per tag FIFO entry and per read-return FIFO line. Every pick takes one,
+whatever its kind, and the response unit returns one whenever an entry leaves the tag FIFO, error
+answers included.
+
+A pick has one of three kinds, registered in the pick register with its fields (edge 4):
+
+========  ==================================================================================
+Kind      When
+========  ==================================================================================
+command   a fabric or training request that goes to the PHY
+error     a fabric request to the reserved row; a fabric read while the channel is untrained
+          or stopped by a receive reset; a training read while stopped by a receive reset
+========  ==================================================================================
+
+An error pick obeys the same eligibility rules as a command pick and loads the bank timer, but the
+formatter drops it and the response unit answers it with ``rsp_error`` set. Training commands are
+the third source: while ``train_hold`` is high no fabric entry is eligible, and the training engine's
+command, if any, is picked when its bank timer is zero and a tag credit is free.
+
+The scheduler reports itself idle when every bank timer is zero, all 64 tag credits are back and the
+pick register is empty.
+
+Write-data queue
+~~~~~~~~~~~~~~~~
+
+``ssc_write_queue`` holds 64 lines of 256 bits in four ``fakeregfile_64x64`` macros, one per 64-bit
+slice, behind ``ssc_ram_1r1w``. Both macro clocks are ``core_clk``. A 64-entry free list, loaded with
+every line at reset, supplies the line for each write. The formatter reads a line at edge 5, and the
+line returns to the free list at that edge. Lines in use never exceed the queued writes plus the two
+in the pick pipeline, which is at most 50, so the free list never runs dry.
+
+Formatter
+~~~~~~~~~
+
+``ssc_formatter`` turns the pick register into a PHY command. In the cycle after edge 4 it reads the
+write data's line. At edge 5 the command fields move to a second stage, and at edge 6 they enter the
+PHY transmit registers at the south edge together with the write data, which is the macro's output or,
+for a training write, the training engine's pattern. Error picks are dropped. The formatter also
+registers the training engine's sideband requests into ``phy_sb_*``. It is empty when neither stage
+holds a command and the transmit register is not launching one.
+
+Read-return FIFO
+~~~~~~~~~~~~~~~~
+
+``ssc_read_fifo`` captures ``phy_rd_valid`` and ``phy_rd_data`` on ``phy_rx_clk`` in registers at
+the south edge. At the next receive edge the line is written into four ``fakeregfile_64x64`` macros
+behind ``ssc_ram_2clk`` (write on ``phy_rx_clk``, read on ``core_clk``) and the binary and Gray write
+pointers advance. The seven-bit Gray write pointer is synchronized into the core domain by two-flop
+synchronizers and converted to binary. A line is available while that pointer differs from the read
+pointer. A pop advances the read pointer and registers the read address. The macro reads at the next
+edge, and the data is valid in the second cycle after the pop. The FIFO has no full flag, because the
+tag credits never let more than 64 reads be outstanding.
+
+The receive side resets from ``phy_rx_rst_n`` through a synchronizer on ``phy_rx_clk``. The core side
+takes the raw ``phy_rx_rst_n`` through its own reset synchronizer, so it learns of a receive reset
+before the write pointer's jump to zero can reach the pointer synchronizer.
+
+Response
+~~~~~~~~
+
+``ssc_response`` keeps a 64-entry tag FIFO with one entry for every pick (tag, direction, error flag
+and training flag), in issue order. Each cycle it answers at most one entry at the head:
+
+* an error entry, or a read while the channel is stopped by a receive reset: an error response, with
+  no read data taken;
+* a write: a completion;
+* a read: once its line is available in the read-return FIFO, a data response with that line.
+
+A response to the fabric also needs a credit for the spine's response buffer. The channel starts with
+six and gets one back on each ``rsp_credit`` pulse. A training entry goes to the training engine
+instead of the spine and needs no such credit. Answers pass through two stages, matching the FIFO's
+read latency, into the output registers at the spine edge. Every entry that leaves the tag FIFO returns
+one tag credit to the scheduler.
+
+The response unit also runs the drains after a core or receive reset, described under resets below.
+
+Training engine
+~~~~~~~~~~~~~~~
+
+``ssc_trainer`` centres each receive lane's delay-line code. A lane carries two bits of the 256-bit
+read data (lane i carries bits 2i and 2i+1). A run starts on a ring command and goes as follows:
+
+1. The engine clears ``trained`` and raises ``train_hold``, so fabric picks stop. It waits until the
+   scheduler is idle and the formatter is empty.
+2. It writes ``TRAIN_LINES`` lines of a pseudo-random pattern, seeded from ``TRAIN_SEED``, to row 8191
+   of banks 0 to ``TRAIN_LINES``-1, and waits until the scheduler is idle again.
+3. For each code from 0 to 63 it broadcasts the code to all 128 lanes over the sideband, waits
+   ``TRAIN_SETTLE`` cycles, reads the pattern lines back, and marks a lane as passing when both of its
+   bits match on every line.
+4. Each lane keeps the first and last passing code of its first window. After code 63 every lane with
+   a window is set to its centre, (first + last) / 2, by a sideband write of its own. A lane without a
+   window is set to code 0.
+5. After ``TRAIN_SETTLE`` more cycles the engine lowers ``train_hold``. It sets ``trained`` when every
+   lane has a window, and sets the failure status otherwise.
+
+Training commands use the channel's command path, bank timers and tag FIFO, and their read data goes
+to the engine and not to the fabric. Fabric requests wait in the queue during training. If any training
+read is answered with an error (a receive reset during the run), the run ends at once with the failure
+status set. While ``trained`` is low every fabric read on the channel is answered with an error;
+writes are served. ``trained`` is low after a core reset, so each channel must be trained before its
+reads return data.
+
+Ring node
+~~~~~~~~~
+
+``ssc_ring_node`` is one hop of the configuration ring on ``ring_clk``. It holds the channel's
+configuration and status registers (listed in the interface description) in the ring domain. Commands
+that act on the core domain cross by a four-phase request and acknowledge handshake with held data: the
+update command copies the training configuration into the core domain, the train command starts a run,
+and reads of the lane results and failure count fetch core-domain values. Status bits that change
+slowly cross as individual synchronized levels.
+
+Spine
+-----
+
+The spine is a strip along the die's centre line. ``fab0`` and ``fab1`` enter at its west end, ``fab2``
+and ``fab3`` at its east end, and every span runs register to register.
+
+Fabric port
+~~~~~~~~~~~
+
+``ssc_fabric_port`` has a two-entry request buffer. ``fabN_req_ready`` is a register output that is
+high while the buffer has room for the next cycle's request. The buffer's head is offered to the
+request crossbar and leaves when the crossbar takes it. On the response side the port holds a response
+buffer sized to its loop with the response crossbar, and its output register drives ``fabN_rsp_*``. A
+response leaves when ``fabN_rsp_valid`` and ``fabN_rsp_ready`` are both high.
+
+Request crossbar
+~~~~~~~~~~~~~~~~
+
+``ssc_request_xbar`` has one round-robin arbiter per channel. A port's head competes for the channel
+that its address bits 1:0 select, and the arbiter grants it only when it holds a request credit for
+that channel. The granted request, with the port number added as tag bits 9:8, is registered beside the
+partition's pins. Each channel's credit count starts at zero after a core reset and counts the
+``req_credit`` pulses that the channel sends.
+
+A port's buffer is in order, so a head that waits for a busy channel also holds back the requests
+behind it.
+
+Response crossbar
+~~~~~~~~~~~~~~~~~
+
+``ssc_response_xbar`` has a six-entry response buffer per channel, placed beside that channel's pins,
+and returns one ``rsp_credit`` pulse each time an entry leaves. One round-robin arbiter per port picks
+among the channel buffers whose head carries that port's number, and registers the response at the
+centre of the spine. It grants only while it holds a credit for the port's response buffer.
+
+Ring hub
+~~~~~~~~
+
+``ssc_ring_hub`` accepts one ring command at a time on ``ring_cmd_*``, answers the spine's own
+registers itself, and sends any other command around the ring in a frame whose hop count is the node
+number. Each channel node decrements the hop count of a command that is not for it, so identical
+partitions need no strap. The ring runs hub, ``u_ch0``, ``u_ch1``, ``u_ch2``, ``u_ch3``, hub. The
+addressed node puts its response frame on the ring, and the hub returns it on ``ring_rsp_*``. With at
+most one command on the ring, frames never collide. The hub answers with an error when no response
+returns within ``RING_TIMEOUT`` ring cycles, and drops a response that arrives after that.
+
+Credit and ready loops
+----------------------
+
+Each loop has as many buffer entries as its round trip has cycles, so it carries one beat per cycle.
+The channel's response loop starts at the response decision, two cycles ahead of the launch, because
+the read-return FIFO's macro read lies between them. Counted from there the loop has six cycles, so the
+spine's response buffer beside each partition has six entries, not the four that a loop counted from the
+launch would give.
+
+============================  =================================================  =======  ========
+Loop                          Round trip                                         Cycles   Entries
+============================  =================================================  =======  ========
+channel response to spine     decision 0, two read stages, launch 2, buffer        6        6
+buffer                        written 3, entry leaves with its credit pulse 4,
+                              channel credit register 5, next decision 6
+request credits               grant 0, ingress 1, entry valid 2, pick 3, credit  7        ``QUEUE_DEPTH``
+                              register 4, spine credit register 5, count 6,
+                              next grant 7
+tag credits                   pick 0, PHY command 2, read data up to 50,         up to 58 64
+                              response decision up to 56, credit back 57
+port response buffer          see the fabric port's loop below                   4        4
+============================  =================================================  =======  ========
+
+The port response loop counts from a grant by the response crossbar (edge 0 at the centre register):
+the port's output register is loaded at edge 1, the response leaves at edge 2 when ``rsp_ready`` is
+high, the credit register pulses at edge 3, and the crossbar grants again at edge 4.
+
+Clocks, resets and modes
+------------------------
+
+=========================  ====================  =========  ==========================================
+Clock                      Partition port        Period     Relation
+=========================  ====================  =========  ==========================================
+``core_clk``               ``core_clk``          1.0 ns     main clock
+``phy0_rx_clk`` to         ``phy_rx_clk``        1.0 ns     asynchronous to ``core_clk`` and to each
+``phy3_rx_clk``                                             other
+``ring_clk``               ``ring_clk``          4.0 ns     asynchronous
+=========================  ====================  =========  ==========================================
+
+No clock is divided or generated inside the block. Every flop has a synchronous reset or none, because
+no ASAP7 scan flop has an asynchronous one. ``core_rst_n`` and ``ring_rst_n`` are synchronized once in
+the spine and distributed as registered resets with equal depth to the spine and all four partitions,
+so every part of a domain leaves reset in the same cycle. ``phy0_rx_rst_n`` to ``phy3_rx_rst_n`` are
+asynchronous and are synchronized inside the partition.
+
+Core reset
+~~~~~~~~~~
+
+Every core-domain register in the spine and all channels returns to its reset state. Requests in flight
+are dropped without a response. Each channel then discards PHY read data for ``READ_DRAIN_CYCLES``
+(64) core cycles, because the stack can still return data for reads issued before the reset. At the end
+of the drain the read pointer takes the synchronized write pointer and the channel returns its
+``QUEUE_DEPTH`` request credits. The tag FIFO is empty and all 64 tag credits are free from the reset
+on. The spine's credit counts reset to zero. Fabric ports hold ``req_ready`` and ``rsp_valid`` low
+during the reset. A request accepted in the first cycle after the reset waits in the fabric port's
+buffer until credits arrive. ``trained`` is cleared, so reads return errors until each channel is
+trained again. The ring's handshakes into the core domain are reinitialized on both sides, as described
+under ring reset below.
+
+Receive reset of channel N
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``phyN_rx_rst_n`` is low the receive capture registers, the write pointer and the receive-side
+synchronizer are held in reset, and ``phyN_rd_valid`` is ignored. Once the core side sees the reset, the
+channel is stopped:
+
+* the scheduler keeps picking, and every read that it picks is answered with an error without reaching
+  the PHY, so request credits keep returning to the spine and the other channels are never held up;
+* writes continue to the PHY as before;
+* every read still waiting in the tag FIFO is answered with an error when it reaches the head, and
+  takes no read data;
+* every answer, error or not, returns its tag credit.
+
+The channel leaves the stopped state when the receive reset has ended, ``READ_DRAIN_CYCLES`` core
+cycles have passed since then, and no read issued to the PHY is left in the tag FIFO. At that point the
+read pointer takes the synchronized write pointer, which discards any line that arrived for an old read,
+and reads go to the PHY again. The drain covers the PHY's longest read latency of 48 cycles, so no line
+for an old read can arrive after the realignment.
+
+Ring reset
+~~~~~~~~~~
+
+The hub, the ring nodes and the configuration registers return to their reset values, and no ring
+command is accepted. The core-domain copy of the configuration keeps its values, because it changes
+only on an update command, so traffic continues unchanged. A handshake into the core domain that is in
+flight when the ring reset comes either completes in the core domain with its held data or is dropped.
+The held data registers have no reset, so a request that the core domain sees always carries the data
+it was sent with.
+
+Core reset seen from the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel and the spine raise a core-domain ``core_ready`` flag at the end of the read drain. The hub
+synchronizes the spine's flag into the ring domain and holds ``ring_cmd_ready`` low while it is low, so
+no ring command is accepted while the core logic behind it is in reset or draining. Each ring node
+synchronizes its channel's flag as well. A node that is waiting on a core-domain handshake when its
+flag falls drops the request and answers the command with an error. The core side of the handshake
+comes out of reset treating a request that is already high as old, and acts only on a request that
+rises after it has seen it low. The flag is low for at least ``READ_DRAIN_CYCLES`` core cycles, which
+is longer than the ring side needs to see it.
+
+Modes
+~~~~~
+
+=========  ===============  ================================  ====================================
+Mode       Purpose          Clocks                            Case analysis
+=========  ===============  ================================  ====================================
+``func``   operation        as above                          ``test_mode`` = 0, ``scan_en`` = 0
+``shift``  scan shift       every clock port at 10 ns         ``test_mode`` = 1, ``scan_en`` = 1
+=========  ===============  ================================  ====================================
+
+Clock gating and scan
+---------------------
+
+Wide data registers (request data, write data, read capture, response data) are clocked through
+``ssc_clock_gate``, which wraps an ``ICGx1_ASAP7_75t_L`` cell with its test enable on ``test_mode``.
+Every flop becomes a scan flop (``SDFHx1``, whose only output is QN, so chains invert). Chains never mix
+clock domains. The partition has six core chains, one receive chain and one ring chain, and the spine
+eight chains, 40 in all at the top's ``scan_in`` and ``scan_out`` ports. The scan ports stand in the RTL
+with their outputs tied low until insertion.
