@@ -158,9 +158,9 @@ Write-data queue
 ~~~~~~~~~~~~~~~~
 
 ``ssc_write_queue`` holds 64 lines of 256 bits in four ``fakeregfile_64x64`` macros, one per 64-bit
-slice, behind ``ssc_ram_1r1w``. Both macro clocks are ``core_clk``. A 64-entry free list, loaded with
-every line at reset, supplies the line for each write. The formatter reads a line at edge 5, and the
-line returns to the free list at that edge. Lines in use never exceed the queued writes plus the two
+slice, behind ``ssc_ram_1r1w``. Both macro clocks are ``core_clk``. The free list is a 64-bit mask with
+every line free after reset, and each write takes the lowest free line. The formatter reads a line at
+edge 5, and the line returns to the free list at that edge. Lines in use never exceed the queued writes plus the two
 in the pick pipeline, which is at most 50, so the free list never runs dry.
 
 Formatter

@@ -184,6 +184,7 @@ module ssc_channel
   ssc_scheduler u_scheduler (
     .clk               (core_clk),
     .rst_n             (core_rst_q_n),
+    .test_mode         (test_mode),
     .alloc_valid       (alloc_valid),
     .alloc_write       (alloc_write),
     .alloc_error       (alloc_error),
