@@ -60,6 +60,9 @@
       "rtl/ssc_response_xbar.sv",
       "rtl/ssc_ring_hub.sv",
       "rtl/ssc_top.sv",
+      "tb/ssc_bench_pkg.sv",
+      "tb/ssc_ref_model.sv",
+      "tb/ssc_phy_model.sv",
       "tb/ssc_tb.sv"
     ],
     "inc": [],
@@ -68,7 +71,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_ch0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=banks4",
+      "+test=latency",
+      "+test=same_line",
+      "+test=stall",
+      "+test=resets",
+      "+test=training",
+      "+test=ring",
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

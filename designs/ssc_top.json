@@ -90,6 +90,9 @@
   "bench": {
     "top": "ssc_tb",
     "files": [
+      "tb/ssc_bench_pkg.sv",
+      "tb/ssc_ref_model.sv",
+      "tb/ssc_phy_model.sv",
       "tb/ssc_tb.sv"
     ],
     "inc": [],
@@ -97,13 +100,23 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=banks4",
+      "+test=latency",
+      "+test=same_line",
+      "+test=stall",
+      "+test=resets",
+      "+test=training",
+      "+test=ring",
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/ssc_ref_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "ssc_channel"
   ],
   "platform": "asap7",
   "flow": {

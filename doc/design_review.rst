@@ -124,3 +124,12 @@ whose cover has not run yet says so.
      - The loop is counted from the decision (six cycles), and the spine's buffer beside each partition
        has six entries.
      - bench run ``workload`` (``throughput_gbps``)
+   * - P2
+     - A same-bank dependency matrix written only at allocation keeps a stale bit for a freed entry. Two
+       requests A and B to one bank wait behind training, A is picked, C to the same bank reuses A's
+       entry, and B now waits on C while C waits on B.
+     - serious
+     - No dependency matrix. The oldest-eligible pick keeps same-bank order by itself, because every
+       eligibility condition is shared by all entries of a bank.
+     - pipeline model (deadlock found, then 1,184,136 states clean), and the same-bank order assertion
+       in the scheduler during every bench run

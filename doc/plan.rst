@@ -121,10 +121,13 @@ An entry is eligible when all of the following hold:
 
 A write's data line is always written at least one cycle before the entry can be picked, because the
 line is written at the same edge that makes the entry valid. The pick is the eligible entry that no
-other eligible entry is older than. Age is kept in an age matrix that is updated at allocation (the new
-entry is younger than every valid entry) and read in one cycle. The same-bank rule uses a dependency
-matrix written at allocation: the new entry depends on every valid entry of its bank. An entry is
-blocked while any entry that it depends on is still valid.
+other eligible entry is older than. Age is kept in the upper triangle of an age matrix that is updated
+at allocation (the new entry is younger than every valid entry) and read in one cycle. The same-bank
+rule needs no storage of its own. Every entry of one bank shares the bank timer, the tag credit and
+the training hold, so the oldest eligible entry never has an older valid entry of its own bank. A
+dependency matrix written only at allocation would be wrong here: a stale bit left by a freed entry
+points at whichever request reuses it, and two requests to one bank can then wait on each other for
+ever (see the pipeline model).
 
 The picked entry's bank timer is loaded with 3 and the entry is freed at the same edge. The timer then
 counts down once per cycle, so a bank picked at edge e can be picked again at edge e+4. This one-cycle

@@ -3,7 +3,7 @@
 package ssc_pkg;
 
   // sizing
-  parameter int QUEUE_DEPTH = 32;
+  parameter int QUEUE_DEPTH = 16;
   parameter int QUEUE_INDEX_BITS = $clog2(QUEUE_DEPTH);
 
   // line and address

@@ -63,12 +63,27 @@ module ssc_response
   assign fifo_empty = (push_pointer == pop_pointer);
   assign fifo_full  = (push_index == pop_index) && !fifo_empty;
 
-  // store every pick in issue order
-  always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      entry_kind[push_index] <= {pick_write, pick_error, pick_train};
-      entry_tag[push_index]  <= pick_tag;
+  // Store every pick in issue order. Each entry is clocked through its own gate, so the pick
+  // fields are its only data input.
+  for (genvar entry = 0; entry < TAG_CREDITS; entry++) begin : g_tag_entry
+    logic                        entry_clk;
+    logic [2:0]                  stored_kind;
+    logic [CHANNEL_TAG_BITS-1:0] stored_tag;
+
+    ssc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (pick_valid && push_index == TAG_INDEX_BITS'(entry)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_kind <= {pick_write, pick_error, pick_train};
+      stored_tag  <= pick_tag;
     end
+
+    assign entry_kind[entry] = stored_kind;
+    assign entry_tag[entry]  = stored_tag;
   end
 
   assign {head_write, head_error, head_train} = entry_kind[pop_index];

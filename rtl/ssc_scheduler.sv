@@ -44,10 +44,11 @@ module ssc_scheduler
 );
 
   localparam int ENTRIES = QUEUE_DEPTH;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
 
   // entry state
   logic [ENTRIES-1:0]                       valid;
-  logic [ENTRIES-1:0]                       bank_ready;
+  logic [ENTRIES-1:0]                       candidate;
   logic [ENTRIES-1:0]                       entry_write;
   logic [ENTRIES-1:0]                       entry_error;
   logic [ENTRIES-1:0][BANK_ID_BITS-1:0]     entry_bank;
@@ -55,10 +56,13 @@ module ssc_scheduler
   logic [ENTRIES-1:0][CHANNEL_TAG_BITS-1:0] entry_tag;
   logic [ENTRIES-1:0][LINE_INDEX_BITS-1:0]  entry_line;
 
-  // Only the upper triangle is stored. For i < j, earlier[i][j] is set when entry i is older than
-  // entry j, and same_bank[i][j] when both target one bank.
-  logic [ENTRIES-1:0][ENTRIES-1:0]          earlier;
-  logic [ENTRIES-1:0][ENTRIES-1:0]          same_bank;
+  // The age matrix is kept as its upper triangle. For first < second, the bit at
+  // pair_index(first, second) is set when entry first is older than entry second.
+  logic [PAIRS-1:0] earlier;
+
+  function automatic int pair_index(input int first, input int second);
+    return first * ENTRIES - first * (first + 1) / 2 + second - first - 1;
+  endfunction
 
   // bank timers and tag credits
   logic [BANK_COUNT-1:0][BANK_TIMER_BITS-1:0] bank_timer;
@@ -67,71 +71,49 @@ module ssc_scheduler
 
   assign credit_free = tag_credits != '0;
 
-  // full age and dependency views
-  function automatic logic older(input int first, input int second);
-    if (first < second) begin
-      return earlier[first][second];
-    end
-    return !earlier[second][first];
-  endfunction
-
-  function automatic logic bank_shared(input int first, input int second);
-    if (first < second) begin
-      return same_bank[first][second];
-    end
-    return same_bank[second][first];
-  endfunction
-
-  // same-bank rule
-  logic [ENTRIES-1:0] blocked;
+  // find the oldest candidate
+  logic [ENTRIES-1:0] overtaken;
+  logic [ENTRIES-1:0] oldest;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      blocked[entry] = 1'b0;
-      for (int other = 0; other < ENTRIES; other++) begin
-        if (other != entry) begin
-          blocked[entry] = blocked[entry] | (valid[other] & older(other, entry) & bank_shared(entry, other));
-        end
+      overtaken[entry] = 1'b0;
+      for (int other = 0; other < entry; other++) begin
+        overtaken[entry] = overtaken[entry] | (candidate[other] & earlier[pair_index(other, entry)]);
+      end
+      for (int other = entry + 1; other < ENTRIES; other++) begin
+        overtaken[entry] = overtaken[entry] | (candidate[other] & !earlier[pair_index(entry, other)]);
       end
     end
   end
 
-  // eligibility
-  logic [ENTRIES-1:0] eligible;
+  assign oldest = candidate & ~overtaken;
 
-  assign eligible = valid & bank_ready & ~blocked & {ENTRIES{credit_free && !train_hold}};
-
-  // pick the eligible entry that no other eligible entry is older than
-  logic [ENTRIES-1:0] pick_onehot;
+  // Every entry of one bank shares the bank timer, the credit and the hold, so the oldest candidate
+  // never has an older valid entry of its own bank. Age order alone keeps the same-bank rule,
+  // and no dependency matrix is kept.
+  logic               fabric_go;
   logic               fabric_pick;
+  logic [ENTRIES-1:0] pick_onehot;
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      pick_onehot[entry] = eligible[entry];
-      for (int other = 0; other < ENTRIES; other++) begin
-        if (other != entry) begin
-          pick_onehot[entry] = pick_onehot[entry] & !(eligible[other] & older(other, entry));
-        end
-      end
-    end
-  end
+  assign fabric_go   = credit_free && !train_hold;
+  assign fabric_pick = fabric_go && (|candidate);
+  assign pick_onehot = oldest & {ENTRIES{fabric_go}};
 
-  assign fabric_pick = |pick_onehot;
+  // pick the training command
+  assign train_cmd_taken = train_hold && train_cmd_valid && credit_free && bank_timer[train_cmd_bank] == '0;
 
-  // training command
-  logic train_bank_ready;
+  logic any_pick;
 
-  assign train_bank_ready = bank_timer[train_cmd_bank] == '0;
-  assign train_cmd_taken  = train_hold && train_cmd_valid && train_bank_ready && credit_free;
+  assign any_pick = fabric_pick || train_cmd_taken;
 
-  // picked fields
+  // select the picked fields
   logic                        next_write;
   logic                        next_error;
   logic [BANK_ID_BITS-1:0]     next_bank;
   logic [ROW_BITS-1:0]         next_row;
   logic [CHANNEL_TAG_BITS-1:0] next_tag;
   logic [LINE_INDEX_BITS-1:0]  next_line;
-  logic                        any_pick;
 
   always_comb begin
     next_write = 1'b0;
@@ -148,19 +130,18 @@ module ssc_scheduler
       next_tag   = next_tag | ({CHANNEL_TAG_BITS{pick_onehot[entry]}} & entry_tag[entry]);
       next_line  = next_line | ({LINE_INDEX_BITS{pick_onehot[entry]}} & entry_line[entry]);
     end
+
     if (train_cmd_taken) begin
       next_write = train_cmd_write;
       next_error = !train_cmd_write && rx_stopped;
       next_bank  = train_cmd_bank;
       next_row   = TRAIN_ROW;
-    end else begin
+    end else if (fabric_pick) begin
       next_error = next_error | (!next_write && fabric_read_block);
     end
   end
 
-  assign any_pick = fabric_pick || train_cmd_taken;
-
-  // pick register
+  // load the pick register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid  <= 1'b0;
@@ -172,42 +153,25 @@ module ssc_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (any_pick) begin
-      pick_write <= next_write;
-      pick_error <= next_error;
-      pick_train <= train_cmd_taken;
-      pick_bank  <= next_bank;
-      pick_row   <= next_row;
-      pick_tag   <= next_tag;
-      pick_line  <= next_line;
-    end
+    pick_write <= next_write;
+    pick_error <= next_error;
+    pick_train <= train_cmd_taken;
+    pick_bank  <= next_bank;
+    pick_row   <= next_row;
+    pick_tag   <= next_tag;
+    pick_line  <= next_line;
   end
 
-  // bank timers
+  // load and count down bank timers
   logic [BANK_COUNT-1:0] bank_loaded;
   logic [BANK_COUNT-1:0] bank_nearly_free;
 
   always_comb begin
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      bank_loaded[bank]      = any_pick && (next_bank == BANK_ID_BITS'(bank));
+      bank_loaded[bank]      = any_pick && next_bank == BANK_ID_BITS'(bank);
       bank_nearly_free[bank] = bank_timer[bank] <= BANK_TIMER_BITS'(1);
     end
   end
-
-  // Look up each entry's timer from registers alone, so that only a compare with the picked bank
-  // lies on the one-cycle loop from the pick back to the readiness bits.
-  logic [ENTRIES-1:0] entry_nearly_free;
-  logic [ENTRIES-1:0] entry_ready_next;
-  logic               alloc_ready_next;
-
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_nearly_free[entry] = bank_nearly_free[entry_bank[entry]];
-      entry_ready_next[entry]  = entry_nearly_free[entry] && !(any_pick && next_bank == entry_bank[entry]);
-    end
-  end
-
-  assign alloc_ready_next = bank_nearly_free[alloc_bank] && !(any_pick && next_bank == alloc_bank);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,40 +187,50 @@ module ssc_scheduler
     end
   end
 
-  // allocate the lowest free entry
-  logic [ENTRIES-1:0] alloc_onehot;
+  // A candidate is a valid entry whose bank timer is zero. The bit is computed one cycle ahead from
+  // registers, so that only a compare with the picked bank lies on the loop from one pick to the
+  // next. The picked entry always matches its own bank, which clears its bit.
+  logic [ENTRIES-1:0] candidate_next;
+  logic               alloc_ready_next;
 
   always_comb begin
-    alloc_onehot = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!valid[entry]) begin
-        alloc_onehot = '0;
-        alloc_onehot[entry] = alloc_valid;
-      end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      candidate_next[entry] = valid[entry] && bank_nearly_free[entry_bank[entry]]
+                              && !(any_pick && next_bank == entry_bank[entry]);
     end
   end
 
-  // valid bits and per-entry bank readiness
+  assign alloc_ready_next = bank_nearly_free[alloc_bank] && !(any_pick && next_bank == alloc_bank);
+
+  // allocate the lowest free entry
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] alloc_onehot;
+
+  assign free         = ~valid;
+  assign alloc_onehot = (free & (~free + 1'b1)) & {ENTRIES{alloc_valid}};
+
+  // update valid and candidate bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid      <= '0;
-      bank_ready <= '0;
+      valid     <= '0;
+      candidate <= '0;
     end else begin
+      valid <= (valid & ~pick_onehot) | alloc_onehot;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (alloc_onehot[entry]) begin
-          valid[entry]      <= 1'b1;
-          bank_ready[entry] <= alloc_ready_next;
-        end else begin
-          valid[entry]      <= valid[entry] & !pick_onehot[entry];
-          bank_ready[entry] <= entry_ready_next[entry];
-        end
+        candidate[entry] <= alloc_onehot[entry] ? alloc_ready_next : candidate_next[entry];
       end
     end
   end
 
-  // entry fields, each entry behind its own clock gate
+  // write entry fields behind one clock gate per entry
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic entry_clk;
+    logic                        entry_clk;
+    logic                        stored_write;
+    logic                        stored_error;
+    logic [BANK_ID_BITS-1:0]     stored_bank;
+    logic [ROW_BITS-1:0]         stored_row;
+    logic [CHANNEL_TAG_BITS-1:0] stored_tag;
+    logic [LINE_INDEX_BITS-1:0]  stored_line;
 
     ssc_clock_gate u_entry_gate (
       .clk       (clk),
@@ -264,13 +238,6 @@ module ssc_scheduler
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
-
-    logic                        stored_write;
-    logic                        stored_error;
-    logic [BANK_ID_BITS-1:0]     stored_bank;
-    logic [ROW_BITS-1:0]         stored_row;
-    logic [CHANNEL_TAG_BITS-1:0] stored_tag;
-    logic [LINE_INDEX_BITS-1:0]  stored_line;
 
     always_ff @(posedge entry_clk) begin
       stored_write <= alloc_write;
@@ -289,24 +256,22 @@ module ssc_scheduler
     assign entry_line[entry]  = stored_line;
   end
 
-  // Age and bank relations. A new entry is younger than every entry, so its row of the triangle
-  // is cleared and its column is set. Entries that are not valid are masked where the relations
-  // are read, so their stale bits need no clearing.
+  // A new entry is younger than every other entry, so its row of the triangle is cleared and its
+  // column is set. Bits of free entries go stale and need no clearing, because every read of the
+  // triangle is masked by the other entry's candidate bit.
   always_ff @(posedge clk) begin
     for (int first = 0; first < ENTRIES; first++) begin
       for (int second = first + 1; second < ENTRIES; second++) begin
         if (alloc_onehot[first]) begin
-          earlier[first][second]   <= 1'b0;
-          same_bank[first][second] <= entry_bank[second] == alloc_bank;
+          earlier[pair_index(first, second)] <= 1'b0;
         end else if (alloc_onehot[second]) begin
-          earlier[first][second]   <= 1'b1;
-          same_bank[first][second] <= entry_bank[first] == alloc_bank;
+          earlier[pair_index(first, second)] <= 1'b1;
         end
       end
     end
   end
 
-  // tag credits
+  // count tag credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_credits <= TAG_CREDIT_BITS'(TAG_CREDITS);
@@ -315,18 +280,34 @@ module ssc_scheduler
     end
   end
 
-  assign scheduler_idle = (bank_timer == '0) && (tag_credits == TAG_CREDIT_BITS'(TAG_CREDITS)) && !pick_valid;
+  assign scheduler_idle = bank_timer == '0 && tag_credits == TAG_CREDIT_BITS'(TAG_CREDITS) && !pick_valid;
 
-  // check queue and credit limits
-  always @(posedge clk) begin
-    if (rst_n && alloc_valid) begin
-      assert (!(&valid));
-    end
-    if (rst_n && tag_credit_return) begin
-      assert (tag_credits != TAG_CREDIT_BITS'(TAG_CREDITS));
-    end
+  // check queue, credits, readiness and order
+  always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($onehot0(pick_onehot));
+      assert (!(alloc_valid && free == '0))
+        else $error("allocation into a full queue");
+      assert (!(tag_credit_return && !any_pick && tag_credits == TAG_CREDIT_BITS'(TAG_CREDITS)))
+        else $error("tag credit returned with all credits free");
+      assert (!(train_cmd_taken && fabric_pick))
+        else $error("training and fabric picks in one cycle");
+      assert ((pick_onehot & (pick_onehot - 1'b1)) == '0 && (|pick_onehot) == fabric_pick)
+        else $error("age matrix does not give a single oldest entry");
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        assert (candidate[entry] == (valid[entry] && bank_timer[entry_bank[entry]] == '0))
+          else $error("candidate bit of entry %0d differs from its bank timer", entry);
+        for (int other = 0; other < ENTRIES; other++) begin
+          if (other < entry) begin
+            assert (!(pick_onehot[entry] && valid[other] && entry_bank[other] == entry_bank[entry]
+                      && earlier[pair_index(other, entry)]))
+              else $error("entry %0d picked ahead of older entry %0d of its bank", entry, other);
+          end else if (other > entry) begin
+            assert (!(pick_onehot[entry] && valid[other] && entry_bank[other] == entry_bank[entry]
+                      && !earlier[pair_index(entry, other)]))
+              else $error("entry %0d picked ahead of older entry %0d of its bank", entry, other);
+          end
+        end
+      end
     end
   end
 

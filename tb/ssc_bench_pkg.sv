@@ -1,0 +1,158 @@
+// Testbench support
+
+package ssc_bench_pkg;
+
+  import ssc_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // run state
+  int error_count = 0;
+  int error_limit = 5;
+  bit finished = 1'b0;
+  real core_period = 1.0;
+
+  // PHY model settings, by channel
+  int phy_latency_min [CHANNEL_COUNT] = '{default: 0};
+  int phy_latency_max [CHANNEL_COUNT] = '{default: 0};
+  int phy_settle [CHANNEL_COUNT] = '{default: 0};
+  bit phy_training [CHANNEL_COUNT] = '{default: 0};
+  bit phy_judging = 1'b0;
+
+  // receive lane windows and the codes the sideband has set
+  int lane_low [CHANNEL_COUNT][LANE_COUNT];
+  int lane_high [CHANNEL_COUNT][LANE_COUNT];
+  int lane_second_low [CHANNEL_COUNT][LANE_COUNT];
+  int lane_second_high [CHANNEL_COUNT][LANE_COUNT];
+  bit lane_dead [CHANNEL_COUNT][LANE_COUNT];
+  int lane_code [CHANNEL_COUNT][LANE_COUNT];
+  int windows_version [CHANNEL_COUNT] = '{default: 0};
+
+  // PHY observations
+  real phy_sample_time [CHANNEL_COUNT] = '{default: 0};
+  int phy_pending [CHANNEL_COUNT] = '{default: 0};
+  int phy_max_pending [CHANNEL_COUNT] = '{default: 0};
+
+  function automatic void finish_fail();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("[%0t] %0d error(s)", $realtime, error_count);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    if (finished) begin
+      return;
+    end
+    error_count++;
+    $display("[%0t] ERROR %s", $realtime, message);
+    if (error_count >= error_limit) begin
+      finish_fail();
+    end
+  endfunction
+
+  function automatic bit [FABRIC_ADDR_BITS-1:0] line_address(int channel, int die, int bank, int row);
+    return {ROW_BITS'(row), DIE_BITS'(die), BANK_BITS'(bank), 2'(channel)};
+  endfunction
+
+  function automatic int address_channel(bit [FABRIC_ADDR_BITS-1:0] addr);
+    return int'(addr[1:0]);
+  endfunction
+
+  function automatic bit address_reserved(bit [FABRIC_ADDR_BITS-1:0] addr);
+    return addr[19:7] == TRAIN_ROW;
+  endfunction
+
+  function automatic int unsigned mix(int unsigned value);
+    value = value ^ (value >> 16);
+    value = value * 32'h7feb352d;
+    value = value ^ (value >> 15);
+    value = value * 32'h846ca68b;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
+  // Fill a line that was never written from its address, so that the stack and the reference agree.
+  function automatic bit [LINE_BITS-1:0] initial_line(bit [FABRIC_ADDR_BITS-1:0] addr);
+    bit [LINE_BITS-1:0] line;
+    for (int word = 0; word < LINE_BITS / 32; word++) begin
+      line[word*32 +: 32] = mix({addr, 12'(word)} ^ 32'h51c0ffee);
+    end
+    return line;
+  endfunction
+
+  function automatic void make_windows(int channel, int seed);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      int unsigned random = mix(seed * 1000003 + channel * 4099 + lane);
+      int width = 4 + random % 9;
+      int low = (random >> 8) % (CODE_COUNT - width - 8);
+      lane_low[channel][lane] = low;
+      lane_high[channel][lane] = low + width - 1;
+      lane_second_low[channel][lane] = -1;
+      lane_second_high[channel][lane] = -1;
+      lane_dead[channel][lane] = 0;
+      lane_code[channel][lane] = 0;
+
+      // give some lanes a second, later window
+      if (lane % 7 == 3) begin
+        lane_second_low[channel][lane] = low + width + 2;
+        lane_second_high[channel][lane] = low + width + 5;
+      end
+    end
+    windows_version[channel]++;
+  endfunction
+
+  function automatic void set_lane_dead(int channel, int lane, bit dead);
+    lane_dead[channel][lane] = dead;
+    windows_version[channel]++;
+  endfunction
+
+  // Break a lane at the first sideband write of the next training run, so that reads served before the
+  // run still see a working lane.
+  int lane_to_break [CHANNEL_COUNT] = '{-1, -1, -1, -1};
+
+  function automatic void break_lane_at_training(int channel, int lane);
+    lane_to_break[channel] = lane;
+  endfunction
+
+  function automatic bit lane_passes(int channel, int lane, int code);
+    if (lane_dead[channel][lane]) begin
+      return 0;
+    end
+    if (code >= lane_low[channel][lane] && code <= lane_high[channel][lane]) begin
+      return 1;
+    end
+    return code >= lane_second_low[channel][lane] && code <= lane_second_high[channel][lane];
+  endfunction
+
+  function automatic int lane_centre(int channel, int lane);
+    if (lane_dead[channel][lane]) begin
+      return 0;
+    end
+    return (lane_low[channel][lane] + lane_high[channel][lane]) / 2;
+  endfunction
+
+  // Compare every lane's code after a training run with the centre of its first window.
+  function automatic void check_lane_codes(int channel);
+    int wrong = 0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (lane_code[channel][lane] != lane_centre(channel, lane)) begin
+        if (wrong < 3) begin
+          $display("[%0t] lane %0d of channel %0d: code %0d, window %0d..%0d, expected %0d", $realtime,
+                   lane, channel, lane_code[channel][lane], lane_low[channel][lane],
+                   lane_high[channel][lane], lane_centre(channel, lane));
+        end
+        wrong++;
+      end
+    end
+    if (wrong != 0) begin
+      fail($sformatf("channel %0d: %0d lane(s) left off the centre of their window after training", channel,
+                     wrong));
+    end
+  endfunction
+
+endpackage

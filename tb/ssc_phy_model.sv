@@ -1,0 +1,198 @@
+// Stack PHY model
+
+module ssc_phy_model
+  import ssc_pkg::*;
+  import ssc_bench_pkg::*;
+#(
+  parameter int CHANNEL = 0
+) (
+  input  logic                  core_clk,
+  input  logic                  rx_clk,
+  input  logic                  rx_rst_n,
+  input  logic                  cmd_valid,
+  input  logic                  cmd_write,
+  input  logic [DIE_COUNT-1:0]  cmd_die,
+  input  logic [BANK_BITS-1:0]  cmd_bank,
+  input  logic [ROW_BITS-1:0]   cmd_row,
+  input  logic [LINE_BITS-1:0]  wr_data,
+  output logic                  rd_valid,
+  output logic [LINE_BITS-1:0]  rd_data,
+  input  logic                  sb_valid,
+  input  logic                  sb_broadcast,
+  input  logic [LANE_BITS-1:0]  sb_lane,
+  input  logic [CODE_BITS-1:0]  sb_code
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // stack contents by die, bank and row
+  bit [LINE_BITS-1:0] memory [bit [17:0]];
+
+  // reads on their way back, oldest first
+  bit [LINE_BITS-1:0] return_data [$];
+  real return_due [$];
+  bit return_garbage [$];
+
+  longint cycle = 0;
+  longint bank_last [BANK_COUNT] = '{default: -100};
+  longint sideband_cycle = -1000;
+  bit [LINE_BITS-1:0] invert_mask = '0;
+  int mask_version = -1;
+  bit training_seen = 1'b0;
+  bit sweep_started = 1'b0;
+  bit fabric_in_sweep = 1'b0;
+  real rx_last_edge = 0;
+  real rx_period = 1.0;
+
+  initial begin
+    rd_valid = 1'b0;
+    rd_data = '0;
+  end
+
+  function automatic void refresh_mask();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      invert_mask[2*lane +: 2] = lane_passes(CHANNEL, lane, lane_code[CHANNEL][lane]) ? 2'b00 : 2'b11;
+    end
+    mask_version = windows_version[CHANNEL];
+  endfunction
+
+  function automatic void sideband();
+    // Refuse a code change while reads are in flight, because their data would be sampled at the new code.
+    if (return_data.size() != 0) begin
+      fail($sformatf("PHY %0d: sideband write with %0d read(s) in flight", CHANNEL, return_data.size()));
+    end
+    if (!phy_training[CHANNEL]) begin
+      fail($sformatf("PHY %0d: sideband write outside training", CHANNEL));
+    end
+    if (fabric_in_sweep) begin
+      fail($sformatf("PHY %0d: fabric command between the sideband writes of a training run", CHANNEL));
+      fabric_in_sweep = 0;
+    end
+    sweep_started = 1;
+
+    // break the lane chosen for this run
+    if (lane_to_break[CHANNEL] >= 0) begin
+      set_lane_dead(CHANNEL, lane_to_break[CHANNEL], 1'b1);
+      lane_to_break[CHANNEL] = -1;
+    end
+
+    // set the codes
+    if (sb_broadcast) begin
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        lane_code[CHANNEL][lane] = int'(sb_code);
+      end
+    end else begin
+      lane_code[CHANNEL][sb_lane] = int'(sb_code);
+    end
+    refresh_mask();
+    sideband_cycle = cycle;
+  endfunction
+
+  function automatic void command();
+    int die_index = 0;
+    int bank_id;
+    bit [17:0] key;
+    bit [LINE_BITS-1:0] line;
+    int latency;
+
+    // decode the bank
+    if (!$onehot(cmd_die)) begin
+      fail($sformatf("PHY %0d: die select %b is not one-hot", CHANNEL, cmd_die));
+    end
+    for (int index = DIE_COUNT - 1; index >= 0; index--) begin
+      if (cmd_die[index]) begin
+        die_index = index;
+      end
+    end
+    bank_id = die_index * 8 + int'(cmd_bank);
+    key = {2'(die_index), cmd_bank, cmd_row};
+
+    // four cycles per bank access, counting the issue cycle
+    if (cycle - bank_last[bank_id] < 4) begin
+      fail($sformatf("PHY %0d: bank %0d of die %0d commanded again after %0d cycle(s)", CHANNEL, cmd_bank,
+                     die_index, cycle - bank_last[bank_id]));
+    end
+    bank_last[bank_id] = cycle;
+
+    // keep the reserved row and the sweep to training
+    if (cmd_row == TRAIN_ROW && !phy_training[CHANNEL]) begin
+      fail($sformatf("PHY %0d: reserved row addressed outside training", CHANNEL));
+    end
+    if (cmd_row != TRAIN_ROW && phy_training[CHANNEL] && sweep_started) begin
+      fabric_in_sweep = 1;
+    end
+
+    // store a write
+    if (cmd_write) begin
+      memory[key] = wr_data;
+      return;
+    end
+
+    // snapshot the line now and send it back later, in order
+    if (memory.exists(key)) begin
+      line = memory[key];
+    end else begin
+      line = initial_line({cmd_row, 2'(die_index), cmd_bank, 2'(CHANNEL)});
+    end
+    latency = phy_latency_min[CHANNEL] + int'($urandom % (phy_latency_max[CHANNEL] - phy_latency_min[CHANNEL] + 1));
+    return_data.push_back(line);
+    return_due.push_back($realtime - core_period + latency * core_period);
+
+    // A read issued inside the settle interval of a sideband write returns every bit inverted, because
+    // the delay lines have not settled.
+    return_garbage.push_back(cycle - sideband_cycle < phy_settle[CHANNEL]);
+    phy_pending[CHANNEL] = return_data.size();
+    if (return_data.size() > phy_max_pending[CHANNEL]) begin
+      phy_max_pending[CHANNEL] = return_data.size();
+    end
+    if (return_data.size() > TAG_CREDITS) begin
+      fail($sformatf("PHY %0d: %0d reads in flight, more than the tag credits allow", CHANNEL,
+                     return_data.size()));
+    end
+  endfunction
+
+  // commands and sideband on the core clock
+  always @(posedge core_clk) begin
+    cycle++;
+    if (phy_training[CHANNEL] && !training_seen) begin
+      sweep_started = 0;
+      fabric_in_sweep = 0;
+    end
+    training_seen = phy_training[CHANNEL];
+    if (phy_judging) begin
+      if (sb_valid) begin
+        sideband();
+      end
+      if (cmd_valid) begin
+        command();
+      end
+    end
+  end
+
+  // read data on the receive clock
+  always @(posedge rx_clk) begin
+    rx_period = $realtime - rx_last_edge;
+    rx_last_edge = $realtime;
+    if (mask_version != windows_version[CHANNEL]) begin
+      refresh_mask();
+    end
+
+    if (return_data.size() != 0 && return_due[0] <= $realtime + 0.001) begin
+      rd_valid <= 1'b1;
+      rd_data <= return_garbage[0] ? ~return_data[0] : return_data[0] ^ invert_mask;
+      void'(return_data.pop_front());
+      void'(return_due.pop_front());
+      void'(return_garbage.pop_front());
+      phy_pending[CHANNEL] = return_data.size();
+      phy_sample_time[CHANNEL] = $realtime + rx_period;
+    end else if (!rx_rst_n && $urandom % 4 == 0) begin
+      // Offer stray lines while the receive reset is low, because the channel must ignore them.
+      rd_valid <= 1'b1;
+      rd_data <= {8{$urandom}};
+    end else begin
+      rd_valid <= 1'b0;
+    end
+  end
+
+endmodule
