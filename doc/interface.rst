@@ -46,7 +46,9 @@ Port                   Width  Direction    Meaning
 
 Once ``fabN_rsp_valid`` is high it stays high, with the other outputs unchanged, until the edge at which
 ``fabN_rsp_ready`` is high. The port may hold ``fabN_rsp_ready`` low for any time. Every accepted request
-gets exactly one response on the same port.
+gets exactly one response on the same port. Note that each channel's responses leave in issue order
+through one buffer in the spine, so a port that holds ``fabN_rsp_ready`` low also holds back, after a
+few cycles, the responses that the same channels owe to the other ports.
 
 A response has ``fabN_rsp_error`` set, and carries no data, exactly in these cases:
 
@@ -144,7 +146,8 @@ Port                   Width  Direction    Meaning
 ``ring_clk``           1      in           250 MHz
 ``ring_rst_n``         1      in           ring reset, asynchronous
 ``phyN_rx_clk``        1      in           PHY N's returned clock, 1.0 GHz
-``phyN_rx_rst_n``      1      in           PHY N's receive reset, asynchronous
+``phyN_rx_rst_n``      1      in           PHY N's receive reset, asynchronous, low for at least
+                                             three cycles of ``core_clk`` and ``phyN_rx_clk``
 ``scan_en``            1      in           scan shift enable
 ``test_mode``          1      in           test mode: clock gates open, scan shift clocks
 ``scan_in``            40     in           scan chain inputs
@@ -259,8 +262,9 @@ Training against fabric traffic             Requests wait in the queue while tra
                                             after it, as the training result allows. Training never
                                             changes a fabric line.
 Core reset against traffic                  Requests and responses in flight are dropped without a
-                                            response. Lines written before the reset keep their data in
-                                            the stack. ``fabN_req_ready`` and ``fabN_rsp_valid`` are low
+                                            response. A line keeps the data of the last write that
+                                            reached the PHY, and a write accepted before the reset may or
+                                            may not have reached it. ``fabN_req_ready`` and ``fabN_rsp_valid`` are low
                                             during the reset. After it, requests wait in the port until
                                             the channels return their credits at the end of the drain,
                                             and reads return errors until each channel is trained again.

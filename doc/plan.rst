@@ -302,23 +302,37 @@ the read-return FIFO's macro read lies between them. Counted from there the loop
 spine's response buffer beside each partition has six entries, not the four that a loop counted from the
 launch would give.
 
-============================  =================================================  =======  ========
-Loop                          Round trip                                         Cycles   Entries
-============================  =================================================  =======  ========
-channel response to spine     decision 0, two read stages, launch 2, buffer        6        6
-buffer                        written 3, entry leaves with its credit pulse 4,
-                              channel credit register 5, next decision 6
-request credits               grant 0, ingress 1, entry valid 2, pick 3, credit  7        ``QUEUE_DEPTH``
-                              register 4, spine credit register 5, count 6,
-                              next grant 7
-tag credits                   pick 0, PHY command 2, read data up to 50,         up to 58 64
-                              response decision up to 56, credit back 57
-port response buffer          see the fabric port's loop below                   4        4
-============================  =================================================  =======  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 10 14
 
-The port response loop counts from a grant by the response crossbar (edge 0 at the centre register):
-the port's output register is loaded at edge 1, the response leaves at edge 2 when ``rsp_ready`` is
-high, the credit register pulses at edge 3, and the crossbar grants again at edge 4.
+   * - Loop
+     - Round trip, in edges
+     - Cycles
+     - Entries
+   * - channel response to spine buffer
+     - decision 0, two read stages, launch 2, buffer written 3, entry leaves with its credit pulse 4,
+       channel credit register 5, next decision 6
+     - 6
+     - 6
+   * - request credits
+     - grant 0, ingress 1, entry valid 2, pick 3, credit register 4, spine credit register 5, count 6,
+       next grant 7
+     - 7
+     - ``QUEUE_DEPTH`` (16)
+   * - tag credits
+     - pick 0, PHY command 2, read data up to 50, response decision up to 56, credit back 57
+     - up to 58
+     - 64
+   * - port response buffer
+     - centre register 0, port output register 1, response leaves 2, credit counted by the crossbar 3,
+       next centre register 4
+     - 4
+     - 4
+
+The port's response buffer is its output register and a three-entry queue. The crossbar counts the
+port's registered credit pulse in the cycle it arrives, without a second register, which keeps that loop
+at four cycles. The channel likewise counts the registered ``rsp_credit`` pulse in the cycle it arrives.
 
 Clocks, resets and modes
 ------------------------
@@ -342,7 +356,8 @@ Core reset
 ~~~~~~~~~~
 
 Every core-domain register in the spine and all channels returns to its reset state. Requests in flight
-are dropped without a response. Each channel then discards PHY read data for ``READ_DRAIN_CYCLES``
+are dropped without a response. A write that was already in the pick register or the formatter may or
+may not reach the stack, so after a core reset its line holds either the old or the new data. Each channel then discards PHY read data for ``READ_DRAIN_CYCLES``
 (64) core cycles, because the stack can still return data for reads issued before the reset. At the end
 of the drain the read pointer takes the synchronized write pointer and the channel returns its
 ``QUEUE_DEPTH`` request credits. The tag FIFO is empty and all 64 tag credits are free from the reset
@@ -369,8 +384,21 @@ channel is stopped:
 The channel leaves the stopped state when the receive reset has ended, ``READ_DRAIN_CYCLES`` core
 cycles have passed since then, and no read issued to the PHY is left in the tag FIFO. At that point the
 read pointer takes the synchronized write pointer, which discards any line that arrived for an old read,
-and reads go to the PHY again. The drain covers the PHY's longest read latency of 48 cycles, so no line
-for an old read can arrive after the realignment.
+and reads go to the PHY again. A line for an old read can arrive at most 48 cycles of PHY latency after
+its command, and reaches the synchronized write pointer about six cycles later (command register,
+capture, FIFO write and two synchronizer stages), so the 64-cycle drain covers it.
+
+The response unit stops answering reads from the read-return FIFO in the cycle in which the core-side
+reset synchronizer reports the receive reset, one cycle before ``rx_stopped`` rises. The write pointer's
+jump to zero needs two receive edges to reach the pointer register and two core edges through the
+pointer synchronizer, so it arrives after the stop. The margin is one core cycle, and none when the
+core-side synchronizer goes metastable on the same edge. For this reason ``phyN_rx_rst_n`` must stay low
+for at least three cycles of both ``core_clk`` and ``phyN_rx_clk``. A shorter pulse can reset the
+receive side without the core side seeing it, and a read whose line is lost then waits for ever.
+
+A core reset during a receive drain ends that drain, and the core drain realigns the read pointer in its
+place. If the receive reset is still seen when the core drain ends, the channel stays stopped and the
+receive drain realigns later.
 
 Ring reset
 ~~~~~~~~~~
@@ -413,3 +441,44 @@ Every flop becomes a scan flop (``SDFHx1``, whose only output is QN, so chains i
 clock domains. The partition has six core chains, one receive chain and one ring chain, and the spine
 eight chains, 40 in all at the top's ``scan_in`` and ``scan_out`` ports. The scan ports stand in the RTL
 with their outputs tied low until insertion.
+
+Protocol models
+---------------
+
+The ordering rules were model-checked in Murphi before the scheduler was written. ``make model`` runs
+both models with rumur, each limited to five minutes, and fails on any error, deadlock or time-out.
+These runs are outside CI.
+
+================  ==================================================  =================================
+Model             Scope and sizes                                     Checks
+================  ==================================================  =================================
+``ssc_messages``  two fabric ports with two tags each, two channels,  unexpected messages, data, one
+                  two request credits and two tag credits per         port's same-line order, one
+                  channel, one-entry response buffers, in-order PHY   response per request with its
+                  returns, read-return FIFO, core and receive         tag and error flag, conservation
+                  resets, a short training run; line 0 and the        of four credit counts, deadlock
+                  reserved row collide on channel 0                   after a final drain
+``ssc_credits``   the message model with three requests in flight     as above
+                  and no receive resets
+``ssc_pipeline``  one channel cycle by cycle: three entries, two      pick equals the oldest eligible
+                  banks, two tag credits, one spine response credit,  entry, same-bank order, no bank
+                  age matrix, bank timers, pick register, formatter,  picked twice in four cycles,
+                  PHY, tag FIFO and an abstract training run          data, one answer per request, no
+                                                                      FIFO or credit overflow, drain
+                                                                      within 41 cycles
+================  ==================================================  =================================
+
+The models leave out the ring, bank timers and the age matrix at message level, Gray coding, training's
+write phase, codes and lane windows, and the resets in the pipeline model. Throughput cannot show at
+message level, so findings R1, S3 and P1 rest on the testbench alone.
+
+What the models found or forced the specification to decide:
+
+* A same-bank dependency matrix written only at allocation deadlocks (P2 in the review table).
+* The receive drain must cover the PHY latency plus the command and receive paths, about 54 cycles,
+  which the 64-cycle drain does.
+* A read issued just before a receive reset loses its line, so the channel may resume reads only once
+  no such read is left in the tag FIFO (S1), and every answer must return its credit (S2).
+* The write pointer's jump to zero must reach the core side after the stop, which sets the minimum
+  receive reset pulse of three cycles of each clock.
+* A write still in the pick pipeline at a core reset may or may not reach the stack.
