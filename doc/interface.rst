@@ -129,6 +129,9 @@ Port                   Width  Direction    Meaning
 
 A command is transferred at an edge where ``ring_cmd_valid`` and ``ring_cmd_ready`` are both high. The hub
 takes one command at a time, so ``ring_cmd_ready`` stays low until the command's response has been sent.
+The spine's own registers answer in the next ring cycle. A channel node answers within 15 ring cycles of
+acceptance, so ``RING_TIMEOUT`` must be at least 13. After a time-out the hub holds ``ring_cmd_ready`` low
+and drops frames for 32 more ring cycles, so that a late answer is never taken for the next command's.
 Every accepted command gets exactly one response, unless a ring reset comes first. The response has no
 ready and must be taken when it comes. ``ring_rsp_error`` is set for a node number of 5 to 7, an address
 that the node does not have, a write to a read-only register, a command that no node answers within
@@ -180,7 +183,11 @@ Address      Name              Access  Reset      Meaning
 ===========  ================  ======  =========  ==========================================================
 
 ``STATUS`` bits cross from the core domain as separate synchronized levels, so they can be read a few
-ring cycles after the core logic changes them. ``TRAIN_SETTLE``, ``TRAIN_LINES`` and ``TRAIN_SEED`` take
+ring cycles after the core logic changes them. The busy bit stays set for 15 core cycles after a run
+ends, so a read that sees it clear also sees the final trained and failed bits. A ``TRAIN`` command
+while a run is busy is answered without an error and ignored. A ``CONTROL`` write with bits 1:0 clear
+does nothing. ``TRAIN_LINES`` values of 9 to 15 count as 8, and a ``TRAIN_SEED`` of 0 counts as 1. A
+``LANE`` read of a lane without a window returns 0. ``TRAIN_SETTLE``, ``TRAIN_LINES`` and ``TRAIN_SEED`` take
 effect in the core logic only on ``UPDATE``. A write to ``CONTROL`` is answered once the core logic has
 taken it. Reading ``FAIL_COUNT`` or ``LANE`` fetches the value from the core logic. Ring writes to
 ``CONTROL`` and reads of ``FAIL_COUNT`` and ``LANE`` are answered with an error if the channel's core
