@@ -3,7 +3,7 @@ include = "signoff/ssc_channel.limits.toml"
 design = "designs/ssc_channel.json"
 
 [files]
-synth = "build/channel/results/asap7/ssc_channel/base/1_synth.v"
+synth = "build/channel/results/asap7/ssc_channel/base/1_2_yosys.v"
 odb = "build/channel/results/asap7/ssc_channel/base/6_final.odb"
 gds = "build/channel/results/asap7/ssc_channel/base/6_final.gds"
 
@@ -25,6 +25,55 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# Partition port budgets, derived in the floorplan document
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["req_*", "rsp_credit", "core_rst_n", "scan_in*", "scan_en", "test_mode", "ring_in_*", "ring_rst_n"]
+modes = ["func"]
+input_ns = [-0.005, 0.15]
+
+[[timing.port]]
+name = ["req_credit", "rsp_valid", "rsp_write", "rsp_error", "rsp_tag*", "rsp_data*", "scan_out*", "ring_out_*"]
+load_ff = 12
+
+[[timing.port]]
+name = ["req_credit", "rsp_valid", "rsp_write", "rsp_error", "rsp_tag*", "rsp_data*", "scan_out*", "ring_out_*"]
+modes = ["func"]
+output_ns = [-0.025, 0.15]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_rst_n", "scan_in[7]"]
+modes = ["func"]
+input_ns = [-0.005, 1.0]
+
+[[timing.port]]
+name = ["ring_out_*", "scan_out[7]"]
+modes = ["func"]
+output_ns = [-0.025, 1.0]
+
+[[timing.port]]
+name = ["phy_cmd_*", "phy_wr_data*", "phy_sb_*"]
+modes = ["func"]
+output_ns = [0.0, 0.73]
+
+[[timing.port]]
+name = ["phy_rd_valid", "phy_rd_data*"]
+modes = ["func"]
+input_ns = [-0.01, 0.67]
+against = "pin"
 
 [power]
 workload = "test=workload"

@@ -3,7 +3,7 @@ include = "signoff/ssc_top.limits.toml"
 design = "designs/ssc_top.json"
 
 [files]
-synth = "build/top/results/asap7/ssc_top/base/1_synth.v"
+synth = "build/top/results/asap7/ssc_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/ssc_top/base/6_final.odb"
 gds = "build/top/results/asap7/ssc_top/base/6_final.gds"
 

@@ -1,0 +1,232 @@
+Channel partition floorplan
+===========================
+
+The channel partition ``ssc_channel`` is a hardened block that the top places four times: ``u_ch2`` and
+``u_ch3`` south of the spine in R0, and ``u_ch0`` and ``u_ch1`` north of it in MX. In its own orientation
+the spine edge is north and the PHY edge is south. Data crosses the short dimension, so every 256-bit
+path is cut into four 64-bit slices along the width, and each slice owns one column of the block from
+its spine pins down to its PHY pins.
+
+Size
+----
+
+The height is 60.48 um, seven steps of 8.64 um. That step is the least common multiple of the row
+height (0.27 um) and the M2, M4 and M6 track pitches, so a copy mirrored in MX stays on the top's rows
+and tracks. The width is a whole number of 0.432 um steps (the site width, 0.054 um, and the M3 and M5
+pitches), so that copies side by side stay on the top's vertical tracks too.
+
+The width follows from the first synthesis. ``flow/ssc_channel/setup.tcl`` adds up the cell area,
+counting every flop at the size of its scan twin (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1),
+adds the eight macros (8.36 um by 28 um, 1,873 um2 in all) and divides by 54% of the core height. The
+core sits 1.08 um inside the die on every side (four rows, twenty sites). The flow prints the result:
+
+.. code-block:: text
+
+   Channel size: 5350 flops, cells 3575.9 um2 with scan, macros 1872.6 um2
+   Channel size: 175.392 x 60.480 um, starting utilization 53.9%
+
+You can pin the width with ``CHANNEL_WIDTH_UM`` in ``flow/ssc_channel/config.mk`` once the top's
+floorplan depends on it. The floorplan check holds the starting utilization to 54% within two points.
+
+Layout
+------
+
+The block has three bands from north to south:
+
+* The spine strip is an exclusive fence along the north edge. It holds every register next to a spine
+  or ring pin.
+* The macro band in the middle holds the eight macros, with the scheduler, the training engine and
+  the rest of the core logic around them.
+* The PHY strip is an exclusive fence along the south edge. It holds the PHY transmit and receive
+  registers.
+
+Each strip is sized for half fill, counting a port buffer for every register and, in the PHY strip,
+four hold delay cells for every receive register (about 1,000 cells). The receive inputs need those
+at the fast corner, because their budget counts from the ``phy_rx_clk`` pin and the receive clock tree
+inside the block delays the capture clock. With 651 spine registers and 550 PHY registers, the spine
+strip is 13 rows (3.51 um) deep and the PHY strip 15 rows (4.05 um).
+
+The flow finds the strip members by tracing each port through buffers and inverters to its register,
+and adds the port and repair buffers on those paths to the strip before detailed placement.
+
+Each slice has its write-data macro (``u_write_queue``) and its read-return macro (``u_read_fifo``) side
+by side in the macro band, centred beneath the slice's pins. The macro's pins are all on one long edge,
+so the pair stands back to back: the write-queue macro in R0 with its pins facing west and the
+read-return macro in MY with its pins facing east. Each slice's pins take 33.4 um of the edge, so
+between two pairs lies a column of logic about 17 um wide that both macros' pins face. Every macro has
+a 2 um halo, in which the rows are cut. The flow finds the macros by master (``fakeregfile_64x64``) and
+unit, and takes them in name order, slice 0 at the west end.
+
+Pins
+----
+
+Pins are on M3, spread evenly over each stretch of an edge in the order below, west to east. Bus bits
+are in index order.
+
+=======  =================  ====================================================================
+Edge     Stretch            Pins
+=======  =================  ====================================================================
+north    west end           ``ring_in_*``
+north    slices 0 and 1     ``req_data`` and ``rsp_data``, one bit of each in turn
+north    middle             request fields, credits, resets, ``ring_clk``, ``scan_en``,
+                            ``test_mode``, scan chain pairs and response fields, with
+                            ``core_clk`` at the centre of the edge
+north    slices 2 and 3     ``req_data`` and ``rsp_data``, one bit of each in turn
+north    east end           ``ring_out_*``
+south    slices 0 and 1     ``phy_wr_data`` and ``phy_rd_data``, one bit of each in turn
+south    middle             command, ``phy_rx_rst_n``, ``phy_rd_valid`` and sideband, with
+                            ``phy_rx_clk`` at the centre of the edge
+south    slices 2 and 3     ``phy_wr_data`` and ``phy_rd_data``, one bit of each in turn
+=======  =================  ====================================================================
+
+The south edge uses the same slice stretches as the north edge, so each slice's column lines up at
+both edges. A lane of the receive data (two bits) never straddles a slice. The ring enters at the west
+end and leaves at the east end, so the hop from ``u_ch0`` to ``u_ch1`` and from ``u_ch2`` to ``u_ch3``
+crosses only the 5 um channel between them.
+
+Power grid
+----------
+
+``VDD`` and ``VSS`` run as M1 and M2 rails on every row, with M5 straps (0.12 um wide) and M6 straps
+(0.288 um wide) at a 5.4 um pitch. The M6 straps are the block's supply pins, which the top reaches
+through M7 vias. Each macro's M4 supply bars connect to the M5 straps that cross it. Signals route on
+M2 to M6.
+
+Scan chains
+-----------
+
+Every flop is replaced by its SDFH twin after floorplanning, with the scan input tied to its own output
+until the chains are stitched. After global placement the chains are stitched by location:
+
+=========  ==============  ============================================
+Chains     Clock           Ports
+=========  ==============  ============================================
+0 to 5     ``core_clk``    ``scan_in[5:0]``, ``scan_out[5:0]``
+6          ``phy_rx_clk``  ``scan_in[6]``, ``scan_out[6]``
+7          ``ring_clk``    ``scan_in[7]``, ``scan_out[7]``
+=========  ==============  ============================================
+
+The core flops are cut into six strips of equal count from west to east. Each chain runs down the
+west half of its strip and back up the east half, so it starts and ends near the spine edge. A chain
+never ends on the first stage of a synchronizer, which is a register whose data comes straight from
+another clock domain, from ``phy_rx_rst_n`` or from a constant. Since SDFH has only QN, every chain
+inverts at each stage.
+
+Port budgets
+------------
+
+One set of budgets holds for all four instances in both orientations, because the spine edge faces the
+spine and the PHY edge faces the TSV field in R0 and in MX alike, and mirroring in MX keeps every pin's
+position along the edge. Budgets count from the mean clock arrival at the registers (``at_mean_arrival``),
+except the receive inputs, which count from the ``phy_rx_clk`` pin. The top balances its clock tree to the
+registers inside the partitions, so a spine register and a partition register share that mean to within
+the 30 ps that sign-off allows at port registers.
+
+Delays below are for the slow corner with the late derate of 5%, and for the fast corner with the early
+derate. They were measured in OpenSTA on SDFHx1 and BUFx4 in LVT:
+
+=================================================  =======  =======
+Element                                            SS       FF
+=================================================  =======  =======
+SDFHx1 clock to QN, light load                     56 ps    25 ps
+BUFx4 driving 60 um of M4 or M5 (12 fF)            52 ps    22 ps
+SDFHx1 setup and hold                              27 ps    3 ps
+=================================================  =======  =======
+
+Spine side
+~~~~~~~~~~
+
+Every spine port is registered on both sides of the boundary. The spine keeps a partition's boundary
+registers (the request crossbar's output register and the six-entry response buffer) in a band at most
+10 um deep along the partition's edge, each within one slice width (33.4 um) of its pin, so the longest
+span from a spine register to a pin is about 44 um. The budget uses 60 um, which also covers a wider
+partition.
+
+* The latest input is the sum of clock to QN (56 ps), one buffer over 60 um (52 ps), wire resistance
+  (4 ps) and a spine register clocked 30 ps late, 142 ps in all. The budget is 150 ps, which leaves the
+  partition 820 ps to its ingress register.
+* The earliest input leaves a register clocked 30 ps early after 25 ps of clock to QN at the fast
+  corner, with no wire, and arrives at -5 ps.
+* The latest output needs the buffer and 60 um (55 ps with the response buffer's six loads), the
+  entry's enable multiplexer (25 ps), setup (27 ps) and a capture register clocked 30 ps late, 137 ps in
+  all. The budget is 150 ps.
+* The earliest output passes the multiplexer in 10 ps and must meet a hold time of 3 ps at a capture
+  register clocked 30 ps late, so it must stay 23 ps past the mean edge. The budget is -25 ps.
+
+PHY side
+~~~~~~~~
+
+At the top, the PHY ports have 650 ps of input and output delay and 0 ps as the minimum. The top keeps
+a strip along each die edge for its PHY port buffers, and the partition's PHY edge lies against that
+strip, so each top port reaches its partition pin through one buffer and a few microns of wire.
+
+* For the transmit outputs, the top's port buffer takes 50 ps at the slow corner, and the partition's
+  transmit registers may be clocked up to 30 ps late against the top's mean. The partition budget is
+  650 + 50 + 30 = 730 ps, which leaves 240 ps inside the partition against about 110 ps of clock to QN,
+  port buffer and wire. The minimum stays at 0 ps, so the top's buffer delay is hold margin.
+* For the receive inputs, the top buffers ``phyN_rx_clk`` and the data in the same strip with the same
+  cell, and the partition counts from its own ``phy_rx_clk`` pin. The latest data and earliest clock differ by
+  37 - 33 = 4 ps at the slow corner, and the earliest data and latest clock by -2 ps at the fast corner.
+  With margin for the different loads of the two buffers, the budget is 670 ps and -10 ps. The receive
+  clock tree's insertion delay inside the partition adds to the setup slack (270 ps before it) and costs
+  the same amount of hold, which the hold cells in the PHY strip make up.
+* ``phy_rx_rst_n`` is asynchronous. It is bounded by a maximum delay of 1,000 ps to both of its reset
+  synchronizers, with no hold check.
+
+Ring and scan
+~~~~~~~~~~~~~
+
+The longest ring span runs from the east end of ``u_ch1`` to the west end of ``u_ch2``, across the
+spine, about 330 um along the die and 94 um across it. Buffered at about 1 ps per um at the slow corner,
+with clock to QN and register skew, that takes about 520 ps of the 4,000 ps ring period. The ring budget
+is 1,000 ps each way, with -5 ps and -25 ps as minimums as on the spine side.
+
+In functional mode the scan ports are timed like spine ports on the clock of their chain. In shift mode
+every clock runs at 10 ns and every port has 5,000 ps and 0 ps.
+
+Summary
+~~~~~~~
+
+=============================================  ===========  ============  ==========  =========
+Ports                                          Clock        Counted from  Max         Min
+=============================================  ===========  ============  ==========  =========
+``req_*``, ``rsp_credit``, ``core_rst_n``,     core_clk     mean arrival  150 ps      -5 ps
+``scan_en``, ``test_mode``, ``scan_in[5:0]``
+``rsp_*`` outputs, ``req_credit``,             core_clk     mean arrival  150 ps      -25 ps
+``scan_out[5:0]``
+``phy_cmd_*``, ``phy_wr_data``, ``phy_sb_*``   core_clk     mean arrival  730 ps      0 ps
+``phy_rd_valid``, ``phy_rd_data``              phy_rx_clk   pin           670 ps      -10 ps
+``scan_in[6]`` / ``scan_out[6]``               phy_rx_clk   mean arrival  150 ps      -5 / -25 ps
+``ring_in_*``, ``ring_rst_n``, ``scan_in[7]``  ring_clk     mean arrival  1,000 ps    -5 ps
+``ring_out_*``, ``scan_out[7]``                ring_clk     mean arrival  1,000 ps    -25 ps
+``phy_rx_rst_n``                               none         asynchronous  1,000 ps    none
+every port in ``shift``                        its clock    mean arrival  5,000 ps    0 ps
+=============================================  ===========  ============  ==========  =========
+
+The constraints are in ``constraints/ssc_channel.func.sdc`` and ``constraints/ssc_channel.shift.sdc``.
+
+Building the partition
+----------------------
+
+You run each stage from the repository root. A stage reruns only when the content of what it reads has
+changed, which each stage's stamp under ``build/channel/stamps`` records with the files' hashes.
+
+==============================  ======================================================================
+Command                         Result
+==============================  ======================================================================
+``make channel-synth``          synthesis, with the cell count of each unit and the Vt mix
+``make channel-floorplan``      size, pins, scan flops, macros, edge strips and power grid
+``make channel-gpl``            global placement, scan stitching, and the checks that CI runs
+``make channel-place``          repair, detailed placement, the checks on the legal placement and
+                                the timing report
+``make channel-check-test``     a bad layout and bad constraints, which the checks must reject
+==============================  ======================================================================
+
+After global placement the flow fails on an SDC command that names nothing, on ``check_setup``
+(unconstrained endpoints, unclocked registers, ports without a delay, loops), on a macro outside the core,
+off the grid or overlapping another, and on a supply pin off its net or a supply net that fails
+``check_power_grid``. The shift constraints are held only to the names they use there, because OpenSTA
+passes no clock through a clock gate whose test enable is held at 1, so the gated registers look
+unclocked in that mode. ``scripts/check_floorplan.py`` then holds the placement to this document: the size
+grid, the starting utilization, macro count, orientation, pin edges, slices and keep-outs, pin edges of
+every port, routing and supply layers, the edge fences and the scan chains.

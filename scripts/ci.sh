@@ -1,0 +1,76 @@
+#!/bin/bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+rm -f build/ci/*.status
+
+# Run one named step, keeping its log and its exit status
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name started"
+  "$@" > "build/ci/$name.log" 2>&1
+  echo $? > "build/ci/$name.status"
+  echo "ci: $name finished in $((SECONDS - start)) s"
+}
+
+# Count a finished step's verdict
+count_step() {
+  local name=$1
+  local status
+  status=$(cat "build/ci/$name.status" 2>/dev/null || echo missing)
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED (status $status), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" 2>/dev/null | sed 's/^/    /'
+  fi
+}
+
+# Accept a sign-off run only on its exit status and its own verdict line
+signoff_check() {
+  local out
+  out=$(signoff run "$@" 2>&1)
+  local status=$?
+  echo "$out"
+  [ "$status" -eq 0 ] && echo "$out" | grep -Eq '^SIGNOFF (PASS|PARTIAL) '
+}
+
+# Place the channel beside the function checks, which use the other cores
+run_step channel-flow make --no-print-directory channel-gpl channel-check-test NUM_CORES=4 &
+flow_job=$!
+
+run_step channel-function signoff_check signoff/ssc_channel.toml \
+  --only lock,design,bench,mutants --out build/signoff/ci-channel-function -j 10
+run_step top-function signoff_check signoff/ssc_top.toml \
+  --only lock,design,bench,mutants --out build/signoff/ci-top-function -j 10
+run_step top-synth make --no-print-directory top-synth NUM_CORES=4
+wait $flow_job
+
+# Hold each level's constraints to its limits
+channel_placed=build/channel/results/asap7/ssc_channel/base/3_3_place_gp.odb
+top_netlist=build/top/results/asap7/ssc_top/base/1_2_yosys.v
+run_step channel-early signoff_check signoff/ssc_channel.toml --early "$channel_placed" \
+  --out build/signoff/ci-channel-early -j 4 &
+early_job=$!
+run_step top-early signoff_check signoff/ssc_top.toml --early "$top_netlist" \
+  --out build/signoff/ci-top-early -j 4
+wait $early_job
+
+for name in channel-function top-function channel-flow top-synth channel-early top-early; do
+  count_step "$name"
+done
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

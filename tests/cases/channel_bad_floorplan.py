@@ -1,0 +1,52 @@
+#!/usr/bin/env python3
+"""Bad channel layout for the floorplan checks"""
+
+# Run as: openroad -python -exit channel_bad_floorplan.py GOOD.odb BAD.odb
+# Each fault below must be reported by scripts/check_floorplan.py or by the stage check.
+
+import sys
+
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getName())
+
+# Turn the first macro and drop it onto its neighbour
+first = macros[0]
+target = macros[1].getBBox()
+first.setPlacementStatus("PLACED")
+first.setOrient("R90")
+first.setLocation(target.xMin(), target.yMin())
+first.setPlacementStatus("FIRM")
+print(f"turned {first.getName()} onto {macros[1].getName()}")
+
+# Move core_clk to the PHY edge
+clock = block.findBTerm("core_clk")
+pin = clock.getBPins()[0]
+box = pin.getBoxes()[0]
+layer = box.getTechLayer()
+width = box.xMax() - box.xMin()
+height = box.yMax() - box.yMin()
+odb.dbBPin.destroy(pin)
+pin = odb.dbBPin.create(clock)
+odb.dbBox.create(pin, layer, box.xMin(), 0, box.xMin() + width, height)
+pin.setPlacementStatus("PLACED")
+print("moved core_clk to the south edge")
+
+# Break scan chain 0 after its first flop
+net = block.findBTerm("scan_in[0]").getNet()
+load = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"][0]
+second = [iterm for iterm in load.getInst().findITerm("QN").getNet().getITerms() if iterm.getMTerm().getName() == "SI"][0]
+second.disconnect()
+print(f"opened the scan input of {second.getInst().getName()}")
+
+# Open one supply pin
+for inst in block.getInsts():
+    if inst.getMaster().getName().startswith("SDFH"):
+        inst.findITerm("VDD").disconnect()
+        print(f"opened VDD of {inst.getName()}")
+        break
+
+odb.write_db(database, sys.argv[2])
