@@ -1,0 +1,42 @@
+Run records
+===========
+
+Each run that decided something has a record beside this table. WNS and TNS are setup at SS with the
+stage's parasitics (placement estimates before routing), in ps. Hold is the worst hold slack at FF in
+ps, with ideal clocks until a clock tree is built. Overflow is global-route overflow and DRC the router's
+violation count, both blank until routing has run. Area is the die area in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 10 10 10 9 9 9 7
+
+   * - Run
+     - Level, setting
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - ``ssc_channel``, ``QUEUE_DEPTH`` 32
+     - detailed placement
+     - 37,805
+     - -50.5
+     - -1,251.4
+     - -13.3
+     -
+     -
+     - not kept
+   * - 002
+     - ``ssc_channel``, ``QUEUE_DEPTH`` 16
+     - detailed placement
+     - 23,956
+     - 0.0
+     - 0.0
+     - -14.6
+     -
+     -
+     - 10,608
