@@ -46,15 +46,24 @@ signoff_check() {
   [ "$status" -eq 0 ] && echo "$out" | grep -Eq '^SIGNOFF (PASS|PARTIAL) '
 }
 
-# Place the channel beside the function checks, which use the other cores
-run_step channel-flow make --no-print-directory channel-gpl channel-check-test NUM_CORES=4 &
+# Place the channel, write its views and synthesize the top beside the function checks, which use
+# the other cores. The top's synthesis reads the channel's views as a black box.
+flow_steps() {
+  run_step channel-flow make --no-print-directory channel-gpl channel-check-test channel-place NUM_CORES=4
+  if [ "$(cat build/ci/channel-flow.status)" = 0 ]; then
+    run_step top-synth make --no-print-directory top-synth NUM_CORES=4
+  else
+    echo "the channel flow failed, so the top was not synthesized" > build/ci/top-synth.log
+    echo 1 > build/ci/top-synth.status
+  fi
+}
+flow_steps &
 flow_job=$!
 
 run_step channel-function signoff_check signoff/ssc_channel.toml \
   --only lock,design,bench,mutants --out build/signoff/ci-channel-function -j 10
 run_step top-function signoff_check signoff/ssc_top.toml \
   --only lock,design,bench,mutants --out build/signoff/ci-top-function -j 10
-run_step top-synth make --no-print-directory top-synth NUM_CORES=4
 wait $flow_job
 
 # Hold each level's constraints to its limits
