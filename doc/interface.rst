@@ -188,7 +188,8 @@ ends, so a read that sees it clear also sees the final trained and failed bits. 
 while a run is busy is answered without an error and ignored. A ``CONTROL`` write with bits 1:0 clear
 does nothing. ``TRAIN_LINES`` values of 9 to 15 count as 8, and a ``TRAIN_SEED`` of 0 counts as 1. A
 ``LANE`` read of a lane without a window returns 0. ``TRAIN_SETTLE``, ``TRAIN_LINES`` and ``TRAIN_SEED`` take
-effect in the core logic only on ``UPDATE``. A write to ``CONTROL`` is answered once the core logic has
+effect in the core logic only on ``UPDATE``. The core copy returns to the reset values (16, 4 and 1) on a
+core reset. ``UPDATE`` while a run is busy is not supported, and the run may then use either value. A write to ``CONTROL`` is answered once the core logic has
 taken it. Reading ``FAIL_COUNT`` or ``LANE`` fetches the value from the core logic. Ring writes to
 ``CONTROL`` and reads of ``FAIL_COUNT`` and ``LANE`` are answered with an error if the channel's core
 logic goes into reset before taking them.
@@ -291,16 +292,22 @@ When each port accepts again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reset is synchronized and distributed through registers, so a port accepts again a few cycles after
-its reset pin rises. You must rely on the ready signals and not count cycles.
+its reset pin rises. Edges are counted from the first ``core_clk`` edge after the pin rises. After a core
+reset, edges 1 and 2 are the spine's synchronizer, 3 and 4 the distribution registers (spine, then
+partition), 5 to 68 the drain, 69 to 72 the credit's return and grant, and 73 to 77 the request path to
+the PHY. After a receive reset, edges 1 and 2 are the channel's synchronizer, 3 to 66 the drain, 67 the
+end of the stop, and 68 to 70 the pick, formatter and PHY registers.
 
 ==================  ===============================================================================
 Reset               First acceptance after the pin rises
 ==================  ===============================================================================
-``core_rst_n``      ``fabN_req_ready`` rises within six core cycles. The request then waits in the
-                    port for the channel's credits, which follow the 64-cycle drain.
+``core_rst_n``      ``fabN_req_ready`` is high from the fifth core edge. A write offered from then on
+                    waits in the port for the channel's credits and reaches the PHY at the 77th
+                    core edge (78th when the synchronizer catches the rise one edge late).
                     ``ring_cmd_ready`` rises within the drain plus four ring cycles.
 ``ring_rst_n``      ``ring_cmd_ready`` rises within six ring cycles.
 ``phyN_rx_rst_n``   ``phyN_rd_valid`` is sampled again within three receive cycles. Reads to channel N
                     return data again after the drain of 64 core cycles, once every old read has been
-                    answered.
+                    answered. With no old read left, a read waiting in the queue reaches the PHY at
+                    the 70th core edge (71st).
 ==================  ===============================================================================

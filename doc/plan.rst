@@ -222,13 +222,19 @@ read data (lane i carries bits 2i and 2i+1). A run starts on a ring command and 
 2. It writes ``TRAIN_LINES`` lines of a pseudo-random pattern, seeded from ``TRAIN_SEED``, to row 8191
    of banks 0 to ``TRAIN_LINES``-1, and waits until the scheduler is idle again.
 3. For each code from 0 to 63 it broadcasts the code to all 128 lanes over the sideband, waits
-   ``TRAIN_SETTLE`` cycles, reads the pattern lines back, and marks a lane as passing when both of its
-   bits match on every line.
-4. Each lane keeps the first and last passing code of its first window. After code 63 every lane with
-   a window is set to its centre, (first + last) / 2, by a sideband write of its own. A lane without a
-   window is set to code 0.
+   ``TRAIN_SETTLE`` cycles, reads the pattern lines back in bank order, and marks a lane as passing when
+   both of its bits match on every line. At the ports the first read of a code follows its broadcast
+   by exactly ``TRAIN_SETTLE`` + 3 cycles.
+4. Each lane keeps the first and last passing code of its first window. After code 63 every lane gets
+   a sideband write of its own, in lane order: a lane with a window is set to its centre,
+   (first + last) / 2, and a lane without one to code 0.
 5. After ``TRAIN_SETTLE`` more cycles the engine lowers ``train_hold``. It sets ``trained`` when every
    lane has a window, and sets the failure status otherwise.
+
+The pattern comes from a 32-bit Galois LFSR (x^32 + x^22 + x^2 + x + 1) loaded with the seed at the
+start of each write or read pass, where a seed of 0 counts as 1. Lines come in pairs: the even line
+uses the current word and the odd line its complement, and the generator then advances 32 steps. Slice k
+of a line (bits 32k+31 to 32k) is the word rotated left by 5k bits, inverted when k is odd.
 
 Training commands use the channel's command path, bank timers and tag FIFO, and their read data goes
 to the engine and not to the fabric. Fabric requests wait in the queue during training. If any training

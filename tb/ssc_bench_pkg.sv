@@ -29,6 +29,33 @@ package ssc_bench_pkg;
   int lane_code [CHANNEL_COUNT][LANE_COUNT];
   int windows_version [CHANNEL_COUNT] = '{default: 0};
 
+  // training settings in the ring registers and in the core logic
+  int ring_settle [CHANNEL_COUNT] = '{default: 16};
+  int ring_lines [CHANNEL_COUNT] = '{default: 4};
+  int unsigned ring_seed [CHANNEL_COUNT] = '{default: 1};
+  int train_settle [CHANNEL_COUNT] = '{default: 16};
+  int train_lines [CHANNEL_COUNT] = '{default: 4};
+  int unsigned train_seed [CHANNEL_COUNT] = '{default: 1};
+
+  // Pattern reads reach the PHY exactly three cycles after TRAIN_SETTLE has passed, because the sweep runs
+  // in a quiet channel on core-domain registers alone. A later read means a longer settle than configured.
+  int settle_excess_limit = 3;
+  int settle_excess_low = 1000;
+  int settle_excess_high = -1;
+
+  // training sweep as the PHY sees it
+  int sweep_code [CHANNEL_COUNT] = '{default: -1};
+  bit sweep_done [CHANNEL_COUNT] = '{default: 0};
+
+  class training_pattern;
+    int lines;
+    int unsigned seed;
+    int channel;
+    bit [LINE_BITS-1:0] data [8];
+  endclass
+
+  training_pattern patterns [$];
+
   // PHY observations
   real phy_sample_time [CHANNEL_COUNT] = '{default: 0};
   int phy_pending [CHANNEL_COUNT] = '{default: 0};
@@ -52,6 +79,68 @@ package ssc_bench_pkg;
     $display("[%0t] ERROR %s", $realtime, message);
     if (error_count >= error_limit) begin
       finish_fail();
+    end
+  endfunction
+
+  // decode the training registers as the core logic uses them
+  function automatic int lines_setting(bit [31:0] value);
+    if (value[3:0] == 0) begin
+      return 1;
+    end
+    return value[3:0] > 8 ? 8 : int'(value[3:0]);
+  endfunction
+
+  function automatic int unsigned seed_setting(bit [31:0] value);
+    return value == 0 ? 1 : value;
+  endfunction
+
+  function automatic void copy_training_setup(int channel);
+    train_settle[channel] = ring_settle[channel];
+    train_lines[channel] = ring_lines[channel];
+    train_seed[channel] = ring_seed[channel];
+  endfunction
+
+  function automatic void reset_ring_setup();
+    for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+      ring_settle[channel] = 16;
+      ring_lines[channel] = 4;
+      ring_seed[channel] = 1;
+    end
+  endfunction
+
+  function automatic void reset_training_setup();
+    for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+      train_settle[channel] = 16;
+      train_lines[channel] = 4;
+      train_seed[channel] = 1;
+    end
+  endfunction
+
+  // Compare a run's pattern block with the blocks of earlier runs of the same length.
+  function automatic void check_pattern(training_pattern block);
+    bit known = 1'b0;
+    foreach (patterns[index]) begin
+      training_pattern other = patterns[index];
+      bit same = 1'b1;
+      if (other.lines != block.lines) begin
+        continue;
+      end
+      for (int line = 0; line < block.lines; line++) begin
+        same &= other.data[line] == block.data[line];
+      end
+      if (other.seed == block.seed) begin
+        known = 1'b1;
+        if (!same) begin
+          fail($sformatf("channel %0d: pattern for seed 0x%08h differs from channel %0d's for the same seed",
+                         block.channel, block.seed, other.channel));
+        end
+      end else if (same) begin
+        fail($sformatf("channel %0d: pattern for seed 0x%08h equals channel %0d's for seed 0x%08h",
+                       block.channel, block.seed, other.channel, other.seed));
+      end
+    end
+    if (!known) begin
+      patterns.push_back(block);
     end
   endfunction
 

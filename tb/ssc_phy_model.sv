@@ -40,8 +40,24 @@ module ssc_phy_model
   bit [LINE_BITS-1:0] invert_mask = '0;
   int mask_version = -1;
   bit training_seen = 1'b0;
-  bit sweep_started = 1'b0;
-  bit fabric_in_sweep = 1'b0;
+
+  // training sweep
+  typedef enum int {
+    SWEEP_IDLE,
+    SWEEP_WRITES,
+    SWEEP_CODES,
+    SWEEP_LANES,
+    SWEEP_DONE
+  } sweep_t;
+
+  sweep_t sweep = SWEEP_IDLE;
+  bit [BANK_COUNT-1:0] lines_written = '0;
+  bit [BANK_COUNT-1:0] lines_read = '0;
+  longint broadcast_cycle = 0;
+  longint lanes_end_cycle = 0;
+  int lane_writes [LANE_COUNT];
+  int lanes_set = 0;
+  training_pattern block;
   real rx_last_edge = 0;
   real rx_period = 1.0;
 
@@ -57,6 +73,83 @@ module ssc_phy_model
     mask_version = windows_version[CHANNEL];
   endfunction
 
+  function automatic bit [BANK_COUNT-1:0] line_mask();
+    return (BANK_COUNT'(1) << train_lines[CHANNEL]) - 1'b1;
+  endfunction
+
+  function automatic void start_sweep();
+    sweep = SWEEP_WRITES;
+    lines_written = '0;
+    lines_read = '0;
+    lanes_set = 0;
+    foreach (lane_writes[lane]) begin
+      lane_writes[lane] = 0;
+    end
+    block = new;
+    block.channel = CHANNEL;
+    sweep_code[CHANNEL] = -1;
+    sweep_done[CHANNEL] = 1'b0;
+  endfunction
+
+  // Codes go 0 to 63 in order, each after the previous code's reads have all been issued.
+  function automatic void sweep_broadcast();
+    int expected = sweep_code[CHANNEL] + 1;
+    case (sweep)
+      SWEEP_WRITES: begin
+        if (lines_written != line_mask()) begin
+          fail($sformatf("PHY %0d: sweep began with pattern lines %b written, expected %0d lines", CHANNEL,
+                         lines_written, train_lines[CHANNEL]));
+        end
+        block.lines = train_lines[CHANNEL];
+        block.seed = seed_setting(train_seed[CHANNEL]);
+        check_pattern(block);
+      end
+      SWEEP_CODES: begin
+        if (lines_read != line_mask()) begin
+          fail($sformatf("PHY %0d: code %0d broadcast after reads of lines %b at code %0d", CHANNEL, sb_code,
+                         lines_read, sweep_code[CHANNEL]));
+        end
+      end
+      default: begin
+        fail($sformatf("PHY %0d: broadcast of code %0d after the lane writes began", CHANNEL, sb_code));
+      end
+    endcase
+    if (int'(sb_code) != expected) begin
+      fail($sformatf("PHY %0d: broadcast of code %0d, expected code %0d", CHANNEL, sb_code, expected));
+    end
+    sweep = SWEEP_CODES;
+    sweep_code[CHANNEL] = int'(sb_code);
+    broadcast_cycle = cycle;
+    lines_read = '0;
+  endfunction
+
+  // Every lane gets one write of its own once code 63 has been read back.
+  function automatic void sweep_lane();
+    if (sweep == SWEEP_CODES) begin
+      if (sweep_code[CHANNEL] != CODE_COUNT - 1 || lines_read != line_mask()) begin
+        fail($sformatf("PHY %0d: lane write at code %0d with lines %b read", CHANNEL, sweep_code[CHANNEL],
+                       lines_read));
+      end
+      sweep = SWEEP_LANES;
+    end
+    if (sweep != SWEEP_LANES) begin
+      fail($sformatf("PHY %0d: write to lane %0d outside the end of a sweep", CHANNEL, sb_lane));
+      return;
+    end
+    lane_writes[sb_lane]++;
+    if (lane_writes[sb_lane] > 1) begin
+      fail($sformatf("PHY %0d: lane %0d written %0d times after the sweep", CHANNEL, sb_lane,
+                     lane_writes[sb_lane]));
+      return;
+    end
+    lanes_set++;
+    if (lanes_set == LANE_COUNT) begin
+      sweep = SWEEP_DONE;
+      sweep_done[CHANNEL] = 1'b1;
+      lanes_end_cycle = cycle;
+    end
+  endfunction
+
   function automatic void sideband();
     // Refuse a code change while reads are in flight, because their data would be sampled at the new code.
     if (return_data.size() != 0) begin
@@ -64,12 +157,11 @@ module ssc_phy_model
     end
     if (!phy_training[CHANNEL]) begin
       fail($sformatf("PHY %0d: sideband write outside training", CHANNEL));
+    end else if (sb_broadcast) begin
+      sweep_broadcast();
+    end else begin
+      sweep_lane();
     end
-    if (fabric_in_sweep) begin
-      fail($sformatf("PHY %0d: fabric command between the sideband writes of a training run", CHANNEL));
-      fabric_in_sweep = 0;
-    end
-    sweep_started = 1;
 
     // break the lane chosen for this run
     if (lane_to_break[CHANNEL] >= 0) begin
@@ -87,6 +179,62 @@ module ssc_phy_model
     end
     refresh_mask();
     sideband_cycle = cycle;
+  endfunction
+
+  // Pattern lines go to row 8191 of banks 0 to TRAIN_LINES-1, written once before the sweep and read
+  // once at every code.
+  function automatic void training_command(int bank_id);
+    int excess;
+    if (bank_id >= train_lines[CHANNEL]) begin
+      fail($sformatf("PHY %0d: pattern %s of bank %0d with TRAIN_LINES %0d", CHANNEL,
+                     cmd_write ? "write" : "read", bank_id, train_lines[CHANNEL]));
+      return;
+    end
+    if (cmd_write) begin
+      if (sweep != SWEEP_WRITES) begin
+        fail($sformatf("PHY %0d: pattern write of bank %0d after the sweep began", CHANNEL, bank_id));
+      end else if (lines_written[bank_id]) begin
+        fail($sformatf("PHY %0d: pattern line of bank %0d written twice", CHANNEL, bank_id));
+      end
+      lines_written[bank_id] = 1'b1;
+      block.data[bank_id] = wr_data;
+      return;
+    end
+
+    if (sweep != SWEEP_CODES) begin
+      fail($sformatf("PHY %0d: pattern read of bank %0d outside the code sweep", CHANNEL, bank_id));
+      return;
+    end
+    if (lines_read[bank_id]) begin
+      fail($sformatf("PHY %0d: pattern line of bank %0d read twice at code %0d", CHANNEL, bank_id,
+                     sweep_code[CHANNEL]));
+    end
+    if (lines_read == '0) begin
+      excess = int'(cycle - broadcast_cycle) - train_settle[CHANNEL];
+      settle_excess_low = excess < settle_excess_low ? excess : settle_excess_low;
+      settle_excess_high = excess > settle_excess_high ? excess : settle_excess_high;
+      if (excess < 0 || excess > settle_excess_limit) begin
+        fail($sformatf("PHY %0d: first read of code %0d came %0d cycles after its broadcast, TRAIN_SETTLE %0d",
+                       CHANNEL, sweep_code[CHANNEL], cycle - broadcast_cycle,
+                       train_settle[CHANNEL]));
+      end
+    end
+    lines_read[bank_id] = 1'b1;
+  endfunction
+
+  // Fabric picks stop from the first pattern write until TRAIN_SETTLE cycles after the last lane write.
+  function automatic void fabric_command();
+    if (!phy_training[CHANNEL] || sweep == SWEEP_IDLE) begin
+      return;
+    end
+    if (sweep == SWEEP_DONE) begin
+      if (cycle - lanes_end_cycle < train_settle[CHANNEL]) begin
+        fail($sformatf("PHY %0d: fabric command %0d cycles after the last lane write", CHANNEL,
+                       cycle - lanes_end_cycle));
+      end
+    end else if (sweep != SWEEP_WRITES || lines_written != '0) begin
+      fail($sformatf("PHY %0d: fabric command inside a training run", CHANNEL));
+    end
   endfunction
 
   function automatic void command();
@@ -116,11 +264,14 @@ module ssc_phy_model
     bank_last[bank_id] = cycle;
 
     // keep the reserved row and the sweep to training
-    if (cmd_row == TRAIN_ROW && !phy_training[CHANNEL]) begin
-      fail($sformatf("PHY %0d: reserved row addressed outside training", CHANNEL));
-    end
-    if (cmd_row != TRAIN_ROW && phy_training[CHANNEL] && sweep_started) begin
-      fabric_in_sweep = 1;
+    if (cmd_row == TRAIN_ROW) begin
+      if (!phy_training[CHANNEL]) begin
+        fail($sformatf("PHY %0d: reserved row addressed outside training", CHANNEL));
+      end else begin
+        training_command(bank_id);
+      end
+    end else begin
+      fabric_command();
     end
 
     // store a write
@@ -156,8 +307,9 @@ module ssc_phy_model
   always @(posedge core_clk) begin
     cycle++;
     if (phy_training[CHANNEL] && !training_seen) begin
-      sweep_started = 0;
-      fabric_in_sweep = 0;
+      start_sweep();
+    end else if (!phy_training[CHANNEL]) begin
+      sweep = SWEEP_IDLE;
     end
     training_seen = phy_training[CHANNEL];
     if (phy_judging) begin

@@ -27,6 +27,7 @@ package ssc_ref_pkg;
     outcome_t outcome = EXPECT_EITHER;
     bit lost = 1'b0;
     int phy_index;
+    longint phy_cycle = -1;
 
     function new(int port, bit write, bit [FABRIC_ADDR_BITS-1:0] addr);
       this.port = port;
@@ -79,6 +80,10 @@ package ssc_ref_pkg;
     bit tag_busy [4][256] = '{default: '{default: 1'b0}};
     int next_tag [4] = '{default: 0};
     int outstanding_count [4] = '{default: 0};
+
+    // first fabric read at each PHY since the bench last cleared the flag
+    bit first_read_seen [CHANNEL_COUNT] = '{default: 1'b1};
+    longint first_read_cycle [CHANNEL_COUNT] = '{default: 0};
 
     outcome_t channel_outcome [CHANNEL_COUNT] = '{default: EXPECT_ERROR};
     int channel_epoch [CHANNEL_COUNT] = '{default: 0};
@@ -326,6 +331,10 @@ package ssc_ref_pkg;
       addr = {row, die_index, bank, 2'(channel)};
 
       if (!write) begin
+        if (!first_read_seen[channel]) begin
+          first_read_seen[channel] = 1'b1;
+          first_read_cycle[channel] = cycle;
+        end
         if (!read_budget.exists(addr) || read_budget[addr] == 0) begin
           fail($sformatf("PHY %0d read line 0x%05h, for which no fabric read is waiting", channel, addr));
         end else begin
@@ -348,6 +357,7 @@ package ssc_ref_pkg;
       end else begin
         ssc_line_history line = history(addr);
         request.phy_index = line.issued.size();
+        request.phy_cycle = cycle;
         line.issued.push_back(request);
       end
     endfunction

@@ -36,6 +36,11 @@ module ssc_tb;
   localparam int RING_RESET_GRACE = 5;
   localparam int RING_CORE_RESET_GRACE = 6;
 
+  // Edges from the release of a reset pin to the PHY command of a request offered at once, when the
+  // synchronizer catches the release at the first edge. One more edge is allowed for a late catch.
+  localparam int CORE_RESTART_EDGES = 77;
+  localparam int RX_RESTART_EDGES = 70;
+
   localparam real THROUGHPUT_LIMIT = 127.9;
   localparam int REQ_TO_CMD_LIMIT = 8;
   localparam int RD_TO_RSP_LIMIT = 12;
@@ -297,6 +302,8 @@ module ssc_tb;
 
   // ring driver
   bit ring_owned = 1'b0;
+  int ring_next_ticket = 0;
+  int ring_serving = 0;
   bit ring_request = 1'b0;
   bit ring_busy = 1'b0;
   bit ring_done = 1'b0;
@@ -538,6 +545,7 @@ module ssc_tb;
     ring_cycle++;
     if (!ring_rst_n) begin
       ring_reset_age++;
+      reset_ring_setup();
     end else begin
       ring_reset_age = -1;
     end
@@ -779,7 +787,11 @@ module ssc_tb;
   task automatic ring_access(input bit write, input int node, input bit [7:0] addr, input bit [31:0] data,
                              output bit error, output bit [31:0] value, output bit cancelled);
     int waited = 0;
-    while (ring_owned) begin
+    int ticket = ring_next_ticket;
+
+    // Serve callers in turn, because a polling loop would otherwise keep the ring to itself.
+    ring_next_ticket++;
+    while (ring_owned || ring_serving != ticket) begin
       @(posedge ring_clk);
     end
     ring_owned = 1'b1;
@@ -802,12 +814,28 @@ module ssc_tb;
     value = ring_answer_data;
     cancelled = ring_cancelled;
     ring_owned = 1'b0;
+    ring_serving++;
   endtask
 
   task automatic ring_write(int node, bit [7:0] addr, bit [31:0] data, bit expect_error = 1'b0);
     bit error;
     bit [31:0] value;
     bit cancelled;
+
+    // Copy the settings before the write, because the run can begin before the answer is back.
+    if (node < CHANNEL_COUNT && !expect_error) begin
+      case (addr)
+        REG_SETTLE: ring_settle[node] = int'(data[7:0]);
+        REG_LINES: ring_lines[node] = lines_setting(data);
+        REG_SEED: ring_seed[node] = data;
+        REG_CONTROL: begin
+          if (data[0]) begin
+            copy_training_setup(node);
+          end
+        end
+        default: ;
+      endcase
+    end
     ring_access(1'b1, node, addr, data, error, value, cancelled);
     if (cancelled || error != expect_error) begin
       fail($sformatf("ring write of node %0d address 0x%02h: error %0d, expected %0d", node, addr, error,
@@ -839,14 +867,17 @@ module ssc_tb;
 
   // training through the ring
 
-  task automatic train(bit [3:0] channels, bit [3:0] expect_pass, int settle, int lines, bit keep_data);
+  // Without update, the run must keep the settings of the last UPDATE although the ring holds new ones.
+  task automatic train(bit [3:0] channels, bit [3:0] expect_pass, int settle, int lines, bit keep_data,
+                       bit update = 1'b1);
     bit [3:0] remaining = channels;
     bit [3:0] busy_seen = '0;
     longint start = cycle;
     int latency_min [CHANNEL_COUNT] = phy_latency_min;
     int latency_max [CHANNEL_COUNT] = phy_latency_max;
 
-    note($sformatf("training channels %b (settle %0d, %0d lines)", channels, settle, lines));
+    note($sformatf("training channels %b (settle %0d, %0d lines%s)", channels, settle, lines,
+                   update ? "" : " in the ring only"));
     for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
       if (channels[channel]) begin
         ring_write(channel, REG_SETTLE, settle);
@@ -855,13 +886,13 @@ module ssc_tb;
     end
     for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
       if (channels[channel]) begin
-        phy_settle[channel] = settle;
+        phy_settle[channel] = update ? settle : train_settle[channel];
         phy_training[channel] = 1'b1;
         set_latency(channel, 1, 3);
         if (!keep_data) begin
           model.set_outcome(channel, EXPECT_EITHER);
         end
-        ring_write(channel, REG_CONTROL, 32'h3);
+        ring_write(channel, REG_CONTROL, update ? 32'h3 : 32'h2);
       end
     end
 
@@ -883,6 +914,10 @@ module ssc_tb;
               fail($sformatf("channel %0d: STATUS never showed training busy", channel));
             end
             check_lane_codes(channel);
+            if (!sweep_done[channel]) begin
+              fail($sformatf("channel %0d: training ended at code %0d without a write to every lane", channel,
+                             sweep_code[channel]));
+            end
             phy_training[channel] = 1'b0;
             set_latency(channel, latency_min[channel], latency_max[channel]);
             model.set_outcome(channel, expect_pass[channel] ? EXPECT_DATA : EXPECT_ERROR);
@@ -917,6 +952,7 @@ module ssc_tb;
     #(core_period * 0.4);
     core_rst_n = 1'b1;
     core_release_cycle = cycle;
+    reset_training_setup();
     core_release_ring_cycle = ring_cycle + 1;
     for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
       model.set_outcome(channel, EXPECT_ERROR);
@@ -1180,6 +1216,79 @@ module ssc_tb;
     end
     wait_quiet();
     fairness_watch = 1'b0;
+
+    full_queue_phase();
+  endtask
+
+  // Hold every tag credit with slow reads so that nothing issues, then fill every queue with writes.
+  task automatic full_queue_phase();
+    bit [FABRIC_ADDR_BITS-1:0] written[$];
+    longint accepted_base [4];
+    longint writes_base [CHANNEL_COUNT];
+    int waited = 0;
+
+    note("full queue: every tag credit held by slow reads");
+    set_latency_all(200, 210);
+    for (int index = 0; index < TAG_CREDITS; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        void'(send(port, 1'b0, line_address((index + port) % 4, index % 4, (index / 4) % 8, 700 + index / 32)));
+      end
+    end
+    while (phy_pending[0] + phy_pending[1] + phy_pending[2] + phy_pending[3] <
+           CHANNEL_COUNT * TAG_CREDITS) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("only %0d, %0d, %0d and %0d reads in flight", phy_pending[0], phy_pending[1],
+                       phy_pending[2], phy_pending[3]));
+        break;
+      end
+    end
+
+    // The queue takes QUEUE_DEPTH writes and the port's buffer two more.
+    note("full queue: writes offered to every channel");
+    accepted_base = accepted_count;
+    writes_base = write_count;
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < QUEUE_DEPTH + 4; index++) begin
+        bit [FABRIC_ADDR_BITS-1:0] addr = line_address(port, index % 4, (index * 3 + port) % 8, 720 + index);
+        written.push_back(addr);
+        void'(send(port, 1'b1, addr));
+      end
+    end
+    wait_cycles(60);
+    for (int port = 0; port < 4; port++) begin
+      if (accepted_count[port] - accepted_base[port] != QUEUE_DEPTH + 2 ||
+          write_count[port] != writes_base[port]) begin
+        fail($sformatf("channel %0d: %0d writes accepted and %0d issued with every tag credit held", port,
+                       accepted_count[port] - accepted_base[port], write_count[port] - writes_base[port]));
+      end
+    end
+    note("full queue: every queue holds sixteen writes");
+    wait_quiet();
+
+    // Mix a busy bank with writes that pass it, so that lines free out of order.
+    note("write lines freed out of order behind one busy bank per channel");
+    set_latency_all(4, 47);
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < 120; index++) begin
+        bit [FABRIC_ADDR_BITS-1:0] addr;
+        if (index % 4 != 3) begin
+          addr = line_address(port, 0, 0, 740 + index % 16);
+        end else begin
+          addr = line_address(port, 1 + $urandom % 3, $urandom % 8, 740 + index % 16);
+        end
+        written.push_back(addr);
+        void'(send(port, index % 8 != 5, addr));
+      end
+    end
+    wait_quiet();
+
+    note("full queue: reading every line back");
+    foreach (written[index]) begin
+      void'(send(index % 4, 1'b0, written[index]));
+    end
+    wait_quiet();
   endtask
 
   // long rsp_ready stall under writes
@@ -1245,6 +1354,16 @@ module ssc_tb;
     core_release();
   endtask
 
+  // The monitor sees a command one edge after the PHY register launches it.
+  function automatic void check_restart(longint seen_cycle, longint release_cycle, int edges, string what);
+    longint launch = seen_cycle - 1 - release_cycle;
+    note($sformatf("%s launched at edge %0d after the release", what, launch));
+    if (seen_cycle < 0 || launch < edges || launch > edges + 1) begin
+      fail($sformatf("%s launched at edge %0d after the release, expected %0d or %0d", what, launch, edges,
+                     edges + 1));
+    end
+  endfunction
+
   // core reset in mid-traffic
   task automatic core_reset_phase();
     ssc_request first[4];
@@ -1259,10 +1378,11 @@ module ssc_tb;
       ring_during_core_reset();
     join_none
     core_reset(40);
-    first[0] = send(0, 1'b1, pool[0]);
-    first[1] = send(1, 1'b0, pool[1]);
-    first[2] = send(2, 1'b1, line_address(2, 0, 4, TRAIN_ROW));
-    first[3] = send(3, 1'b1, pool[3]);
+    for (int port = 0; port < 4; port++) begin
+      first[port] = send(port, 1'b1, pool[port]);
+    end
+    void'(send(1, 1'b0, pool[1]));
+    void'(send(2, 1'b1, line_address(2, 0, 4, TRAIN_ROW)));
     core_release();
     wait_cycles(3);
     foreach (first[port]) begin
@@ -1273,6 +1393,12 @@ module ssc_tb;
     end
     wait_traffic();
     wait_quiet();
+
+    // time each channel's core drain
+    foreach (first[port]) begin
+      check_restart(first[port].phy_cycle, core_release_cycle, CORE_RESTART_EDGES,
+                    $sformatf("channel %0d: first write after the core reset", port));
+    end
     while (ring_owned) begin
       @(posedge core_clk);
     end
@@ -1288,8 +1414,21 @@ module ssc_tb;
     longint base_reads;
     longint base_writes;
     longint hold_start;
+    longint release_cycle;
     int waited;
     bit [31:0] status;
+
+    note("receive reset of channel 0 with reads offered from the first cycle after");
+    wait_quiet();
+    receive_reset(0, 20, 4'b0000);
+    release_cycle = cycle;
+    model.first_read_seen[0] = 1'b0;
+    for (int index = 0; index < 100; index++) begin
+      void'(send(index % 2 == 0 ? 0 : 3, 1'b0, line_address(0, index % 4, index % 8, 960 + index / 8)));
+    end
+    wait_quiet();
+    check_restart(model.first_read_seen[0] ? model.first_read_cycle[0] : -1, release_cycle, RX_RESTART_EDGES,
+                  "channel 0: first read after the receive reset");
 
     for (int index = 0; index < 40; index++) begin
       lines.push_back(line_address(2, index % 4, (index / 4) % 8, 600 + index));
@@ -1485,16 +1624,41 @@ module ssc_tb;
     end
   endtask
 
+  // Send a second TRAIN once the sweep has reached a code. The run must carry on without a restart.
+  task automatic train_again_midway(int channel, int code);
+    int waited = 0;
+    while (!phy_training[channel]) begin
+      @(posedge core_clk);
+    end
+    @(posedge core_clk);
+    while (sweep_code[channel] < code) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("channel %0d: sweep never reached code %0d", channel, code));
+        return;
+      end
+    end
+    ring_write(channel, REG_CONTROL, 32'h2);
+    note($sformatf("second TRAIN to channel %0d answered at code %0d", channel, sweep_code[channel]));
+    if (sweep_done[channel] || !phy_training[channel]) begin
+      fail($sformatf("second TRAIN to channel %0d answered after the sweep", channel));
+    end
+  endtask
+
   // training against traffic, failures and resets
   task automatic test_training();
     make_pool(48, 16);
     fill_pool();
     set_ready_all(READY_RANDOM, 80);
 
-    note("retraining channel 0 with traffic outstanding");
+    note("retraining channel 0 with traffic outstanding and a second TRAIN");
     start_traffic(4'b1111, 100000, 50, 4'b1111, 0);
     wait_cycles(100);
-    train(4'b0001, 4'b0001, 2, 2, 1'b1);
+    fork
+      train_again_midway(0, 20);
+    join_none
+    train(4'b0001, 4'b0001, 5, 2, 1'b1);
     for (int lane = 0; lane < LANE_COUNT; lane += 31) begin
       check_lane_register(0, lane);
     end
@@ -1503,7 +1667,7 @@ module ssc_tb;
 
     note("training channel 1 with lane 77 dead");
     break_lane_at_training(1, 77);
-    train(4'b0010, 4'b0000, 2, 2, 1'b0);
+    train(4'b0010, 4'b0000, 2, 3, 1'b0);
     ring_expect(1, REG_FAIL_COUNT, 1);
     check_lane_register(1, 77);
     check_lane_register(1, 76);
@@ -1511,7 +1675,7 @@ module ssc_tb;
 
     note("training channel 1 again with the lane repaired");
     set_lane_dead(1, 77, 1'b0);
-    train(4'b0010, 4'b0010, 2, 2, 1'b0);
+    train(4'b0010, 4'b0010, 2, 12, 1'b0);
     ring_expect(1, REG_FAIL_COUNT, 0);
     check_lane_register(1, 77);
     wait_cycles(200);
@@ -1539,8 +1703,35 @@ module ssc_tb;
     note("reads before training again");
     set_ready_all(READY_ALWAYS, 100);
     verify_pool();
-    train(4'b1111, 4'b1111, 1, 1, 1'b0);
+    train(4'b1111, 4'b1111, 6, 3, 1'b0);
     verify_pool();
+
+    note("TRAIN without UPDATE after new settings in the ring");
+    train(4'b1111, 4'b1111, 9, 5, 1'b0, 1'b0);
+    verify_pool();
+  endtask
+
+  // Write each of a node's writable registers, then the others and CONTROL, and read the first back,
+  // so that an address decode that also hits a neighbour shows.
+  task automatic check_ring_neighbours(int channel);
+    bit [7:0] registers [3] = '{REG_SEED, REG_SETTLE, REG_LINES};
+    for (int round = 0; round < 3; round++) begin
+      bit [31:0] values [3];
+      bit [3:0] lines = 4'(1 + $urandom % 8);
+      bit [7:0] settle = {4'(1 + $urandom % 15), ~lines};
+
+      // keep every pair of values apart in the bits they share
+      values[0] = {$urandom} | 32'h0100_0000;
+      values[0][7:0] = settle ^ 8'h80;
+      values[1] = 32'(settle);
+      values[2] = 32'(lines);
+      for (int step = 0; step < 3; step++) begin
+        int index = (round + step) % 3;
+        ring_write(channel, registers[index], values[index]);
+      end
+      ring_write(channel, REG_CONTROL, 32'h0);
+      ring_expect(channel, registers[round], values[round]);
+    end
   endtask
 
   // ring registers, errors and the reserved row
@@ -1562,21 +1753,33 @@ module ssc_tb;
     ring_expect(SPINE_NODE, REG_SCRATCH, 0);
     ring_expect(SPINE_NODE, REG_TIMEOUT, 255);
 
-    note("ring: writes and read-back");
+    note("ring: each register written, then its neighbours, then read back");
     ring_write(SPINE_NODE, REG_SCRATCH, 32'h1234_5678);
+    ring_write(SPINE_NODE, REG_TIMEOUT, 200);
     ring_expect(SPINE_NODE, REG_SCRATCH, 32'h1234_5678);
+    ring_write(SPINE_NODE, REG_TIMEOUT, 255);
     ring_write(SPINE_NODE, REG_SCRATCH, 32'hedcb_a987);
+    ring_expect(SPINE_NODE, REG_TIMEOUT, 255);
     ring_expect(SPINE_NODE, REG_SCRATCH, 32'hedcb_a987);
     for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
-      bit [31:0] pattern = $urandom;
-      ring_write(channel, REG_SEED, pattern);
-      ring_expect(channel, REG_SEED, pattern);
-      ring_write(channel, REG_SETTLE, 3 + channel);
-      ring_expect(channel, REG_SETTLE, 3 + channel);
-      ring_write(channel, REG_LINES, 1 + channel);
-      ring_expect(channel, REG_LINES, 1 + channel);
+      check_ring_neighbours(channel);
+    end
+    for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+      ring_expect(channel, REG_SETTLE, ring_settle[channel]);
+      ring_expect(channel, REG_LINES, ring_lines[channel]);
+      ring_expect(channel, REG_SEED, ring_seed[channel]);
       ring_expect(channel, REG_CONTROL, 0);
     end
+
+    // The CONTROL writes above carried no UPDATE, so the core logic must still train with reset values.
+    note("ring: TRAIN without any UPDATE since the core reset");
+    train(4'b1111, 4'b1111, 7, 2, 1'b0, 1'b0);
+
+    // Seed 0 must give the pattern of seed 1, and other seeds other patterns.
+    ring_write(0, REG_SEED, 0);
+    ring_write(1, REG_SEED, 1);
+    ring_write(2, REG_SEED, 32'h8000_0000 | $urandom);
+    ring_write(3, REG_SEED, 32'h0001_0000 | $urandom);
 
     note("ring: error answers");
     for (int node = 5; node < 8; node++) begin
@@ -1601,7 +1804,7 @@ module ssc_tb;
     ring_read(3, REG_STATUS, value, 1'b1);
     wait_ring_cycles(60);
     ring_write(SPINE_NODE, REG_TIMEOUT, 255);
-    ring_expect(3, REG_STATUS, 32'h1 << STATUS_READY);
+    ring_expect(3, REG_STATUS, (32'h1 << STATUS_READY) | (32'h1 << STATUS_TRAINED));
 
     note("ring: command offered during a core reset");
     fork
@@ -1624,7 +1827,7 @@ module ssc_tb;
     // Send the reserved row once untrained, where reads fail anyway, and once trained.
     for (int trained = 0; trained < 2; trained++) begin
       if (trained != 0) begin
-        train(4'b1111, 4'b1111, 1, 1, 1'b0);
+        train(4'b1111, 4'b1111, 1, 0, 1'b0);
         for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
           ring_expect(channel, REG_STATUS, (32'h1 << STATUS_READY) | (32'h1 << STATUS_TRAINED));
         end
@@ -1674,6 +1877,11 @@ module ssc_tb;
     // Slow one receive clock where reads are light, because a slower receive clock throttles reads.
     if (test_name == "resets" || test_name == "random") begin
       rx_period[3] = 1.008;
+    end
+
+    // Let the ring clock drift against the core clock where ring commands cross to the core logic.
+    if (test_name == "ring" || test_name == "training") begin
+      ring_period = 4.013;
     end
     for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
       rx_period[channel] *= core_period;
@@ -1729,6 +1937,10 @@ module ssc_tb;
     wait_quiet();
     note($sformatf("%0d responses checked: %0d with data, %0d read errors", model.responses,
                    model.data_responses, model.error_responses));
+    if (settle_excess_high >= 0) begin
+      note($sformatf("pattern reads %0d to %0d cycles after TRAIN_SETTLE", settle_excess_low,
+                     settle_excess_high));
+    end
     $display("FIGURE cycles %0d", cycle);
     if (error_count != 0) begin
       finish_fail();
