@@ -14,9 +14,9 @@ model = ["sim/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "ssc_channel"
-lef = "build/channel/views/ssc_channel.lef"
+lef = "build/views/ssc_channel.lef"
 gds = "build/channel/results/asap7/ssc_channel/base/6_final.gds"
-lib = { slow = "build/channel/views/ssc_channel_slow.lib", fast = "build/channel/views/ssc_channel_fast.lib", typical = "build/channel/views/ssc_channel_typical.lib" }
+lib = { slow = "build/views/ssc_channel_slow.lib", fast = "build/views/ssc_channel_fast.lib", typical = "build/views/ssc_channel_typical.lib" }
 
 [[mode]]
 name = "func"
