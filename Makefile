@@ -21,7 +21,8 @@ help:
 	@echo "  make channel-place       repair, detailed placement and the timing report"
 	@echo "  make channel-check-test  shows that the checks fail on a bad layout and bad constraints"
 	@echo "  make channel-clean       removes $(CHANNEL_BUILD)"
-	@echo "Top level (ssc_top): make top-synth, top-floorplan, top-place, top-check, top-report"
+	@echo "Partition views (LEF and Liberty per corner): make views"
+	@echo "Top level (ssc_top): make top-synth, top-floorplan, top-place, top-check, top-report, top-bumps"
 	@echo "Protocol models (outside CI): make model"
 	@echo "Continuous integration: make ci"
 

@@ -19,14 +19,16 @@ TOP_SETTINGS := VERILOG_FILES="$(abspath $(TOP_RTL))" DONT_USE_CELLS="$(TOP_DONT
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) $(TOP_SETTINGS)
 
-# Inputs of each stage, with the partition views among the synthesis inputs
+# Inputs of each stage. Views from the views stage count by that stage's hash, which is known before
+# they are written, and views from elsewhere by their content.
+TOP_OWN_VIEWS := $(filter $(VIEWS_BUILD),$(TOP_VIEWS))
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,ssc_channel.lef ssc_channel_slow.lib ssc_channel_fast.lib)
-TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_CONFIG) constraints/ssc_top.func.sdc $(TOP_VIEW_FILES)
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_CONFIG) constraints/ssc_top.func.sdc $(if $(TOP_OWN_VIEWS),,$(TOP_VIEW_FILES))
 TOP_FLOORPLAN_INPUTS := flow/lib/floorplan.tcl flow/lib/scan.tcl \
 	$(addprefix flow/ssc_top/,setup.tcl floorplan.tcl pins.tcl scan_replace.tcl pdn.tcl)
 TOP_PLACE_INPUTS := flow/ssc_top/scan_stitch.tcl flow/ssc_top/scan.tcl flow/ssc_top/place_repair.tcl
 
-TOP_SYNTH_HASH := $(call content_hash,$(TOP_SYNTH_INPUTS),$(TOP_SETTINGS))
+TOP_SYNTH_HASH := $(call content_hash,$(TOP_SYNTH_INPUTS),$(TOP_SETTINGS) $(if $(TOP_OWN_VIEWS),$(VIEWS_HASH)))
 TOP_FLOORPLAN_HASH := $(call content_hash,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_HASH))
 TOP_PLACE_HASH := $(call content_hash,$(TOP_PLACE_INPUTS),$(TOP_FLOORPLAN_HASH))
 
@@ -53,7 +55,7 @@ top-synth: $(TOP_SYNTH_STAMP)
 top-floorplan: $(TOP_FLOORPLAN_STAMP)
 top-place: $(TOP_PLACE_STAMP)
 
-$(TOP_SYNTH_STAMP): | $(if $(filter $(VIEWS_BUILD),$(TOP_VIEWS)),$(VIEWS_STAMP))
+$(TOP_SYNTH_STAMP): | $(if $(TOP_OWN_VIEWS),$(VIEWS_STAMP))
 	@test -f $(TOP_VIEWS)/ssc_channel_slow.lib || { echo "Top: no partition views in $(TOP_VIEWS)"; exit 1; }
 	@echo "== top synthesis, partition views from $(TOP_VIEWS)"
 	@mkdir -p $(TOP_BUILD)

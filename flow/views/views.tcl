@@ -47,4 +47,35 @@ if {$::env(VIEWS_CLOCK_TREE) == 1} {
 }
 
 write_timing_model -library_name ssc_channel_$view -cell_name ssc_channel $output
+
+# Without a tree, drop the clock tree path groups. This OpenSTA writes the unbuffered clock network's
+# delay there even for an ideal clock, and the top then subtracts it from every arc of the partition
+# (an output that leaves 153 ps after the edge was timed at -447 ps).
+if {$::env(VIEWS_CLOCK_TREE) != 1} {
+  set file [open $output]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set group {}
+  set dropped 0
+  foreach line $lines {
+    if {$group eq "" && $line ne "      timing() \{"} {
+      lappend kept $line
+      continue
+    }
+    lappend group $line
+    if {$line eq "      \}"} {
+      if {[string match *_clock_tree_path* [join $group]]} {
+        incr dropped
+      } else {
+        lappend kept {*}$group
+      }
+      set group {}
+    }
+  }
+  set file [open $output w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  puts "Views: $dropped clock tree path groups dropped"
+}
 puts "Views: wrote $output"
