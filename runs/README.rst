@@ -2,7 +2,8 @@ Run records
 ===========
 
 Each run that decided something has a record beside this table. WNS and TNS are setup at SS with the
-stage's parasitics (placement estimates before routing), in ps. Hold is the worst hold slack at FF in
+stage's parasitics (placement estimates before routing), in ps, and a WNS of 0.0 means that no endpoint
+fails. Cells are the level's own placed cells, taps and the partitions left out. Hold is the worst hold slack at FF in
 ps, with ideal clocks until a clock tree is built. Overflow is global-route overflow and DRC the router's
 violation count, both blank until routing has run. Area is the die area in um2.
 
@@ -40,3 +41,13 @@ violation count, both blank until routing has run. Area is the die area in um2.
      -
      -
      - 10,608
+   * - 003
+     - ``ssc_top``, channel views from run 002
+     - detailed placement
+     - 45,721
+     - 0.0
+     - 0.0
+     - 32.6
+     -
+     -
+     - 83,645
