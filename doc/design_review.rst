@@ -131,5 +131,6 @@ whose cover has not run yet says so.
      - serious
      - No dependency matrix. The oldest-eligible pick keeps same-bank order by itself, because every
        eligibility condition is shared by all entries of a bank.
-     - pipeline model (deadlock found, then 1,184,136 states clean), and the same-bank order assertion
-       in the scheduler during every bench run
+     - pipeline model (deadlock found, then 1,184,136 states clean), bench run ``training`` (requests to
+       16 shared banks wait behind a training run), and the scheduler's same-bank order assertion in
+       every bench run

@@ -448,6 +448,83 @@ clock domains. The partition has six core chains, one receive chain and one ring
 eight chains, 40 in all at the top's ``scan_in`` and ``scan_out`` ports. The scan ports stand in the RTL
 with their outputs tied low until insertion.
 
+Clock structure
+---------------
+
+``core_clk`` enters the top on the north edge at the centre line and runs down the channel between
+``u_ch0`` and ``u_ch1`` to the centre of the spine, which is the root of its tree. The tree is balanced to
+the registers inside the partitions, not to their clock pins (R7). Each partition's timing view carries
+its own insertion delay from the ``core_clk`` pin to its registers, so the top's tree reaches each
+partition pin earlier than the spine's registers by that delay, and the registers on both sides of
+every boundary are clocked together. Flat timing of the assembled block confirms the balance.
+
+Inside the partition ``core_clk`` enters at the middle of the north edge and ``ring_clk`` on the same
+edge. ``phy_rx_clk`` enters at the middle of the south edge and drives a short tree along the PHY strip
+that clocks the receive capture registers, the FIFO macros' write port and the write pointer. The
+receive input budget counts from the ``phyN_rx_clk`` port, so the insertion delay of that tree and of
+the top's port buffer adds setup slack and costs hold at FF. The plan estimates about 360 ps of the
+first at SS and about 60 ps of the second with a 0 ps minimum delay, and placement with ideal clocks
+already shows 14.6 ps of hold missing on those inputs (run 002). Delay cells in the south strip make up
+the hold (R9). The macros' clock pins hang on
+the register tree of their own clock, not on a separate macro tree.
+
+Every clock gate is an ``ICGx1_ASAP7_75t_L`` behind ``ssc_clock_gate``, with its test enable on
+``test_mode``, so in scan shift every gated register sees the clock.
+
+Floorplan and sizes
+-------------------
+
+The partition is 60.48 um tall, seven steps of 8.64 um (the least common multiple of the 0.27 um row
+height and the M2, M4 and M6 pitches), so copies mirrored in MX stay on the top's rows and tracks. Its
+width is derived from the first synthesis for 54% starting utilization, with every flop counted at its
+scan flop's size. At ``QUEUE_DEPTH`` 16 that gives 175.392 um (run 002). The floorplan description gives
+the bands, fences, macro places and pin plan.
+
+The top places the four partitions on a die of 358.560 um by 233.280 um (run 003):
+
+===========================  ====================================================================
+Dimension                    Derivation
+===========================  ====================================================================
+die width, 358.560 um        two partitions of 175.392 um, the 5.184 um plain channel between
+                             them, and the core margins
+spine strip, 95.04 um        2,212 bus wires cross its busiest section at 24.1 wires per um on M4
+                             and M6 at 70% use (91.8 um), against 45.5 um that its cells need
+die height, 233.280 um       two partitions of 60.48 um, the spine strip, eight-row buffer strips
+                             along the north and south edges, and the core margins
+===========================  ====================================================================
+
+Cell counts
+-----------
+
+The plan's estimates left out boundary registers, port buffers, repeaters and hold cells (R8). The
+table compares them with the first synthesis and with placement at ``QUEUE_DEPTH`` 16 (runs 002 and
+003). Hold cells come with the clock trees, which have not been built yet.
+
+=========================  ==========  ==========  ==========
+Unit                       Estimate    Synthesis   Placed
+=========================  ==========  ==========  ==========
+``ssc_ingress``            1,500       623         620
+``ssc_scheduler``          6,500       3,502       3,337
+``ssc_write_queue``        1,000       519         804
+``ssc_formatter``          1,500       1,375       1,303
+``ssc_read_fifo``          1,500       742         1,015
+``ssc_response``           2,500       3,959       3,522
+``ssc_trainer``            5,000       11,701      10,915
+``ssc_ring_node``          1,500       1,134       997
+partition buffers          3,400       15          1,443
+partition in all           22,000      23,570      23,956
+four fabric ports          7,000       16,080
+request crossbar           3,500       5,436
+response crossbar          6,000       17,444
+ring hub                   1,000       786
+top in all, own cells      15,000      39,837      45,721
+=========================  ==========  ==========  ==========
+
+``QUEUE_DEPTH`` is 16, the lowest accepted depth, because the placed partition comes closest to 22,000
+there. At 32 it placed 37,805 cells (run 001). The training engine's 128 lanes of window registers and
+the spine's buffers, whose depths the counted loops set, are the main reasons that both levels are
+above their estimates.
+
 Protocol models
 ---------------
 
