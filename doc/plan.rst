@@ -8,6 +8,14 @@ request crossbar, a 4x4 response crossbar, per-channel credits and the hub of a 
 The design is built in ASAP7 at 1.0 GHz. Ports and registers are listed in the interface description
 (``doc/interface.rst``). The floorplan, pin plan and partition port budgets are in ``doc/floorplan.rst``.
 
+Each channel follows the stack controller of "SAINT-S: 3D SRAM Stacking Solution based on 7nm TSV
+technology" (its 3D SRAM Controller slide): a 256-bit single-rate interface that the PHY converts to
+double rate on 128 TSV lanes with a forwarded clock, controllable delay lines that remove clock-to-data
+and data-to-data skew, and an asynchronous FIFO on the returned clock. As in "3D-MAPS: 3D Massively
+Parallel Processor with Stacked Memory" (section 10.6, the design flow), each die is laid out on its own
+against budgets at the die-to-die boundary, and the assembled netlists are then timed together with
+their extracted parasitics.
+
 Address map
 -----------
 

@@ -602,7 +602,7 @@ module ssc_tb;
     end
   end
 
-  // helpers
+  // shared tasks
 
   function automatic void note(string message);
     $display("[%0t] %s", $realtime, message);
