@@ -5,8 +5,9 @@ Spreadwing-SSC is the only path between the accelerator fabric and a four-die SR
 above the logic die. Four identical channel partitions (``ssc_channel``, instances ``u_ch0`` to ``u_ch3``)
 each drive one PHY. A spine between them (flat in ``ssc_top``) holds four 256-bit fabric ports, a 4x4
 request crossbar, a 4x4 response crossbar, per-channel credits and the hub of a configuration ring.
-The design is built in ASAP7 at 1.0 GHz. Ports and registers are listed in the interface description
-(``doc/interface.rst``). The floorplan, pin plan and partition port budgets are in ``doc/floorplan.rst``.
+The design is built in ASAP7 at 1.0 GHz. Ports and registers are listed in the interface description.
+The floorplan, pin plan and partition port budgets are in the floorplan description, and what chip
+integration needs in the integration notes.
 
 Each channel follows the stack controller of "SAINT-S: 3D SRAM Stacking Solution based on 7nm TSV
 technology" (its 3D SRAM Controller slide): a 256-bit single-rate interface that the PHY converts to
