@@ -24,6 +24,7 @@ help:
 	@echo "Partition views (LEF and Liberty per corner): make views"
 	@echo "Top level (ssc_top): make top-synth, top-floorplan, top-place, top-check, top-report, top-bumps"
 	@echo "Protocol models (outside CI): make model"
+	@echo "Four-state reset check and channel scan shift check: make four-state scan-shift (and -bad)"
 	@echo "Continuous integration: make ci"
 
 # Continuous integration: the function checks at both levels, the channel through global placement
@@ -167,3 +168,4 @@ channel-clean:
 
 include flow/ssc_top/ssc_top.mk
 include model/model.mk
+include scripts/checks.mk

@@ -224,7 +224,11 @@ module ssc_fabric_port
   end
 
   always_ff @(posedge clk) begin
-    if (output_load) begin
+    if (!rst_n) begin
+      rsp_write <= 1'b0;
+      rsp_error <= 1'b0;
+      rsp_tag   <= '0;
+    end else if (output_load) begin
       rsp_write <= queue_empty ? port_rsp_write : queue_head_write;
       rsp_error <= queue_empty ? port_rsp_error : queue_head_error;
       rsp_tag   <= queue_empty ? port_rsp_tag : queue_head_tag;

@@ -256,7 +256,9 @@ module ssc_ring_hub
   end
 
   always_ff @(posedge ring_clk) begin
-    if (accept) begin
+    if (!ring_rst_n) begin
+      ring_rsp_data <= '0;
+    end else if (accept) begin
       ring_rsp_data <= local_data;
     end else if (answer_in) begin
       ring_rsp_data <= in_data;

@@ -76,7 +76,12 @@ run_step top-early signoff_check signoff/ssc_top.toml --early "$top_netlist" \
   --out build/signoff/ci-top-early -j 4
 wait $early_job
 
-for name in channel-function top-function channel-flow top-synth channel-early top-early; do
+# Run the project's own four-state reset check and the channel's scan shift check, each with the bad
+# input that it must reject
+run_step four-state make --no-print-directory four-state four-state-bad
+run_step scan-shift make --no-print-directory scan-shift scan-shift-bad
+
+for name in channel-function top-function channel-flow top-synth channel-early top-early four-state scan-shift; do
   count_step "$name"
 done
 
