@@ -20,6 +20,7 @@ help:
 	@echo "  make channel-gpl         global placement, scan chains and the placement checks"
 	@echo "  make channel-place       repair, detailed placement and the timing report"
 	@echo "  make channel-check-test  shows that the checks fail on a bad layout and bad constraints"
+	@echo "  make channel-cts channel-route channel-final   clock tree, routing and GDS (detailed routing fails, run 004)"
 	@echo "  make channel-clean       removes $(CHANNEL_BUILD)"
 	@echo "Partition views (LEF and Liberty per corner): make views"
 	@echo "Top level (ssc_top): make top-synth, top-floorplan, top-place, top-check, top-report, top-bumps"
@@ -166,6 +167,7 @@ channel-check-test: | $(CHANNEL_CHECK_STAMP)
 channel-clean:
 	rm -rf $(CHANNEL_BUILD)
 
+include flow/ssc_channel/backend.mk
 include flow/ssc_top/ssc_top.mk
 include model/model.mk
 include scripts/checks.mk

@@ -51,3 +51,13 @@ violation count, both blank until routing has run. Area is the die area in um2.
      -
      -
      - 83,645
+   * - 004
+     - ``ssc_channel``, clock tree and routing
+     - global route (detailed route stopped)
+     - 30,142
+     - -43.7
+     - -996.4
+     - 3.0
+     - 0
+     - failed
+     - 10,608
