@@ -134,3 +134,26 @@ whose cover has not run yet says so.
      - pipeline model (deadlock found, then 1,184,136 states clean), bench run ``training`` (requests to
        16 shared banks wait behind a training run), and the scheduler's same-bank order assertion in
        every bench run
+   * - P3
+     - The receive capture clock passes a clock gate and a 256-sink tree, 83 ps at FF and 143 ps at SS.
+       Hold cells sized for FF add about three times their delay at SS, so the capture registers miss
+       setup by 43.7 ps after global routing. The review's R9 assumed 73 ps of latency and 360 ps of
+       setup slack.
+     - serious
+     - Open: a short dedicated capture tree along the PHY strip, or a receive budget derived from the
+       measured tree.
+     - run 004
+   * - P4
+     - An M5 track passes through the 24 nm M4 pins of three register files, and detailed routing stops
+       on pin access (DRT-0255).
+     - serious
+     - Open: the floorplan keeps each macro's pin column between M5 tracks. Moving the two failing pairs
+       by 18 nm and 12 nm let the first routing iteration finish.
+     - run 004
+   * - P5
+     - The clock tree builder puts the 84 clock gates on a tree of their own, so the gated registers are
+       clocked 123 ps before the free ones at SS. Hold repair then adds 4,341 delay cells, and the pick
+       loop misses setup by 15 ps. Placement also leaves ``scan_en`` as one unbuffered net of 5,350 pins.
+     - serious
+     - Open: balance the gated branches against the free ones, and buffer ``scan_en`` in placement.
+     - run 004
