@@ -17,6 +17,11 @@ SPINE_PORTS = ("req_", "rsp_", "ring_", "core_", "scan_", "test_mode")
 PHY_PORTS = ("phy_",)
 GRID_HEIGHT_UM = 8.64
 GRID_WIDTH_UM = 0.432
+# M5 tracks of the kit's track plan, and the window for a macro pin column's left edge right of a track centre
+M5_TRACK_OFFSET_NM = 12
+M5_TRACK_PITCH_NM = 48
+PIN_PHASE_LOW_NM = 4
+PIN_PHASE_HIGH_NM = 20
 
 
 class Check:
@@ -210,6 +215,23 @@ def check_macros(check, block, settings, legal):
                 check.fail(f"{name} has its pins facing {other.getName()}")
             if near.xMax() > box.xMin() and near.xMin() < box.xMax() and overlap_y:
                 check.fail(f"{name} overlaps {other.getName()}")
+
+    # Pin access: each macro's M4 pin column keeps its centre near midway between two M5 tracks
+    # (24 nm wide at 12 + 48 k nm). With a track over the middle of the pins, run 004's detailed
+    # routing found no access point (DRT-0255).
+    nm = block.getDbUnitsPerMicron() / 1000.0
+    aligned = 0
+    for macro in macros:
+        columns = {iterm.getBBox().xMin() for iterm in macro.getITerms() if iterm.getSigType() == "SIGNAL"}
+        for left in sorted(columns):
+            phase = round(left / nm - M5_TRACK_OFFSET_NM) % M5_TRACK_PITCH_NM
+            if PIN_PHASE_LOW_NM <= phase <= PIN_PHASE_HIGH_NM:
+                aligned += 1
+            else:
+                check.fail(f"{macro.getName()} has a pin column {phase} nm right of an M5 track centre, "
+                           f"outside {PIN_PHASE_LOW_NM} to {PIN_PHASE_HIGH_NM} nm")
+    if aligned:
+        check.ok(f"{aligned} macro pin columns between M5 tracks")
 
     # Each slice's pair lies beneath that slice's pins
     for unit in ("u_write_queue", "u_read_fifo"):

@@ -51,6 +51,35 @@ set macro_height [dbu_to_um [$macro_master getHeight]]
 set band_y [expr {($north_y0 + $south_y1 - $macro_height) / 2}]
 set band_y [expr {$core_y0 + [snap_down [expr {$band_y - $core_y0}] $row_height]}]
 
+# The register file's pins are 24 nm squares on M4 in one column at its west edge. Where a vertical
+# M5 track (24 nm wide, at x = 12 + 48 k nm) runs over the middle of a pin, the router finds no
+# access point (DRT-0255): run 004 failed with pin centres 2 to 10 nm from a track centre and passed
+# with 14 to 24 nm. Each pin column of a pair, the west one of the R0 macro and the east one of the
+# MY macro, is kept within 8 nm of midway between two tracks. Steps of one site (54 nm) move the
+# columns by 6 nm against the tracks.
+set ::m5_track_offset_nm 12
+set ::m5_track_pitch_nm 48
+set ::macro_pin_width_nm 24
+set ::pin_phase_window {4 20}
+proc track_phase {x_um} {
+  set x_nm [expr {round($x_um * 1000)}]
+  return [expr {($x_nm - $::m5_track_offset_nm) % $::m5_track_pitch_nm}]
+}
+proc align_pin_columns {centre macro_width site_width} {
+  set pin_width [expr {$::macro_pin_width_nm / 1000.0}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8} {
+    set x [expr {$centre + $step * $site_width}]
+    set west_phase [track_phase [expr {$x - $macro_width}]]
+    set east_phase [track_phase [expr {$x + $macro_width - $pin_width}]]
+    lassign $::pin_phase_window low high
+    if {$west_phase >= $low && $west_phase <= $high && $east_phase >= $low && $east_phase <= $high} {
+      puts [format "Macro pair at %.3f um: pin left edges %d nm and %d nm right of an M5 track centre" $x $west_phase $east_phase]
+      return $x
+    }
+  }
+  error "floorplan.tcl: no site near $centre um puts both pin columns between M5 tracks"
+}
+
 # Pair the macros beneath each slice's pins, back to back with their pin edges facing out
 set block [ord::get_db_block]
 for {set slice 0} {$slice < 4} {incr slice} {
@@ -60,6 +89,7 @@ for {set slice 0} {$slice < 4} {incr slice} {
   set east [[[lindex [$last getBPins] 0] getBBox] xMax]
   set centre [dbu_to_um [expr {($west + $east) / 2}]]
   set centre [expr {$core_x0 + [snap_down [expr {$centre - $core_x0}] $site_width]}]
+  set centre [align_pin_columns $centre $macro_width $site_width]
   place_fixed [lindex $write_macros $slice] [expr {$centre - $macro_width}] $band_y R0
   place_fixed [lindex $read_macros $slice] $centre $band_y MY
 }

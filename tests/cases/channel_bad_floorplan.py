@@ -22,6 +22,14 @@ first.setLocation(target.xMin(), target.yMin())
 first.setPlacementStatus("FIRM")
 print(f"turned {first.getName()} onto {macros[1].getName()}")
 
+# Move the last macro 24 nm west, so that an M5 track runs over its pin column
+last = macros[-1]
+x, y = last.getLocation()
+last.setPlacementStatus("PLACED")
+last.setLocation(x - 24 * block.getDbUnitsPerMicron() // 1000, y)
+last.setPlacementStatus("FIRM")
+print(f"moved {last.getName()} 24 nm west")
+
 # Move core_clk to the PHY edge
 clock = block.findBTerm("core_clk")
 pin = clock.getBPins()[0]
