@@ -20,10 +20,12 @@ help:
 	@echo "  make channel-gpl         global placement, scan chains and the placement checks"
 	@echo "  make channel-place       repair, detailed placement and the timing report"
 	@echo "  make channel-check-test  shows that the checks fail on a bad layout and bad constraints"
-	@echo "  make channel-cts channel-route channel-final   clock tree, routing and GDS (detailed routing fails, run 004)"
+	@echo "  make channel-cts channel-route channel-final   clock tree, routing and GDS"
 	@echo "  make channel-clean       removes $(CHANNEL_BUILD)"
 	@echo "Partition views (LEF and Liberty per corner): make views"
 	@echo "Top level (ssc_top): make top-synth, top-floorplan, top-place, top-check, top-report, top-bumps"
+	@echo "  make top-cts top-route top-final   top clock tree, routing and GDS (needs the channel's GDS)"
+	@echo "Flat timing of both levels' final netlists and parasitics, at SS and FF: make flat-timing"
 	@echo "Protocol models (outside CI): make model"
 	@echo "Four-state reset check and channel scan shift check: make four-state scan-shift (and -bad)"
 	@echo "Continuous integration: make ci"
@@ -141,8 +143,9 @@ $(CHANNEL_PLACE_STAMP): | $(CHANNEL_CHECK_STAMP)
 	@grep -A40 "^Cells:" $(CHANNEL_LOGS)/channel_place_report.log | grep -v "^Startpoint"
 	$(call write_stamp,place,$(CHANNEL_PLACE_INPUTS))
 
-# Show that the checks catch a turned and overlapping macro, a pin on the wrong edge, a broken chain,
-# an open supply pin, a constraint that names nothing and an unconstrained output
+# Show that the checks catch a turned and overlapping macro, a macro pin column under an M5 track, a pin
+# on the wrong edge, a broken chain, an open supply pin, a constraint that names nothing and an
+# unconstrained output
 CHANNEL_BAD := $(CHANNEL_BUILD)/check_test
 channel-check-test: | $(CHANNEL_CHECK_STAMP)
 	@echo "== channel checks on a bad layout"
@@ -151,7 +154,8 @@ channel-check-test: | $(CHANNEL_CHECK_STAMP)
 		$(CHANNEL_RESULTS)/3_3_place_gp.odb $(CHANNEL_BAD)/bad.odb > $(CHANNEL_BAD)/make_bad.log 2>&1
 	! $(PYTHON) scripts/check_floorplan.py --stage global --config $(CHANNEL_CONFIG) \
 		--floorplan $(CHANNEL_RESULTS)/2_floorplan.odb --placed $(CHANNEL_BAD)/bad.odb > $(CHANNEL_BAD)/floorplan.log 2>&1
-	@for fault in "is turned" "overlaps" "core_clk is not on the north edge" "chain 0 breaks"; do \
+	@for fault in "is turned" "overlaps" "u_write_queue/u_slice3/u_macro has a pin column" "core_clk is not on the north edge" \
+		"chain 0 breaks"; do \
 		grep -q "^FAIL.*$$fault" $(CHANNEL_BAD)/floorplan.log || { echo "floorplan check missed: $$fault"; exit 1; }; \
 		echo "floorplan check caught: $$fault"; done
 	! $(call channel_run,flow/ssc_channel/check_stage.tcl,channel_check_bad,CHECK_ODB=$(abspath $(CHANNEL_BAD))/bad.odb \
@@ -162,12 +166,13 @@ channel-check-test: | $(CHANNEL_CHECK_STAMP)
 	! $(PYTHON) scripts/check_floorplan.py --stage global --config $(CHANNEL_CONFIG) \
 		--floorplan $(CHANNEL_BAD)/missing.odb --placed $(CHANNEL_BAD)/bad.odb > $(CHANNEL_BAD)/missing.log 2>&1
 	@grep -q "^FAIL: input .* is missing" $(CHANNEL_BAD)/missing.log && echo "floorplan check caught: missing input"
-	@echo "channel check test: 9 faults caught"
+	@echo "channel check test: 10 faults caught"
 
 channel-clean:
 	rm -rf $(CHANNEL_BUILD)
 
 include flow/ssc_channel/backend.mk
 include flow/ssc_top/ssc_top.mk
+include flow/flat/flat.mk
 include model/model.mk
 include scripts/checks.mk

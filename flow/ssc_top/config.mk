@@ -72,6 +72,7 @@ export TOP_FIRST_SPINE_CHAIN = 32
 export PLACE_DENSITY = 0.45
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
 
 # Clock tree, with timing repair after the SDC is read again against the built tree
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl

@@ -3,7 +3,31 @@
 # Count the port budgets from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Buffer the scan enable, which the functional mode holds at 0, so that placement left it unbuffered
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+# Report the tree before repair. The partitions' insertion delay comes from their timing views.
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+
+# Repair setup at both corners, then hold with the kit's hold buffers freed for this repair only
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_wns -max -digits 1
+report_tns -max -digits 1
+report_wns -min -digits 1
+report_tns -min -digits 1

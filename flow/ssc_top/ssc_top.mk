@@ -99,3 +99,49 @@ top-bumps: | $(TOP_FLOORPLAN_STAMP)
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+# The partition's GDS for the merge. Its register files have no layout in the kit.
+TOP_PARTITION_GDS ?= $(CHANNEL_RESULTS)/6_final.gds
+TOP_BACKEND_SCRIPTS := $(addprefix flow/ssc_top/,clock.tcl post_clock.tcl final_rc.tcl)
+TOP_BACKEND_SETTINGS := CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 \
+	ADDITIONAL_GDS=$(abspath $(TOP_PARTITION_GDS)) GDS_ALLOW_EMPTY=fakeregfile.*
+TOP_BACKEND_ORFS := $(TOP_ORFS) $(TOP_BACKEND_SETTINGS)
+
+TOP_CTS_HASH := $(call content_hash,$(TOP_BACKEND_SCRIPTS),$(TOP_PLACE_HASH) $(TOP_BACKEND_SETTINGS))
+TOP_ROUTE_HASH := $(call content_hash,,$(TOP_CTS_HASH))
+TOP_FINAL_HASH := $(call content_hash,,$(TOP_ROUTE_HASH))
+TOP_CTS_STAMP := $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
+TOP_ROUTE_STAMP := $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
+TOP_FINAL_STAMP := $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
+TOP_LOGS := $(TOP_WORK)/logs/asap7/ssc_top/base
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_CTS_STAMP)
+top-route: $(TOP_ROUTE_STAMP)
+top-final: $(TOP_FINAL_STAMP)
+
+$(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
+	@echo "== top clock tree and repair"
+	$(call top_timed,$(TOP_BACKEND_ORFS) do-cts,clock tree)
+	@grep -h "^Clock:\|^wns\|^tns" $(TOP_LOGS)/4_1_cts.log
+	$(call top_stamp,cts,$(TOP_BACKEND_SCRIPTS))
+
+$(TOP_ROUTE_STAMP): | $(TOP_CTS_STAMP)
+	@echo "== top routing"
+	$(call top_timed,$(TOP_BACKEND_ORFS) do-5_1_grt,global route)
+	@grep -A9 "GRT-0096" $(TOP_LOGS)/5_1_grt.log | tail -8
+	$(call top_timed,$(TOP_BACKEND_ORFS) do-5_2_route,detailed route)
+	$(call top_timed,$(TOP_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,filler cells)
+	$(call top_stamp,route,$(TOP_BACKEND_SCRIPTS))
+
+$(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
+	@echo "== top final database and GDS"
+	@test -s $(TOP_PARTITION_GDS) || { echo "Top: no partition GDS $(TOP_PARTITION_GDS)"; exit 1; }
+	$(call top_timed,$(TOP_BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,final report)
+	$(call top_timed,$(TOP_BACKEND_ORFS) do-gds,GDS)
+	@test -s $(TOP_RESULTS)/6_final.gds || { echo "Top: no GDS written"; exit 1; }
+	$(call top_stamp,final,$(TOP_BACKEND_SCRIPTS))
