@@ -61,9 +61,9 @@ flow_steps &
 flow_job=$!
 
 run_step channel-function signoff_check signoff/ssc_channel.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci-channel-function -j 10
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci-channel-function -j 10
 run_step top-function signoff_check signoff/ssc_top.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci-top-function -j 10
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci-top-function -j 10
 wait $flow_job
 
 # Hold each level's constraints to its limits
