@@ -28,6 +28,8 @@ help:
 	@echo "Flat timing of both levels' final netlists and parasitics, at SS and FF: make flat-timing"
 	@echo "Protocol models (outside CI): make model"
 	@echo "Four-state reset check and channel scan shift check: make four-state scan-shift (and -bad)"
+	@echo "Spine scan shift check of the placed top (outside CI, about 8 min): make scan-shift-top (and -bad)"
+	@echo "Whole sign-off runs, channel then top: make signoff (or signoff-channel, signoff-top)"
 	@echo "Continuous integration: make ci"
 
 # Continuous integration: the function checks at both levels, the channel through global placement
@@ -143,8 +145,8 @@ $(CHANNEL_PLACE_STAMP): | $(CHANNEL_CHECK_STAMP)
 	@grep -A40 "^Cells:" $(CHANNEL_LOGS)/channel_place_report.log | grep -v "^Startpoint"
 	$(call write_stamp,place,$(CHANNEL_PLACE_INPUTS))
 
-# Show that the checks catch a turned and overlapping macro, a macro pin column under an M5 track, a pin
-# on the wrong edge, a broken chain, an open supply pin, a constraint that names nothing and an
+# Show that the checks catch a turned and overlapping macro, macro pins under an M5 track or off the M4
+# tracks, a pin on the wrong edge, a broken chain, an open supply pin, a constraint that names nothing and an
 # unconstrained output
 CHANNEL_BAD := $(CHANNEL_BUILD)/check_test
 channel-check-test: | $(CHANNEL_CHECK_STAMP)
@@ -154,8 +156,8 @@ channel-check-test: | $(CHANNEL_CHECK_STAMP)
 		$(CHANNEL_RESULTS)/3_3_place_gp.odb $(CHANNEL_BAD)/bad.odb > $(CHANNEL_BAD)/make_bad.log 2>&1
 	! $(PYTHON) scripts/check_floorplan.py --stage global --config $(CHANNEL_CONFIG) \
 		--floorplan $(CHANNEL_RESULTS)/2_floorplan.odb --placed $(CHANNEL_BAD)/bad.odb > $(CHANNEL_BAD)/floorplan.log 2>&1
-	@for fault in "is turned" "overlaps" "u_write_queue/u_slice3/u_macro has a pin column" "core_clk is not on the north edge" \
-		"chain 0 breaks"; do \
+	@for fault in "is turned" "overlaps" "u_write_queue/u_slice3/u_macro has a pin column" \
+		"u_write_queue/u_slice2/u_macro has .* pins off the M4 tracks" "core_clk is not on the north edge" "chain 0 breaks"; do \
 		grep -q "^FAIL.*$$fault" $(CHANNEL_BAD)/floorplan.log || { echo "floorplan check missed: $$fault"; exit 1; }; \
 		echo "floorplan check caught: $$fault"; done
 	! $(call channel_run,flow/ssc_channel/check_stage.tcl,channel_check_bad,CHECK_ODB=$(abspath $(CHANNEL_BAD))/bad.odb \
@@ -166,7 +168,7 @@ channel-check-test: | $(CHANNEL_CHECK_STAMP)
 	! $(PYTHON) scripts/check_floorplan.py --stage global --config $(CHANNEL_CONFIG) \
 		--floorplan $(CHANNEL_BAD)/missing.odb --placed $(CHANNEL_BAD)/bad.odb > $(CHANNEL_BAD)/missing.log 2>&1
 	@grep -q "^FAIL: input .* is missing" $(CHANNEL_BAD)/missing.log && echo "floorplan check caught: missing input"
-	@echo "channel check test: 10 faults caught"
+	@echo "channel check test: 11 faults caught"
 
 channel-clean:
 	rm -rf $(CHANNEL_BUILD)
@@ -174,5 +176,21 @@ channel-clean:
 include flow/ssc_channel/backend.mk
 include flow/ssc_top/ssc_top.mk
 include flow/flat/flat.mk
+
+# Whole sign-off runs, channel first, since the top's levels check reads the channel's run.
+# The top is judged against the partition's views written from the final channel database.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-channel signoff-top views-final
+signoff: signoff-channel signoff-top
+
+signoff-channel: | $(CHANNEL_FINAL_STAMP)
+	signoff run signoff/ssc_channel.toml -j $(SIGNOFF_JOBS)
+
+views-final:
+	$(MAKE) --no-print-directory views VIEWS_STAGE=6_final
+
+signoff-top: | $(TOP_FINAL_STAMP)
+	$(MAKE) --no-print-directory views-final
+	signoff run signoff/ssc_top.toml -j $(SIGNOFF_JOBS)
 include model/model.mk
 include scripts/checks.mk

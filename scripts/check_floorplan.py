@@ -18,6 +18,8 @@ PHY_PORTS = ("phy_",)
 GRID_HEIGHT_UM = 8.64
 GRID_WIDTH_UM = 0.432
 # M5 tracks of the kit's track plan, and the window for a macro pin column's left edge right of a track centre
+M4_TRACK_OFFSET_NM = 12
+M4_TRACK_PITCH_NM = 48
 M5_TRACK_OFFSET_NM = 12
 M5_TRACK_PITCH_NM = 48
 PIN_PHASE_LOW_NM = 4
@@ -216,13 +218,19 @@ def check_macros(check, block, settings, legal):
             if near.xMax() > box.xMin() and near.xMin() < box.xMax() and overlap_y:
                 check.fail(f"{name} overlaps {other.getName()}")
 
-    # Pin access: each macro's M4 pin column keeps its centre near midway between two M5 tracks
-    # (24 nm wide at 12 + 48 k nm). With a track over the middle of the pins, run 004's detailed
-    # routing found no access point (DRT-0255).
+    # Pin access: each macro's M4 pins lie on M4 tracks (12 + 48 k nm), and each pin column keeps its
+    # centre near midway between two M5 tracks (24 nm wide at 12 + 48 k nm). With a track over the
+    # middle of the pins, run 004's detailed routing found no access point (DRT-0255), and with the pins
+    # 6 nm off the M4 tracks, run 005's stalled.
     nm = block.getDbUnitsPerMicron() / 1000.0
     aligned = 0
     for macro in macros:
-        columns = {iterm.getBBox().xMin() for iterm in macro.getITerms() if iterm.getSigType() == "SIGNAL"}
+        boxes = [iterm.getBBox() for iterm in macro.getITerms() if iterm.getSigType() == "SIGNAL"]
+        off_track = [box for box in boxes
+                     if round((box.yMin() + box.yMax()) / 2 / nm - M4_TRACK_OFFSET_NM) % M4_TRACK_PITCH_NM != 0]
+        if off_track:
+            check.fail(f"{macro.getName()} has {len(off_track)} pins off the M4 tracks")
+        columns = {box.xMin() for box in boxes}
         for left in sorted(columns):
             phase = round(left / nm - M5_TRACK_OFFSET_NM) % M5_TRACK_PITCH_NM
             if PIN_PHASE_LOW_NM <= phase <= PIN_PHASE_HIGH_NM:

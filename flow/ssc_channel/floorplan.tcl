@@ -51,6 +51,20 @@ set macro_height [dbu_to_um [$macro_master getHeight]]
 set band_y [expr {($north_y0 + $south_y1 - $macro_height) / 2}]
 set band_y [expr {$core_y0 + [snap_down [expr {$band_y - $core_y0}] $row_height]}]
 
+# Put the band on a row whose origin is a multiple of the M4 pitch. The pin centres lie 12 nm above
+# a multiple of 48 nm in the macro, as the M4 tracks do in the die, so the pins then sit on tracks.
+# Run 005 placed them 6 nm off, and detailed routing stalled at 14,500 M4 and M5 violations.
+set m4_pitch_nm 48
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+  set y [expr {$band_y + $step * $row_height}]
+  if {round($y * 1000) % $m4_pitch_nm == 0} {
+    set band_y $y
+    break
+  }
+}
+if {round($band_y * 1000) % $m4_pitch_nm != 0} { error "floorplan.tcl: no row near the band centre is on the M4 pitch" }
+puts [format "Macro band at %.3f um, on the M4 tracks" $band_y]
+
 # The register file's pins are 24 nm squares on M4 in one column at its west edge. Where a vertical
 # M5 track (24 nm wide, at x = 12 + 48 k nm) runs over the middle of a pin, the router finds no
 # access point (DRT-0255): run 004 failed with pin centres 2 to 10 nm from a track centre and passed

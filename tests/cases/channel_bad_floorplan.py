@@ -30,6 +30,14 @@ last.setLocation(x - 24 * block.getDbUnitsPerMicron() // 1000, y)
 last.setPlacementStatus("FIRM")
 print(f"moved {last.getName()} 24 nm west")
 
+# Move the macro before it 6 nm north, off the M4 tracks
+shifted = macros[-2]
+x, y = shifted.getLocation()
+shifted.setPlacementStatus("PLACED")
+shifted.setLocation(x, y + 6 * block.getDbUnitsPerMicron() // 1000)
+shifted.setPlacementStatus("FIRM")
+print(f"moved {shifted.getName()} 6 nm north")
+
 # Move core_clk to the PHY edge
 clock = block.findBTerm("core_clk")
 pin = clock.getBPins()[0]
