@@ -140,9 +140,11 @@ whose cover has not run yet says so.
        setup by 43.7 ps after global routing. The review's R9 assumed 73 ps of latency and 360 ps of
        setup slack.
      - serious
-     - Open: a short dedicated capture tree along the PHY strip, or a receive budget derived from the
-       measured tree.
-     - run 004
+     - Open. The HB4xp67 cells are weak, and with their own slew a chain of three took 364 ps at SS for
+       about 120 ps at FF (run 005, ``phy_rd_valid``). Repairing the input paths first with plain
+       buffers needed 4,127 BUFx2 for 557 endpoints and was not kept. What remains is a short capture
+       tree along the PHY strip, or a receive budget derived from the measured tree.
+     - runs 004 and 005
    * - P4
      - An M5 track passes through the 24 nm M4 pins of three register files, and detailed routing stops
        on pin access (DRT-0255).
@@ -151,9 +153,15 @@ whose cover has not run yet says so.
        by 18 nm and 12 nm let the first routing iteration finish.
      - run 004
    * - P5
-     - The clock tree builder puts the 84 clock gates on a tree of their own, so the gated registers are
-       clocked 123 ps before the free ones at SS. Hold repair then adds 4,341 delay cells, and the pick
-       loop misses setup by 15 ps. Placement also leaves ``scan_en`` as one unbuffered net of 5,350 pins.
+     - The clock tree builder puts the 84 clock gates on a tree of their own. The hold check then sees
+       the scheduler's entry registers clocked 123 ps before the free pick registers at SS, hold repair
+       adds 4,341 delay cells, and the pick loop misses setup by 15 ps. Placement also leaves
+       ``scan_en`` as one unbuffered net of 5,350 pins.
      - serious
-     - Open: balance the gated branches against the free ones, and buffer ``scan_en`` in placement.
-     - run 004
+     - Open. ``scan_en`` is buffered after the tree (207 buffers). Measured by group on run 004's tree,
+       the registers behind each core clock gate are only 23 to 35 ps ahead of the free registers'
+       mean (260 ps at SS), and the extremes come from the spread inside each tree (free registers
+       240 to 300 ps). A buffer ahead of each early gate, and moving gates and register-file clock
+       pins to other tree nets, made setup worse (-33 to -62 ps) and was not kept. The tree itself
+       needs tighter clusters.
+     - runs 004 and 005

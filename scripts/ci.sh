@@ -51,7 +51,7 @@ signoff_check() {
 flow_steps() {
   run_step channel-flow make --no-print-directory channel-gpl channel-check-test channel-place NUM_CORES=4
   if [ "$(cat build/ci/channel-flow.status)" = 0 ]; then
-    run_step top-synth make --no-print-directory top-synth NUM_CORES=4
+    run_step top-synth make --no-print-directory top-synth VIEWS_STAGE=3_place NUM_CORES=4
   else
     echo "the channel flow failed, so the top was not synthesized" > build/ci/top-synth.log
     echo 1 > build/ci/top-synth.status

@@ -1,7 +1,7 @@
 # Partition hand-off views
 
 VIEWS_BUILD ?= build/views
-VIEWS_STAGE ?= 3_place
+VIEWS_STAGE ?= 6_final
 VIEWS_ODB ?= $(CHANNEL_RESULTS)/$(VIEWS_STAGE).odb
 VIEWS_SPEF ?= $(if $(filter 6_final,$(VIEWS_STAGE)),$(CHANNEL_RESULTS)/6_final.spef)
 VIEWS_CLOCK_TREE := $(if $(filter 4_cts 5_% 6_%,$(VIEWS_STAGE)),1,0)
@@ -39,7 +39,10 @@ endef
 
 views: $(VIEWS_STAMP)
 
-$(VIEWS_STAMP):
+# The channel stage that writes the database
+VIEWS_SOURCE_STAMP := $(if $(filter 6_%,$(VIEWS_STAGE)),$(CHANNEL_FINAL_STAMP),$(if $(filter 5_%,$(VIEWS_STAGE)),$(CHANNEL_ROUTE_STAMP),$(if $(filter 4_%,$(VIEWS_STAGE)),$(CHANNEL_CTS_STAMP),$(CHANNEL_PLACE_STAMP))))
+
+$(VIEWS_STAMP): | $(VIEWS_SOURCE_STAMP)
 	@test -f $(VIEWS_ODB) || { echo "Views: no partition database $(VIEWS_ODB)"; exit 1; }
 	@mkdir -p $(VIEWS_BUILD)/logs $(VIEWS_BUILD)/stamps
 	@echo "== channel views from $(VIEWS_ODB)"
