@@ -18,7 +18,7 @@ VIEWS_TYPICAL_LIB := $(VIEWS_BUILD)/ssc_channel_typical.lib
 VIEWS_FAST_LIB := $(VIEWS_BUILD)/ssc_channel_fast.lib
 VIEWS_SDC := $(VIEWS_BUILD)/ssc_channel.views.sdc
 
-VIEWS_INPUTS := flow/views/views.tcl flow/views/views.mk constraints/ssc_channel.func.sdc $(VIEWS_ODB) $(VIEWS_SPEF)
+VIEWS_INPUTS := flow/views/views.tcl flow/views/views.mk constraints/ssc_channel.func.sdc $(wildcard $(VIEWS_ODB) $(VIEWS_SPEF))
 VIEWS_HASH := $(call content_hash,$(VIEWS_INPUTS),$(VIEWS_STAGE) $(VIEWS_CLOCK_TREE))
 VIEWS_STAMP := $(VIEWS_BUILD)/stamps/views-$(VIEWS_HASH)
 
