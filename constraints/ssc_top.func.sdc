@@ -105,10 +105,13 @@ set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_reference -max 500 [get_ports ring_rst_n]
 set_input_delay {*}$ring_reference -min 0 [get_ports ring_rst_n]
 
-# The raw resets are asynchronous and are sampled as data by two-flop synchronizers, so only their delay is bounded
-set raw_resets [get_ports {core_rst_n ring_rst_n phy*_rx_rst_n}]
+# Each receive reset is asynchronous and is sampled as data by two-flop synchronizers on both clocks
+# of its partition, so only its delay is bounded. The core and ring resets are sampled only by their
+# own clock's synchronizer, so their budgets above time them, and an exception there would count the
+# clock's mean arrival into its bound.
+set raw_resets [get_ports {phy*_rx_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $raw_resets
-# The raw resets have no hold relation to any clock
+# The receive resets have no hold relation to any clock
 set_false_path -hold -from $raw_resets
 
 # The spine's core_ready level enters the ring domain through a two-flop synchronizer in the ring hub,
