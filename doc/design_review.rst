@@ -165,3 +165,27 @@ whose cover has not run yet says so.
        pins to other tree nets, made setup worse (-33 to -62 ps) and was not kept. The tree itself
        needs tighter clusters.
      - runs 004 and 005
+   * - P6
+     - From a random start, the spine's reset synchronizer output is itself random for its first two
+       edges, so the response crossbar's overflow assertion, which checks whenever ``rst_n`` is high,
+       fires at the first edge on random buffer state. The gate-level runs of the sign-off command
+       fail on it from every start but one.
+     - moderate
+     - The testbench holds the design's assertions off (``$assertoff``) from time 0 until its first
+       core reset has been held for 12 edges, when it also starts judging the ports. Every gate-level
+       run then passes from every start on run 007's netlists.
+     - run 007 sign-off (gatesim), then ``signoff run ... --only bench,gatesim``
+   * - P7
+     - The channel's static drop is 1.47% on VDD and 1.33% on VSS against 0.6%, worst at
+       ``u_read_fifo/u_slice0/u_macro``, fed over the 11 M6 supply pin shapes of the abstract.
+     - serious
+     - Open: more M6 supply pins and straps over the register files, and the drop recomputed with the
+       top's M7 straps as the sources.
+     - run 007 sign-off (ir)
+   * - P8
+     - Clock slew at the registers reaches 107.8 ps at TT against 60 ps, at 180 of the 5,350 clock pins
+       (``u_ingress/line_write_data[15]``).
+     - serious
+     - Open: smaller sink clusters or a slew target for the tree builder, then the leaf buffers
+       resized.
+     - run 007 sign-off (clocks)

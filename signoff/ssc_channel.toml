@@ -26,6 +26,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_fifo.write_gray", "u_read_fifo.write_pointer[6]", "u_response.core_ready", "u_response.rx_stopped",
+        "u_ring_node.acknowledge", "u_ring_node.busy_status", "u_ring_node.request", "u_trainer.train_failed",
+        "u_trainer.trained"]
+reason = "two-flop synchronizers on the receive write pointer in Gray code (synthesis shares its top bit with the binary pointer), the response unit's ready and receive-stop levels, the ring handshake and the training status levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["phy_rx_rst_n"]
+modes = ["func"]
+reason = "the raw receive reset, synchronized into the receive and the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_update", "u_ring_node.hold_train", "u_ring_node.hold_lane_fetch", "u_ring_node.hold_lane",
+        "u_ring_node.hold_settle", "u_ring_node.hold_lines", "u_ring_node.hold_seed"]
+reason = "ring command fields held in the ring domain while the request is high, loaded by the core domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.fetch_data"]
+reason = "the core's answer is held from the acknowledge until the request falls, and the ring domain reads it only after the synchronized acknowledge"
+
 # Partition port budgets, derived in the floorplan document
 [[timing.port]]
 name = "*"

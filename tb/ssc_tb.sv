@@ -319,6 +319,12 @@ module ssc_tb;
   int ring_reset_age = -1;
   int ring_core_reset_age = -1;
 
+  // Hold the design's own assertions off until the first core reset has acted. From a random start,
+  // the synchronized resets are themselves random for their first edges.
+  initial begin
+    $assertoff;
+  end
+
   initial begin
     for (int index = 0; index < 4; index++) begin
       req_valid[index] = 1'b0;
@@ -380,6 +386,7 @@ module ssc_tb;
     if (!judging && core_reset_age == 12) begin
       judging = 1'b1;
       phy_judging = 1'b1;
+      $asserton;
     end
 
     for (int port = 0; port < 4; port++) begin
