@@ -109,7 +109,7 @@ partition's Liberty view gives the insertion delay of its own tree on its ``core
 partition's ``core_clk`` pin is therefore reached earlier than the spine's registers by the partition's
 insertion delay, and the spine's and the partitions' registers see the same edge. This is what keeps
 PHY transmit setup and the hold of the spine-to-partition paths inside their budgets. Flat timing of
-both levels confirms the balance.
+both levels (``make flat-timing``) shows how well it holds, and the status below gives its result.
 
 ``ring_clk`` enters on the west edge and has a tree of its own to the ring hub and the four partitions.
 Each ``phyN_rx_clk`` enters directly over its partition's ``phy_rx_clk`` pin and drives it through one

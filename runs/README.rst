@@ -61,3 +61,23 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - failed
      - 10,608
+   * - 005
+     - ``ssc_channel``, pin columns between M5 tracks
+     - detailed route stalled (timing at the clock tree)
+     - 29,086
+     - -14.1
+     - -14.1
+     - -10.6
+     - 0
+     - 14,512
+     - 10,608
+   * - 007
+     - ``ssc_channel``, pins on M4 tracks
+     - GDS, whole sign-off run
+     - 30,237
+     - -49.5
+     - -2,694.5
+     - 9.3
+     - 0
+     - 0
+     - 10,608

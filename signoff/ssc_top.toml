@@ -26,6 +26,18 @@ sdc = ["constraints/ssc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ssc_top.shift.sdc"]
 
+# Clock-domain crossings of the spine. Those inside the partitions are judged at their own level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_hub.core_ready"]
+reason = "the spine's core drain level, synchronized into the ring domain by two flops in the ring hub"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw core and ring resets, each sampled by the two-flop reset synchronizer of its own clock"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
