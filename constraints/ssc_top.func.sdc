@@ -102,7 +102,7 @@ set_output_delay {*}$ring_reference -min 0 [get_ports [dict get $scan_outputs ri
 # Resets: core_rst_n and ring_rst_n enter the spine's synchronizers, each receive reset enters its partition's
 set_input_delay {*}$core_reference -max 500 [get_ports core_rst_n]
 set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_reference -max 500 [get_ports ring_rst_n]
+set_input_delay {*}$ring_reference -max 1600 [get_ports ring_rst_n]
 set_input_delay {*}$ring_reference -min 0 [get_ports ring_rst_n]
 
 # Each receive reset is asynchronous and is sampled as data by two-flop synchronizers on both clocks

@@ -1,14 +1,12 @@
 Run 007: channel routed to GDS
 ==============================
 
-.. image:: images/channel_final.png
-   :width: 100%
-
 The macro band now sits on a row whose origin is a multiple of the M4 pitch (17.280 um), so the
 register files' pins lie on M4 tracks, and the pin columns stay between M5 tracks as in run 005. The
 channel was rebuilt from the floorplan with ``make channel-gpl channel-check-test channel-place
 channel-cts channel-route channel-final`` at 8 threads, and the partition views were written from the
-final database with ``make views``. The picture shows the final database.
+final database with ``make views``. Run 008 rebuilt it from the clock tree with two more buffering
+steps, and its record shows the layout, which looks the same at this scale.
 
 Detailed routing converged in seven iterations, against 14,500 violations left after three in run 005:
 
