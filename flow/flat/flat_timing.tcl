@@ -29,6 +29,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Restate each partition's own crossing exceptions, which the top's constraints leave out because
+# the partition is a timing view there. Inside a partition, the Gray write pointer and receive reset
+# state cross from its receive clock into core_clk, and the ring handshake crosses between ring_clk
+# and core_clk, each through two-flop synchronizers.
+foreach channel {0 1 2 3} {
+  # Asynchronous receive to core crossing of partition u_ch$channel, bounded as at its own level
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks phy${channel}_rx_clk] -to [get_clocks core_clk]
+  # No hold relation across that crossing
+  set_false_path -hold -from [get_clocks phy${channel}_rx_clk] -to [get_clocks core_clk]
+}
+# Asynchronous ring to core crossing inside the partitions, bounded as at their own level
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# No hold relation across that crossing
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
 set cells [llength [get_cells -hierarchical *]]
 puts "Flat: $cells leaf and hierarchical cells"
 
