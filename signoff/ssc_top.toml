@@ -38,6 +38,13 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "raw core and ring resets, each sampled by the two-flop reset synchronizer of its own clock"
 
+[[crossing]]
+scheme = "other"
+from = ["phy0_rx_rst_n", "phy1_rx_rst_n", "phy2_rx_rst_n", "phy3_rx_rst_n"]
+to = ["u_ch0.phy_rx_rst_n", "u_ch1.phy_rx_rst_n", "u_ch2.phy_rx_rst_n", "u_ch3.phy_rx_rst_n"]
+modes = ["func"]
+reason = "each raw receive reset goes through a port buffer to its partition's pin, and the partition's own two reset synchronizers, judged at its level, sample it"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
