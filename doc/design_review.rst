@@ -189,3 +189,26 @@ whose cover has not run yet says so.
      - Open: smaller sink clusters or a slew target for the tree builder, then the leaf buffers
        resized.
      - run 007 sign-off (clocks)
+   * - P9
+     - The top's tree puts the spine's 56 clock gates and the partitions' clock pins on one macro tree.
+       The spine's registers are clocked from 211.9 ps to 529.8 ps at SS, the latest behind the
+       response crossbar's slot gates, and the partitions' registers at about 409 ps, so R7's balance
+       to the partitions' registers is not met. Hold repair at the top had 13,240 endpoints.
+     - serious
+     - Open: the slot gates' branches balanced against the free registers (as P5), and the partitions'
+       pins reached earlier by their insertion delay.
+     - run 006
+   * - P10
+     - The top of run 006 was built against the partition's clock-tree views to start early, and
+       sign-off's macro check finds the abstract's obstructions changed in the final views.
+     - moderate
+     - Open: build the top against the final views, which ``make`` now does by default.
+     - run 006 sign-off (macros)
+   * - P11
+     - The 32 nets around the spine's 16 scan port buffers, whose instance names held brackets
+       (``scan_out[39]_port_buffer``), have no parasitics in sign-off's extraction, and its power and
+       drop analysis stop because the parasitics name an instance that the netlist escapes differently.
+     - moderate
+     - The buffers and nets are now named without brackets (``scan_out_39_port_buffer``); not yet
+       rebuilt.
+     - run 006 sign-off (parasitics, power, ir)

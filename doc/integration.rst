@@ -252,30 +252,32 @@ What you provide
 Status
 ------
 
-The figures on this page come from ``make views top-place top-check top-report`` on the partition's
-first placed database. Its views have estimated wire parasitics and no clock tree, so the top's slack is
-an estimate with ideal clocks. The register file model is typical only, which also makes the figures
-that depend on it estimates.
+The block has been routed to GDS once (top run 006, with the partition of run 008), and the
+sign-off command has been run on both levels. It is not signed off, and the open items are listed in
+the repository's ``signoff/pending``. The figures that matter most for integration are below, at SS
+for setup and at the corner named for hold.
 
 .. list-table::
    :header-rows: 1
 
-   * - Result at placement (slow corner, 5% OCV)
+   * - Result
      - Value
-   * - Top-level cells, without partitions and taps
-     - 45,721 (8,634 um2)
-   * - Worst setup slack
-     - +94.3 ps
-   * - Total negative setup slack
-     - 0 ps
-   * - Worst hold slack, ideal clocks
-     - +32.6 ps
-   * - Stage checks (constraints, partition sites, supplies, legal placement)
-     - passed
+   * - Top-level cells, without partitions, taps and fillers
+     - 63,460 (10,825 um2)
+   * - Worst setup slack, top level with the partition's views
+     - -62.3 ps, inside the response crossbar
+   * - Worst hold slack, top level with the partition's views
+     - -36.9 ps at SS, on spine scan inputs
+   * - Worst setup slack, flat
+     - -62.3 ps
+   * - Worst hold slack, flat
+     - -31.7 ps at SS, -21.4 ps at FF
+   * - Partition setup, at its own level
+     - -51.6 ps on the receive capture registers
+   * - Partition static IR drop
+     - 1.47% against its 0.6% budget
 
-The worst path runs from a fabric port's head register through the request crossbar's grant to the
-data register of channel 1. The PHY outputs have 132 ps of slack and the partitions' response outputs
-about 450 ps. The placer's routability estimate for the spine was 1.19, so the first global route
-should be watched.
-
-The clock tree, routing, IR drop and flat timing have not been run at the top level yet.
+The partitions' registers are not yet balanced with the spine's. After the clock tree of run 006, the
+tree reaches each partition's ``core_clk`` pin at 210.8 ps and the spine's registers from 211.9 ps to 529.8 ps, so the partitions'
+registers, about 200 ps inside, fall in the middle of the spine's spread. Until that and the items
+in ``signoff/pending`` are closed, treat the block's timing as preliminary.

@@ -507,7 +507,9 @@ Cell counts
 
 The plan's estimates left out boundary registers, port buffers, repeaters and hold cells (R8). The
 table compares them with the first synthesis and with placement at ``QUEUE_DEPTH`` 16 (runs 002 and
-003). Hold cells come with the clock trees, which have not been built yet.
+003). The routed partition has 30,105 cells (run 008), of which about 4,000 are hold cells and 527
+clock buffers, and the routed top 63,460 cells of its own (run 006), so the whole block has about
+184,000 cells against the 103,000 planned.
 
 =========================  ==========  ==========  ==========
 Unit                       Estimate    Synthesis   Placed

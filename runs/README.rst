@@ -71,6 +71,16 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 14,512
      - 10,608
+   * - 006
+     - ``ssc_top``, channel views of runs 005 and 008
+     - GDS, whole sign-off run
+     - 63,460
+     - -62.3
+     - -555.7
+     - -36.1
+     - 0
+     - 0
+     - 83,645
    * - 007
      - ``ssc_channel``, pins on M4 tracks
      - GDS, whole sign-off run
@@ -78,6 +88,16 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - -49.5
      - -2,694.5
      - 9.3
+     - 0
+     - 0
+     - 10,608
+   * - 008
+     - ``ssc_channel``, test_mode and scan outputs buffered
+     - GDS, whole sign-off run
+     - 30,105
+     - -51.6
+     - -2,682.0
+     - 7.8
      - 0
      - 0
      - 10,608
