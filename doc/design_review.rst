@@ -200,10 +200,12 @@ whose cover has not run yet says so.
      - run 006
    * - P10
      - The top of run 006 was built against the partition's clock-tree views to start early, and
-       sign-off's macro check finds the abstract's obstructions changed in the final views.
+       sign-off's macro check finds the abstract's obstructions changed in the final views. Its
+       routing check also finds four VSS rails on M2 touching the final abstract's obstruction at the
+       partitions' inner edges (for example at 88.983 um, 164.165 um beside ``u_ch0``).
      - moderate
      - Open: build the top against the final views, which ``make`` now does by default.
-     - run 006 sign-off (macros)
+     - run 006 sign-off (macros, routing)
    * - P11
      - The 32 nets around the spine's 16 scan port buffers, whose instance names held brackets
        (``scan_out[39]_port_buffer``), have no parasitics in sign-off's extraction, and its power and

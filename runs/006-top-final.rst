@@ -55,8 +55,43 @@ Hold at FF after the tree      -11.5 ps
 Routing                        no overflow, no detailed routing violation
 =============================  ==================================================================
 
-The sign-off run on this layout, and flat timing of it with run 008's channel, are in the README's
-results and in ``signoff/pending``.
+Sign-off and flat timing
+------------------------
+
+``signoff run signoff/ssc_top.toml`` at commit 7a2ecf7 took 48 minutes at 8 jobs, most of it in DRC,
+which ran on 173 of the die's 864 windows. It passed 19 checks, among them DRC, LVS, gatesim from every
+start, equivalence, RTL, bench, coverage and mutants, and failed 11:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.062319 ns, u_response_xbar/g_buffer[3].read_slot[1]$_SDFFE_PN0P_/QN to
+        u_response_xbar/g_centre_data[2].data_q[177]$_DFF_P_/D; 93 of 33588 endpoints miss
+   fail hold/func/SS: -0.036904 ns, scan_in[34] to u_request_xbar/g_data[1].data_q[136]$_DFF_P_/SI
+   fail port_skew/func/SS/core_clk: 0.070093 ns (at most 0.05); 259 of 3531 port registers over
+   fail SS: 32 of 67291 loaded nets have no or partial parasitics: net15100, scan_out[39]_port, ...
+   error run: the parasitics do not fit the layout (instance scan_out\[39\]_port_buffer:A not found)
+   fail shorts: 4 shorts: VSS to the obstruction of u_ch0 on M2 at 88.983 164.165 um, ...
+
+The rest are the receive resets' crossing entry (written since), the abstract that changed under the
+top (P10), ``test_mode`` unbuffered at this level, the channel's own failing run, and the record.
+
+``make flat-timing`` read this layout's netlist and SPEF with run 008's for each partition copy, one
+corner a session, in about three minutes each. Its first version left out the partitions' own
+crossing exceptions and reported hold down to -163 ps on the Gray pointer synchronizers, and now
+restates them. The result, in ps:
+
+=======  =========  ========  =========  ==========
+Corner   Setup WNS  TNS       Hold WNS   Hold TNS
+=======  =========  ========  =========  ==========
+SS       -62.3      -6,897.7  -31.7      -377.9
+FF       177.0      0.0       -21.4      -304.5
+=======  =========  ========  =========  ==========
+
+At SS, 316 failing setup endpoints lie in the partitions on paths from the spine (75 to 82 a copy)
+and 22 inside the spine, against the 93 endpoints that the top's sign-off run finds with the
+partition's views. Hold
+fails on 49 paths from ``u_ch1`` into the spine at SS, and at FF on 23 inside the spine, 22 from
+``u_ch1`` and 15 into ``u_ch0``.
 
 Run times: synthesis 92 s, floorplan 96 s, global placement 397 s, repair and detailed placement
 148 s, clock tree 475 s, global route 2,162 s, detailed route 7,331 s and filler 20 s, at 7 threads
