@@ -197,3 +197,33 @@ proc connect_chain {order in_port out_port} {
     }
   }
 }
+
+# Put a BUFx2 between each scan output port and a flop that drives it directly. The buffer is made in
+# odb, because insert_buffer crashed in the name uniquifier of the hierarchical netlist.
+proc buffer_scan_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_master [[$driver getInst] getMaster]
+    if {[regexp {^BUF} [$driver_master getName]] || [$driver_master isBlock]} continue
+
+    set name "scan_out_buffer_[regsub -all {[^0-9]} [$bterm getName] {}]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set flop_net [odb::dbNet_create $block "${name}_in"]
+    foreach iterm [$net getITerms] { $iterm connect $flop_net }
+    [$buffer findITerm A] connect $flop_net
+    [$buffer findITerm Y] connect $net
+    set pin_box [$bterm getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "Scan: [$bterm getName] buffered"
+    incr buffered
+  }
+  global_connect
+  return $buffered
+}

@@ -64,27 +64,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Buffer each scan output that the last flop of its chain drives directly. The buffer is made in odb,
-# because insert_buffer crashes on a net of this hierarchical netlist.
-set block [ord::get_db_block]
-set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-  set name "scan_out_buffer_[regsub -all {[^0-9]} [$bterm getName] {}]"
-  set buffer [odb::dbInst_create $block $scan_buffer $name]
-  set flop_net [odb::dbNet_create $block "${name}_in"]
-  foreach iterm [$net getITerms] { $iterm connect $flop_net }
-  [$buffer findITerm A] connect $flop_net
-  [$buffer findITerm Y] connect $net
-  set pin_box [$bterm getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "Scan: [$bterm getName] buffered"
-}
-global_connect
+# Buffer each scan output that the last flop of its chain drives directly
+source $::env(PROJECT_FLOW_LIB)/scan.tcl
+buffer_scan_outputs
 estimate_parasitics -placement
 
 # Report the tree before repair
