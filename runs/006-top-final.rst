@@ -97,6 +97,8 @@ Run times: synthesis 92 s, floorplan 96 s, global placement 397 s, repair and de
 148 s, clock tree 475 s, global route 2,162 s, detailed route 7,331 s and filler 20 s, at 7 threads
 while other runs shared the machine.
 
-Not met or not run here: the top was not built from the final channel views (the sign-off run's macro
-check finds the abstract's obstructions changed), ``test_mode`` was not buffered at this level yet,
-and the spine's scan chains were not shifted on this placement.
+``make scan-shift-top`` traced and shifted the eight spine chains of this placement (15,563 flops,
+lengths 2,198 to 2,199 on core_clk and 172 on ring_clk) and passed.
+
+Not met here: the top was not built from the final channel views (the sign-off run's macro check finds
+the abstract's obstructions changed), and ``test_mode`` was not buffered at this level yet.
