@@ -10,23 +10,39 @@ its spine pins down to its PHY pins.
 Size
 ----
 
-The height is 60.48 um, seven steps of 8.64 um. That step is the least common multiple of the row
-height (0.27 um) and the M2, M4 and M6 track pitches, so a copy mirrored in MX stays on the top's rows
-and tracks. The width is a whole number of 0.432 um steps (the site width, 0.054 um, and the M3 and M5
-pitches), so that copies side by side stay on the top's vertical tracks too.
+The partition is 163.296 um wide and 64.8 um high (2.52:1, 10,582 um2). The width follows from the
+height and the starting utilization of 54%, and the height is the one that brings the outline nearest
+2.5:1 on the grid below.
 
-The width follows from the first synthesis. ``flow/ssc_channel/setup.tcl`` adds up the cell area,
-counting every flop at the size of its scan twin (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1),
-adds the eight macros (8.36 um by 28 um, 1,873 um2 in all) and divides by 54% of the core height. The
-core sits 1.08 um inside the die on every side (four rows, twenty sites). The flow prints the result:
+Every partition pin is on M3, a vertical layer, at one of the two long edges, and the top routes over
+the partitions only on M7. Mirroring in MX keeps each pin's x position and swaps the two long edges, so
+the pins stay on the top's vertical tracks whatever the height. The supply pins are the horizontal M6
+straps, which the top reaches through M7 vias anywhere along their length, so their position after
+mirroring puts no step on the height either. The height therefore needs only a whole number of row
+pairs (0.54 um), so that both long edges carry the same rail in either orientation. The macro band's
+alignment to the M4 tracks is found inside the partition (see Layout) and does not depend on the height.
+
+On the row-pair grid, 64.8 um (120 pairs) gives 2.52:1 at 54% utilization and 65.34 um gives 2.48:1,
+which is as near. 64.8 um is taken because it is also a multiple of the 2.16 um step on which the top
+places the partitions' origins, so both long edges of every copy lie on that step. The grid of 8.64 um
+of the first outline is not needed: it also kept M6 on the top's tracks, but the top routes no M6 over
+a partition.
+
+The width is a whole number of 0.432 um steps (the site width, 0.054 um, and the M3 and M5 pitches), so
+that copies side by side stay on the top's vertical tracks too. It follows from the first synthesis.
+``flow/ssc_channel/setup.tcl`` adds up the cell area, counting every flop at the size of its scan twin
+(SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), adds the eight macros (8.36 um by 28 um,
+1,873 um2 in all) and divides by 54% of the core height. The core sits 1.08 um inside the die on every
+side (four rows, twenty sites). The flow prints the result (run 009):
 
 .. code-block:: text
 
    Channel size: 5350 flops, cells 3575.9 um2 with scan, macros 1872.6 um2
-   Channel size: 175.392 x 60.480 um, starting utilization 53.9%
+   Channel size: 163.296 x 64.800 um, starting utilization 54.0%
 
 You can pin the width with ``CHANNEL_WIDTH_UM`` in ``flow/ssc_channel/config.mk`` once the top's
-floorplan depends on it. The floorplan check holds the starting utilization to 54% within two points.
+floorplan depends on it. The floorplan check holds the starting utilization to 54% within two points,
+the height to the 2.16 um step, the aspect ratio to 2.2 to 2.8 and the area to 10,800 um2.
 
 Layout
 ------
@@ -44,7 +60,7 @@ Each strip is sized for half fill, counting a port buffer for every register and
 four hold delay cells for every receive register (about 1,000 cells). The receive inputs need those
 at the fast corner, because their budget counts from the ``phy_rx_clk`` pin and the receive clock tree
 inside the block delays the capture clock. With 651 spine registers and 550 PHY registers, the spine
-strip is 13 rows (3.51 um) deep and the PHY strip 15 rows (4.05 um).
+strip is 14 rows (3.78 um) deep and the PHY strip 16 rows (4.32 um) in run 009.
 
 The flow finds the strip members by tracing each port through buffers and inverters to its register,
 and adds the port and repair buffers on those paths to the strip before detailed placement.
@@ -52,8 +68,9 @@ and adds the port and repair buffers on those paths to the strip before detailed
 Each slice has its write-data macro (``u_write_queue``) and its read-return macro (``u_read_fifo``) side
 by side in the macro band, centred beneath the slice's pins. The macro's pins are all on one long edge,
 so the pair stands back to back: the write-queue macro in R0 with its pins facing west and the
-read-return macro in MY with its pins facing east. Each slice's pins take 33.4 um of the edge, so
-between two pairs lies a column of logic about 17 um wide that both macros' pins face. Every macro has
+read-return macro in MY with its pins facing east. Each slice's pins take 31.1 um of the edge, so
+between two pairs lies a column of logic about 14.4 um wide (10.4 um clear of the halos) that both
+macros' pins face, about 200 signal pins on each side. Every macro has
 a 2 um halo, in which the rows are cut. The flow finds the macros by master (``fakeregfile_64x64``) and
 unit, and takes them in name order, slice 0 at the west end.
 
@@ -87,10 +104,53 @@ crosses only the 5 um channel between them.
 Power grid
 ----------
 
-``VDD`` and ``VSS`` run as M1 and M2 rails on every row, with M5 straps (0.12 um wide) and M6 straps
-(0.288 um wide) at a 5.4 um pitch. The M6 straps are the block's supply pins, which the top reaches
-through M7 vias. Each macro's M4 supply bars connect to the M5 straps that cross it. Signals route on
-M2 to M6.
+The grid is sized from the current. At the workload the partition draws 68.4 mW (sign-off power of run
+008), which is about 98 mA on each rail at 0.7 V. The eight register files draw most of it: 56.3 mW in
+the same sign-off run (82%), about 10 mA each. The
+partition's share of the drop is 0.6% (4.2 mV on each rail), so the register files' supply pins, not the
+rows, set the grid.
+
+=========  =========  ==========  =====================================================================
+Layer      Width      Pitch       Role
+=========  =========  ==========  =====================================================================
+M1, M2     0.018 um   0.54 um     rails on every row
+M5         0.12 um    2.7 um      vertical straps, one of each rail per pitch, 0.072 um apart, joined
+                                  to the rails at every row and to the register files' M4 bars at
+                                  every crossing
+M6         0.288 um   2.7 um      horizontal straps, one of each rail per pitch, 0.096 um apart; every
+                                  strap is a supply pin along its whole length
+=========  =========  ==========  =====================================================================
+
+A register file has 18 M4 bars of each rail across its 8.36 um width. At a 2.7 um pitch three M5 straps
+of each rail cross every register file, which gives 54 vias to each rail's bars, against 18 to 36 at the
+5.4 um pitch of run 008. The M6 pins lie 2.7 um apart, so each of the top's M7 straps (10.8 um pitch) lands on 23 or 24 pins of its
+rail. With the wide-metal spacing, each pair of straps blocks about 10 of the 56 M5 tracks (18%) and 13
+of the 42 M6 tracks (31%) in every 2.7 um. Run 008's global route used 7.8% of M5 and 14.7% of M6.
+
+Run 008's grid (both straps at 5.4 um) dropped 1.47% on ``VDD`` and 1.33% on ``VSS`` in sign-off, worst at
+``u_read_fifo/u_slice0/u_macro``. Before run 009, the grid was compared on run 008's clock-tree database
+with OpenROAD's ``analyze_power_grid``, vectorless (activity 0.2), with the sources on every M6 shape. The
+estimate put 71% of the power in the register files against 82% in sign-off, so its drops are about a
+quarter low. It serves the comparison only:
+
+===============================  ===============  ================  ===============
+Grid                             Register files   Cells (99th pct)  Worst cell
+===============================  ===============  ================  ===============
+M5 and M6 at 5.4 um (run 008)    8.1 mV           2.6 mV            6.9 mV
+M5 and M6 at 2.7 um              3.1 mV           1.0 mV            8.2 mV
+M5 at 5.4 um with M5 at 1.08 um  3.4 mV           2.5 mV            12.1 mV
+over the register files
+===============================  ===============  ================  ===============
+
+The worst cells of the second grid sit in one spot near x = 162 um. That spot was not examined further;
+the grid there was rebuilt over placed cells, which the flow never does. Scaled to sign-off's share, the
+register files' 3.1 mV becomes about 3.9 mV against the 4.2 mV limit, so the margin is thin. Run 009
+takes the 2.7 um grid, and its sign-off drop is in its run record.
+
+The partition's own drop is judged with every M6 pin as an ideal source. At the top the M6 pins are fed
+only where an M7 strap crosses them, every 10.8 um, so the drop along the M6 pins between two straps
+(1 to 3 mV by hand) is counted by neither analysis unless the top's reads the partitions' grids. This is
+an open point of the split between the levels.
 
 Scan chains
 -----------
@@ -138,7 +198,7 @@ Spine side
 
 Every spine port is registered on both sides of the boundary. The spine keeps a partition's boundary
 registers (the request crossbar's output register and the six-entry response buffer) in a band at most
-10 um deep along the partition's edge, each within one slice width (33.4 um) of its pin, so the longest
+10 um deep along the partition's edge, each within one slice width (31.1 um) of its pin, so the longest
 span from a spine register to a pin is about 44 um. The budget uses 60 um, which also covers a wider
 partition.
 

@@ -15,7 +15,9 @@ except ImportError:
 
 SPINE_PORTS = ("req_", "rsp_", "ring_", "core_", "scan_", "test_mode")
 PHY_PORTS = ("phy_",)
-GRID_HEIGHT_UM = 8.64
+GRID_HEIGHT_UM = 2.16
+ASPECT_RANGE = (2.2, 2.8)
+MAX_AREA_UM2 = 10800.0
 GRID_WIDTH_UM = 0.432
 # M5 tracks of the kit's track plan, and the window for a macro pin column's left edge right of a track centre
 M4_TRACK_OFFSET_NM = 12
@@ -155,6 +157,11 @@ def check_size(check, block, settings):
     steps = height / GRID_HEIGHT_UM
     check.expect(abs(steps - round(steps)) < 1e-6, f"height is {round(steps)} steps of {GRID_HEIGHT_UM} um",
                  f"height {height:.3f} um is not a multiple of {GRID_HEIGHT_UM} um")
+    aspect = width / height
+    check.expect(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], f"aspect ratio {aspect:.2f}",
+                 f"aspect ratio {aspect:.2f} outside {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    check.expect(width * height <= MAX_AREA_UM2, f"area {width * height:.0f} um2",
+                 f"area {width * height:.0f} um2 over {MAX_AREA_UM2:.0f} um2")
     steps = width / GRID_WIDTH_UM
     check.expect(abs(steps - round(steps)) < 1e-6, f"width is {round(steps)} steps of {GRID_WIDTH_UM} um",
                  f"width {width:.3f} um is not a multiple of {GRID_WIDTH_UM} um")

@@ -33,3 +33,14 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+# Outline at RTL freeze: 54% starting utilization of the frozen design, about 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 10800
+
+[[goal]]
+figure = "aspect_ratio"
+value = "width_um / height_um"
+min = 2.2
+max = 2.8

@@ -93,3 +93,8 @@ max = 8
 [[goal]]
 figure = "bench_rd_to_rsp_cycles"
 max = 12
+
+# Outline at RTL freeze: four partitions, the spine strip and channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 84000

@@ -122,10 +122,20 @@ proc chain_order {registers} {
     lassign $entry x y inst
     lappend up [list [expr {$y / $band}] $x $inst]
   }
-  set order {}
+  set serpentine {}
   foreach entry [concat [lsort -integer -index 0 [lsort -integer -index 1 $down]] [lsort -integer -index 0 [lsort -integer -index 1 $up]]] {
-    lappend order [lindex $entry 2]
+    lappend serpentine [lindex $entry 2]
   }
+
+  # Keep the registers of one clock net together, in the order in which the path first meets each net.
+  # A link from a gated register to a free one crosses the gate's skew and needs hold cells, so run 009's
+  # first tree, whose chains changed net at most links, put 2,986 of its 10,254 hold cells on scan links.
+  set groups [dict create]
+  foreach inst $serpentine {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order {}
+  dict for {net members} $groups { lappend order {*}$members }
   return $order
 }
 

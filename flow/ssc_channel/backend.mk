@@ -1,13 +1,18 @@
 # Channel partition clock tree, routing and GDS
 
-CHANNEL_BACKEND_SCRIPTS := $(addprefix flow/ssc_channel/,cts.tcl post_cts.tcl timing.tcl)
+CHANNEL_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/eco.tcl $(addprefix flow/ssc_channel/,cts.tcl post_cts.tcl timing.tcl)
 CHANNEL_CTS_TCL := $(abspath flow/ssc_channel/cts.tcl)
 CHANNEL_POST_CTS_TCL := $(abspath flow/ssc_channel/post_cts.tcl)
 
 # Hold is repaired to 15 ps above zero, because the flat top reads a partition's hold a few ps
 # worse than the partition alone. The register files stay on the register tree (see cts.tcl).
+# Slew and load are repaired with 20% and 10% to spare, so that the scan enable and test mode trees
+# stay clear of the 320 ps limit once extracted (run 008 missed it by 0.15 ps on test_mode).
+# -balance_levels is obsolete in this OpenROAD (CTS-0132) and has no effect; it stays only so that run
+# 009's tree stage is rebuilt from the same settings.
+CHANNEL_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12f_ASAP7_75t_L
 CHANNEL_BACKEND_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 PRE_CTS_TCL=$(CHANNEL_CTS_TCL) POST_CTS_TCL=$(CHANNEL_POST_CTS_TCL) \
-	CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=15
+	CTS_ARGS="$(CHANNEL_CTS_ARGS)" HOLD_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10
 CHANNEL_BACKEND_ORFS := $(CHANNEL_ORFS) $(CHANNEL_BACKEND_SETTINGS)
 
 CHANNEL_CTS_HASH := $(call content_hash,$(CHANNEL_BACKEND_SCRIPTS),$(CHANNEL_PLACE_HASH) $(CHANNEL_BACKEND_SETTINGS))
@@ -56,13 +61,18 @@ $(CHANNEL_CTS_STAMP): | $(CHANNEL_PLACE_STAMP)
 	$(call channel_timing,$(CHANNEL_RESULTS)/4_cts.odb,fast,FF,placement)
 	$(call write_stamp,cts,$(CHANNEL_BACKEND_SCRIPTS))
 
-# Global route with repair, detailed route and filler cells
+# Global route with repair, detailed route and filler cells, then the ECO on the routed database for
+# the last hold, slew and load misses at the extracted wires (5 ps of hold margin)
 $(CHANNEL_ROUTE_STAMP): | $(CHANNEL_CTS_STAMP)
 	@echo "== channel routing"
 	$(call channel_timed,$(CHANNEL_BACKEND_ORFS) do-5_1_grt,global route)
 	@grep -A9 "GRT-0096" $(CHANNEL_LOGS)/5_1_grt.log | tail -8
 	$(call channel_timed,$(CHANNEL_BACKEND_ORFS) do-5_2_route,detailed route)
 	$(call channel_timed,$(CHANNEL_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,filler cells)
+	$(call channel_timed,$(CHANNEL_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_HOLD_MARGIN=5 > /dev/null,routed ECO)
+	@grep -h "^ECO\|^worst slack" $(CHANNEL_LOGS)/5_4_eco.log
+	@grep -q "^ECO: done" $(CHANNEL_LOGS)/5_4_eco.log
 	$(call channel_timing,$(CHANNEL_RESULTS)/5_route.odb,slow,SS,extraction)
 	$(call channel_timing,$(CHANNEL_RESULTS)/5_route.odb,fast,FF,extraction)
 	$(call write_stamp,route,$(CHANNEL_BACKEND_SCRIPTS))

@@ -35,8 +35,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export CHANNEL_HEIGHT_UM = 60.48
+export CHANNEL_HEIGHT_UM = 64.8
 export CHANNEL_UTILIZATION = 0.54
+# Pinned at the width that 54% gave in run 009, since the top's floorplan depends on it
+export CHANNEL_WIDTH_UM = 163.296
 export CHANNEL_CORE_MARGIN_UM = 1.08
 export CHANNEL_PIN_LAYER = M3
 export PRE_FLOORPLAN_TCL = $(CHANNEL_FLOW)/setup.tcl

@@ -21,3 +21,27 @@ puts "Clock: [llength $::channel_macro_clocks] register file clock pins taken of
 if {[llength $::channel_macro_clocks] != 16} {
   error "cts.tcl: expected the 16 clock pins of 8 register files, found [llength $::channel_macro_clocks]"
 }
+
+# Cluster the register sinks so that no leaf spans more than 30 um. Run 008 let the builder cluster by
+# the buffer's load limit, and leaves of up to 50 um reached 118 ps of slew at TT.
+set_cts_config -sink_clustering_size 16 -sink_clustering_max_diameter 30
+
+# Take the receive capture registers and their clock gate off the tree. post_cts.tcl gives them a tree of
+# their own from the phy_rx_clk pin: the gate at the pin, one driver and a leaf buffer for every 32
+# registers along the PHY strip (review item P3).
+set block [ord::get_db_block]
+set capture_gate [$block findInst u_read_fifo/u_capture_gate/u_icg]
+if {$capture_gate eq "NULL"} { error "cts.tcl: no receive capture clock gate" }
+set capture_net [[$capture_gate findITerm GCLK] getNet]
+set ::channel_capture_registers {}
+foreach iterm [$capture_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} continue
+  lappend ::channel_capture_registers [$iterm getInst]
+  $iterm disconnect
+}
+[$capture_gate findITerm CLK] disconnect
+set rx_box [[lindex [[$block findBTerm phy_rx_clk] getBPins] 0] getBBox]
+set ::channel_capture_x [expr {([$rx_box xMin] + [$rx_box xMax]) / 2}]
+$capture_gate setLocation [expr {$::channel_capture_x - [[$capture_gate getMaster] getWidth] / 2}] \
+  [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 6.0]}]
+puts "Clock: [llength $::channel_capture_registers] receive capture registers and their gate taken off the tree"

@@ -52,6 +52,48 @@ foreach entry $::channel_macro_clocks {
     [expr {[ord::dbu_to_microns $best_distance]}]]
 }
 
+# Build the receive capture tree: the gate on the phy_rx_clk pin's own net, one driver beside it and a
+# leaf buffer for every 32 registers in x order, each at the middle of its registers
+set block [ord::get_db_block]
+set capture_gate [$block findInst u_read_fifo/u_capture_gate/u_icg]
+[$capture_gate findITerm CLK] connect [[$block findBTerm phy_rx_clk] getNet]
+set gate_box [$capture_gate getBBox]
+set capture_net [[$capture_gate findITerm GCLK] getNet]
+set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] capture_clk_driver]
+$driver setLocation [$gate_box xMax] [$gate_box yMin]
+$driver setPlacementStatus PLACED
+[$driver findITerm A] connect $capture_net
+set trunk [odb::dbNet_create $block capture_clk_trunk]
+$trunk setSigType CLOCK
+[$driver findITerm Y] connect $trunk
+
+set ordered {}
+foreach inst $::channel_capture_registers {
+  set box [$inst getBBox]
+  lappend ordered [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+}
+set ordered [lsort -integer -index 0 $ordered]
+set leaf_count [expr {([llength $ordered] + 31) / 32}]
+for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
+  set group [lrange $ordered [expr {32 * $leaf}] [expr {32 * $leaf + 31}]]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    incr sum_x [lindex $entry 0]
+    incr sum_y [lindex $entry 1]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] capture_clk_leaf_$leaf]
+  $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $trunk
+  set net [odb::dbNet_create $block capture_clk_leaf_$leaf]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach entry $group { [[lindex $entry 2] findITerm CLK] connect $net }
+}
+global_connect
+puts "Clock: receive capture tree of $leaf_count leaves for [llength $ordered] registers"
+
 # Count the port budgets from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(CHANNEL_SDC)
@@ -77,10 +119,12 @@ report_clock_latency -digits 1
 # Repair setup at both corners
 repair_timing_helper -setup
 
-# Free the kit's hold buffers for hold repair only. A receive input needs about 100 ps at FF,
-# which is three HB4xp67 cells against eight BUFx2, and the repair is left to choose among them.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-repair_timing_helper -hold
+# Free the kit's hold buffers in LVT and SLVT for hold repair only. Each ps of hold that they add at
+# FF costs 1.75 to 1.9 ps at SS, against 2.1 for the RVT ones that run 008 used (HB4xp67: 54 ps at FF
+# and 114 ps at SS with 1.5 fF), which cost the receive inputs their setup slack.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL */HB3xp67_ASAP7_75t_SL */HB4xp67_ASAP7_75t_SL}]
+repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Legalize with port buffers kept in their edge strips

@@ -21,3 +21,24 @@ set root [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
 puts [format "Clock: core_clk root %s at %.2f %.2f um drives %d pins" [$root getName] $root_x $root_y \
   [expr {[llength [[[$root findITerm Y] getNet] getITerms]] - 1}]]
 
+
+# Take the partitions' core_clk pins off the tree. Each gets its own feed from the root after the
+# tree is built (post_clock.tcl), timed so that the registers inside reach the spine's mean.
+source $::env(PROJECT_FLOW_LIB)/clock.tcl
+set ::top_partition_clocks {}
+foreach entry [detach_clock_pins {u_ch0 u_ch1 u_ch2 u_ch3}] {
+  lassign $entry inst_name pin_name net_name
+  if {$pin_name eq "core_clk"} {
+    lappend ::top_partition_clocks $entry
+  } else {
+    [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] connect [[ord::get_db_block] findNet $net_name]
+  }
+}
+if {[llength $::top_partition_clocks] != 4} {
+  error "clock.tcl: expected the core_clk pins of four partitions, found [llength $::top_partition_clocks]"
+}
+puts "Clock: [llength $::top_partition_clocks] partition core_clk pins taken off the tree"
+
+# Cluster the register sinks as in the partition, and move each spine clock gate beside its registers
+set_cts_config -sink_clustering_size 12 -sink_clustering_max_diameter 24
+puts "Clock: [place_clock_gates] clock gates moved beside their registers"

@@ -3,7 +3,7 @@
 source $::env(PROJECT_FLOW_LIB)/floorplan.tcl
 
 set row_height 0.27
-set y_grid 8.64
+set y_grid 2.16
 set x_grid 0.432
 
 # Find the four partitions

@@ -6,6 +6,70 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Feed each partition's core_clk pin from the root, so that the registers inside the partition reach the
+# spine registers' mean arrival at SS. The partition's own insertion delay is the midpoint of the clock
+# tree paths in its slow view. A feed starts with one buffer at the root and one beside the pin, and
+# gains a buffer beside the pin until it arrives within 10 ps of its target.
+set view [open $::env(TOP_VIEWS)/ssc_channel_slow.lib]
+set view_text [read $view]
+close $view
+if {![regexp {pin\("core_clk"\).*?min_clock_tree_path;.*?values\("([0-9.]+)"\).*?max_clock_tree_path;.*?values\("([0-9.]+)"\)} \
+    $view_text -> min_path max_path]} {
+  error "post_clock.tcl: no clock tree paths on core_clk in the partition's slow view"
+}
+set partition_delay [expr {($min_path + $max_path) / 2}]
+set spine_mean [mean_clock_arrival core_clk slow]
+set feed_target [expr {$spine_mean - $partition_delay}]
+puts [format "Clock: spine registers at %.1f ps at SS, partition insertion %.1f ps, feed target %.1f ps" \
+  $spine_mean $partition_delay $feed_target]
+
+set block [ord::get_db_block]
+set root [$block findInst core_clk_root]
+set root_net [[$root findITerm Y] getNet]
+set root_box [$root getBBox]
+
+proc add_clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc pin_arrival {pin_name corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {![dict exists $times core_clk $corner]} { error "post_clock.tcl: no core_clk arrival at $pin_name" }
+  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+foreach entry $::top_partition_clocks {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set part_box [[$block findInst $inst_name] getBBox]
+  set outside [expr {[ord::microns_to_dbu 1.5]}]
+  set pin_y [expr {[$pin_box yMin] > ([$part_box yMin] + [$part_box yMax]) / 2 ? [$part_box yMax] + $outside : [$part_box yMin] - $outside}]
+  set net [add_clock_buffer ${inst_name}_clock_feed BUFx16f_ASAP7_75t_L [$root_box xMin] [$root_box yMin] $root_net]
+  set net [add_clock_buffer ${inst_name}_clock_drive_0 BUFx16f_ASAP7_75t_L $pin_x $pin_y $net]
+  $iterm connect $net
+  estimate_parasitics -placement
+  set stages 2
+  while {[pin_arrival $inst_name/$pin_name slow] < $feed_target - 10 && $stages < 10} {
+    $iterm disconnect
+    set net [add_clock_buffer ${inst_name}_clock_drive_[expr {$stages - 1}] BUFx8_ASAP7_75t_L $pin_x $pin_y $net]
+    $iterm connect $net
+    estimate_parasitics -placement
+    incr stages
+  }
+  puts [format "Clock: %s/%s fed through %d buffers, at %.1f ps at SS and %.1f ps at FF" $inst_name $pin_name \
+    $stages [pin_arrival $inst_name/$pin_name slow] [pin_arrival $inst_name/$pin_name fast]]
+}
+
 # Buffer the scan enable and the test mode, which the functional mode holds at 0, so that placement
 # left them unbuffered
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -24,8 +88,14 @@ report_clock_latency -digits 1
 
 # Repair setup at both corners, then hold with the kit's hold buffers freed for this repair only
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL */HB3xp67_ASAP7_75t_SL */HB4xp67_ASAP7_75t_SL}]
+
+# Repair hold with the scan enable free, so that the shift paths from the scan inputs and between
+# flops are repaired too. Run 006 held scan_en at 0 here and missed hold on the scan inputs by 36.9 ps.
+unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
+set_case_analysis 0 [get_ports scan_en]
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 detailed_placement

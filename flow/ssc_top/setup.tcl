@@ -3,9 +3,10 @@
 source $::env(PROJECT_FLOW_LIB)/floorplan.tcl
 
 set row_height 0.27
-# Partition origins sit on the 8.64 um grid in y and the 0.432 um grid in x, the common steps of
-# the rows, the sites and the M2 to M6 tracks, so that the mirrored copies keep every pin on track.
-set y_grid 8.64
+# Partition origins sit on the 2.16 um grid in y (two rows and the M2 and M4 tracks) and the 0.432 um
+# grid in x (the sites and the M3 and M5 tracks). Every partition pin is on M3 at a long edge, so the
+# mirrored copies keep every pin on track.
+set y_grid 2.16
 set x_grid 0.432
 
 # Find the partition and its size

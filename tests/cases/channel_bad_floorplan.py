@@ -65,4 +65,9 @@ for inst in block.getInsts():
         print(f"opened VDD of {inst.getName()}")
         break
 
+# Make the die taller, off the height grid, too square and too large
+die = block.getDieArea()
+block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMin() + 76 * block.getDbUnitsPerMicron()))
+print("made the die 76 um high")
+
 odb.write_db(database, sys.argv[2])
