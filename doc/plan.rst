@@ -536,6 +536,154 @@ there. At 32 it placed 37,805 cells (run 001). The training engine's 128 lanes o
 the spine's buffers, whose depths the counted loops set, are the main reasons that both levels are
 above their estimates.
 
+Cell accounting
+---------------
+
+``make cell-accounting`` counts the cells of both levels at four points of a run: synthesis
+(``1_synth.odb``), placement (``3_place.odb``), clock tree (``4_cts.odb``) and routing (``6_final.odb``).
+It sorts them by master and by the names that the flow gives the cells it adds, and it fails on any
+cell that no rule covers. Cells are counted as the sign-off counts them, without taps, fill, decap and
+macros. You name the results folders of the runs with ``FIGURES_CHANNEL`` and ``FIGURES_TOP``, and the
+tables are written to ``build/figures/cell_accounting.rst``.
+
+==================  ===========================================================================
+Kind                Recognized by
+==================  ===========================================================================
+registers           a sequential master other than a clock gate
+logic               a synthesis name such as ``_1234_``, inverters included
+ties                a TIEHI or TIELO master
+synthesis buffers   a buffer with a synthesis name (the floorplan step removes them)
+port buffers        ``input*``, ``output*``, ``*_port_buffer`` and ``scan_out_buffer_*``
+repair buffers      ``place*``, ``wire*``, ``load_slew*``, ``max_cap*``, ``max_length*``,
+                    ``rebuffer*`` and ``split*``
+clock buffers       ``clkbuf*``, ``clkload*``, ``delaybuf*``, ``core_clk_root``, and every other
+                    buffer or inverter on a clock net
+clock gates         an ICG master
+hold cells          ``hold*``
+==================  ===========================================================================
+
+The tables below are of channel run 008 and top run 006, read from the saved databases of those two
+runs. The partition's counts are for one copy.
+
+=================  =========  ======  ======  ======
+``ssc_channel``    Synthesis  Placed  Tree    Routed
+=================  =========  ======  ======  ======
+registers          5,350      5,350   5,350   5,350
+logic              15,989     15,989  15,989  15,989
+ties               10         514     514     514
+synthesis buffers  2,137      0       0       0
+port buffers       0          1,194   1,198   1,198
+repair buffers     0          737     947     951
+clock buffers      0          0       799     799
+clock gates        84         84      84      84
+hold cells         0          0       4,237   5,220
+cells              23,570     23,868  29,118  30,105
+taps               0          1,752   1,752   1,752
+fill and decap     0          0       0       33,117
+=================  =========  ======  ======  ======
+
+=================  =========  ======  ======  ======
+``ssc_top``        Synthesis  Placed  Tree    Routed
+=================  =========  ======  ======  ======
+registers          15,563     15,563  15,563  15,563
+logic              21,342     21,342  21,342  21,342
+ties               3          4       4       4
+synthesis buffers  2,866      0       0       0
+port buffers       0          4,498   4,498   4,498
+repair buffers     0          4,706   5,947   5,980
+clock buffers      0          0       2,211   2,211
+clock gates        56         56      56      56
+hold cells         0          0       11,004  13,806
+cells              39,830     46,169  60,625  63,460
+taps               0          3,714   3,714   3,714
+fill and decap     0          0       0       152,079
+=================  =========  ======  ======  ======
+
+Against the plan
+~~~~~~~~~~~~~~~~
+
+The routed block has 183,880 cells against the 103,000 planned. The table splits each level into the
+function that synthesis makes (registers, logic and clock gates) and the cells that the flow adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 14 10 10 16
+
+   * - Level
+     - Plan
+     - Registers, logic, clock gates
+     - Port and repair buffers, ties
+     - Clock buffers
+     - Hold cells
+     - Placed, routed
+   * - ``ssc_channel``, one copy
+     - 22,000
+     - 21,423
+     - 2,663
+     - 799
+     - 5,220
+     - 23,868, 30,105
+   * - ``ssc_top``, own cells
+     - 15,000
+     - 36,961
+     - 10,482
+     - 2,211
+     - 13,806
+     - 46,169, 63,460
+   * - block, four partitions and the top
+     - 103,000
+     - 122,653
+     - 21,134
+     - 5,407
+     - 34,686
+     - 141,641, 183,880
+
+Note that the unit rows of the cell counts table add up to more than its totals: 24,400 for the
+partition with the 3,400 planned for its buffers, and 17,500 for the spine's four units against the
+top's 15,000.
+
+The partition's function is on plan. Its registers, logic and clock gates come to 21,423 cells against
+21,000 for its units, although the training engine is more than twice its estimate and the scheduler
+about half of its own (see the cell counts table). The partition is over because of what the flow
+adds: 8,682 cells routed against the 3,400 planned for port buffers and hold cells. Of these, 5,220 are
+hold cells, 799 clock buffers and inverters, which the plan has no row for, and 512 are TIEHI cells that
+hold the register files' write-mask pins (64 on each macro).
+
+The top's function is 36,961 cells, more than twice the 17,500 of its units. The loop-sized buffers set
+it. The response crossbar has 7,604 registers, most of them in its 24 entries of 268 bits (six for each
+channel, from the response loop), and each fabric port has 1,648 registers in its request and response
+buffers (run 003 gives the derivation). Run 003 therefore put the top at about 46,000 cells as placed,
+which run 006 meets at placement (46,169). The clock tree and the repairs after it add 17,291 more.
+
+Hold cells are the largest part of the excess, 34,686 in the block. ``make cell-accounting`` traces each
+hold cell through hold, port and repair buffers to the pins that it delays, and back to where the path
+starts:
+
+=================================================  =========  ======
+Hold cells in front of                             Partition  Top
+=================================================  =========  ======
+scan inputs, from the previous flop of the chain   2,313      11,630
+scan inputs, from a scan port                      10         7
+data inputs, from input ports                      1,652      743
+data inputs, from the partitions' outputs          0          741
+data inputs, from logic                            14         30
+register file or partition pins                    465        4
+logic, whose endpoints the trace does not follow   764        651
+output ports                                       2          0
+all                                                5,220      13,806
+=================================================  =========  ======
+
+Most of them sit on scan links, where a flop's QN drives the next flop's SI with no logic between. The
+functional constraints hold ``scan_en`` at 0, but the hold check at SI stays, so the repair sees those
+links too. With the figures of the floorplan description (25 ps clock to QN and 3 ps hold at FF) and the
+8 ps hold uncertainty, a bare link has about 14 ps of hold slack before skew. The hold repair works to a
+margin of 15 ps in the partition and 10 ps at the top, so in the partition a link gets a hold cell
+whenever its capture flop is not clocked early, and at the top whenever it is clocked more than about
+4 ps late. Of the partition's hold cells from input ports, 1,325 are behind ``phy_rd_data``, against the
+1,000 or so that the floorplan description reserves room for in the PHY strip, and 286 behind
+``req_data``. At the top, 743 are behind the fabric ports' request data and 741 between the partitions'
+response outputs and the spine's response buffers.
+
 Protocol models
 ---------------
 
