@@ -5,7 +5,9 @@ The architecture plan was reviewed against the requirements before design work b
 had no part in it. Each finding below was shown with a concrete failing case and fixed in the plan. The
 specification was then read against the requirements a second time, and the cases that held are listed
 as S1 to S5. Findings that the project made itself while counting its own loops and budgets are P1
-onwards. The last column names the testbench run, model or flow run that covers each finding. A finding
+onwards. The floorplan of the outline at RTL freeze (the partition at 163.296 um by 64.8 um, the 2.7 um
+supply grid and the top that follows) was read once more by a reviewer with no part in it, and its
+findings are F1 to F9. The last column names the testbench run, model or flow run that covers each finding. A finding
 whose cover has not run yet says so.
 
 .. list-table::
@@ -214,3 +216,74 @@ whose cover has not run yet says so.
      - The buffers and nets are now named without brackets (``scan_out_39_port_buffer``); not yet
        rebuilt.
      - run 006 sign-off (parasitics, power, ir)
+   * - P12
+     - Two survivors of the top's mutants check (28 of 30). Mutant 6 makes ``hold_update`` of a channel's
+       ring node toggle on every ring edge after a request, but the core reads it within three core
+       cycles of the request edge, before the next ring edge at every accepted ratio (4 to 15 core
+       cycles per ring cycle). Only a ring clock faster than about 345 MHz would show it. Mutant 20 holds
+       ``next_line`` bit 5 at 0, and at ``QUEUE_DEPTH`` 16 no line above 15 is ever chosen.
+     - minor
+     - The interface description now states the accepted ring ratios and why lines above 15 are never
+       chosen. The bench's ``ring`` run repeats its test at 14.29 core cycles per ring cycle with a
+       drifting phase, which does not catch mutant 6 either. Both stay listed survivors with their
+       reasons, since the sign-off command cannot declare a mutant equivalent and its own proof does not
+       finish on the top. Neither the design nor the draw was changed.
+     - bench run ``ring`` (second pass), top mutants check (28 of 30, control 20 of 20)
+   * - F1
+     - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
+       reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged
+       and the partition can never pass.
+     - serious
+     - Open: the limit is in the locked file, which the project does not edit. The item stands in
+       ``signoff/pending`` with the measured 2.52:1, and the floorplan check holds the ratio to 2.2 to
+       2.8 meanwhile.
+     - floorplan check in ``make channel-gpl`` (run 009), bad-layout test ``make channel-check-test``
+   * - F2
+     - The grid's derivation used a vectorless share of the register files' power (71%) where sign-off
+       gives 82%, which leaves the estimated 3.1 mV drop at about 3.9 mV against 4.2 mV. The drop along
+       the M6 pins between the top's M7 straps (every 10.8 um) is counted at neither level.
+     - moderate
+     - The derivation now uses sign-off's share and says the margin is thin. The drop between the top's
+       straps is an open point of the split between the levels.
+     - run 009 sign-off (ir); the top's share is open
+   * - F3
+     - The new checks of the height grid, the aspect ratio and the area were never seen to fail.
+     - moderate
+     - The bad layout of the check test also makes the die 76 um high, and the test now requires all
+       three failures (14 faults in all).
+     - ``make channel-check-test`` (in CI)
+   * - F4
+     - The integration notes, the plan, the README and the review row R11 still give the old outline,
+       die, spine height and strip depths.
+     - moderate
+     - Updated from runs 009 and 010.
+     - runs 009 and 010
+   * - F5
+     - The height's derivation gave the M2 and M4 pitches as reasons. M2 follows the rows, and the macro
+       band finds its M4 alignment inside the partition, so only row pairs are needed.
+     - minor
+     - The derivation now rests on row pairs, and 64.8 um on the 2.16 um step of the top's origins.
+     - document only
+   * - F6
+     - The layout section still gave the strips of the old outline (13 and 15 rows) and slices of
+       33.4 um; run 009 has 14 and 16 rows, slices of 31.1 um and logic columns of 14.4 um between pairs.
+     - minor
+     - Updated. The congestion at the logic columns is judged in run 009's global route.
+     - run 009 (global route)
+   * - F7
+     - The track share of the straps counted metal only. With the wide-metal spacing the straps block
+       about 18% of the M5 tracks and 31% of the M6 tracks.
+     - minor
+     - Corrected in the floorplan document.
+     - run 009 (global route overflow)
+   * - F8
+     - The 2.16 um step left the spine 1.2% above the wiring height it needs, against 3.5% before.
+     - minor
+     - The top's setup keeps 3% of the wiring height in hand before it snaps the spine to the step.
+     - run 010 (global route overflow)
+   * - F9
+     - The document gave 24 M6 pins of each rail where the database has 23 of ``VDD`` and 24 of ``VSS``,
+       and the width, on which the top's floorplan depends, was not pinned.
+     - minor
+     - Corrected, and ``CHANNEL_WIDTH_UM`` is pinned at 163.296 um.
+     - run 009

@@ -146,7 +146,7 @@ Port                   Width  Direction    Meaning
 =====================  =====  ===========  ======================================================
 ``core_clk``           1      in           1.0 GHz
 ``core_rst_n``         1      in           core reset, asynchronous assertion and release
-``ring_clk``           1      in           250 MHz
+``ring_clk``           1      in           250 MHz at most, asynchronous (see below)
 ``ring_rst_n``         1      in           ring reset, asynchronous
 ``phyN_rx_clk``        1      in           PHY N's returned clock, 1.0 GHz
 ``phyN_rx_rst_n``      1      in           PHY N's receive reset, asynchronous, low for at least
@@ -159,6 +159,17 @@ Port                   Width  Direction    Meaning
 
 Scan chains 0 to 31 run through the partitions (chains 8N to 8N+7 through ``u_chN``), and 32 to 39
 through the spine. In functional mode ``test_mode`` and ``scan_en`` are held low.
+
+``ring_clk`` has no fixed relation to ``core_clk``. The design accepts any phase and any ratio from 4 to
+15 ``core_clk`` cycles per ``ring_clk`` cycle, which is 250 MHz down to 66.7 MHz with ``core_clk`` at
+1.0 GHz. The fast end is the period at which the ring domain and the ring ports are timed. The slow end
+comes from ``STATUS``. Its busy bit clears 16 core cycles after the trained and failed bits take their
+final values, and each bit crosses through its own synchronizer, which can take a new value one ring
+cycle late. A ring cycle of at most 15 core cycles leaves one core cycle for the synchronizers'
+sampling window, so a read that sees busy clear also sees the final trained and failed bits. The other
+crossings need no ratio. Commands for the core logic cross by a four-phase handshake whose held fields
+do not change until the acknowledge has returned, and ``core_ready`` stays low for at least 64 core
+cycles after a core reset, which is more than four ring cycles at the slow end.
 
 Ring registers
 --------------
@@ -245,6 +256,16 @@ A ring frame has the fields ``valid``, ``response`` (0 for a command, 1 for a re
 it holds a request credit, and the channel sends a response only while it holds a response credit. The
 spine starts with no request credits after a core reset and receives ``QUEUE_DEPTH`` pulses at the end
 of the channel's read drain. The channel starts with six response credits.
+
+The request credits also bound the write-data queue. A write's line is held from the edge at which its
+entry becomes valid to the edge after its pick, when the formatter reads it. In a cycle in which a line
+is chosen, the request in the ingress register holds one credit, and a write in the pick register has
+freed its entry while that entry's credit is still on its way back to the spine. The queue entries and
+the pick register therefore hold at most ``QUEUE_DEPTH`` - 1 lines, and because every write takes the
+lowest free line, no line above ``QUEUE_DEPTH`` - 1 is ever chosen. At ``QUEUE_DEPTH`` 16 only lines 0
+to 15 of the 64 are used, so bits 5:4 of every line index in the queue entries and the pick register are
+always 0. Reads and requests to the reserved row take no line, and a read's entry keeps the free line
+index of its allocation cycle, which obeys the same bound.
 
 Where requests meet
 -------------------

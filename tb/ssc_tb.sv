@@ -41,6 +41,11 @@ module ssc_tb;
   localparam int CORE_RESTART_EDGES = 77;
   localparam int RX_RESTART_EDGES = 70;
 
+  // The ring run repeats near the slowest accepted ring clock, 15 core cycles, starting a quarter core
+  // cycle after a core edge and drifting 0.29 of a core cycle in every ring cycle.
+  localparam real RING_SLOW_RATIO = 14.29;
+  localparam real RING_SLOW_PHASE = 0.25;
+
   localparam real THROUGHPUT_LIMIT = 127.9;
   localparam int REQ_TO_CMD_LIMIT = 8;
   localparam int RD_TO_RSP_LIMIT = 12;
@@ -252,6 +257,7 @@ module ssc_tb;
   real rx_period [CHANNEL_COUNT] = '{0.997, 0.999, 0.994, 1.0};
   real rx_phase [CHANNEL_COUNT] = '{0.13, 0.41, 0.67, 0.88};
   real ring_period = 4.0;
+  bit ring_parked = 1'b0;
   bit clocks_running = 1'b0;
   longint watchdog_cycles = 60000;
 
@@ -345,10 +351,17 @@ module ssc_tb;
     forever #(core_period / 2) core_clk = ~core_clk;
   end
 
+  // A parked ring clock stops low and restarts with a rising edge when released.
   initial begin
     wait (clocks_running);
     #(ring_period * 0.29);
-    forever #(ring_period / 2) ring_clk = ~ring_clk;
+    forever begin
+      #(ring_period / 2) ring_clk = ~ring_clk;
+      if (ring_parked && !ring_clk) begin
+        wait (!ring_parked);
+        ring_clk = 1'b1;
+      end
+    end
   end
 
   for (genvar channel = 0; channel < CHANNEL_COUNT; channel++) begin : g_rx_clock
@@ -1741,6 +1754,28 @@ module ssc_tb;
     end
   endtask
 
+  // Hold both resets and park the ring clock while its period changes, so that no ring register sees a
+  // short cycle.
+  task automatic restart_ring_clock(real ratio, real phase);
+    note($sformatf("ring clock restarted at %.2f core cycles, first edge %.2f ns after a core edge", ratio,
+                   phase * core_period));
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
+    ring_rst_n = 1'b0;
+    core_reset(40);
+    ring_parked = 1'b1;
+    @(negedge ring_clk);
+    ring_period = ratio * core_period;
+    @(posedge core_clk);
+    #(phase * core_period);
+    ring_parked = 1'b0;
+    wait_ring_cycles(6);
+    #(ring_period * 0.4);
+    ring_rst_n = 1'b1;
+    note("ring reset released");
+    core_release();
+  endtask
+
   // ring registers, errors and the reserved row
   task automatic test_ring();
     bit [31:0] value;
@@ -1813,11 +1848,12 @@ module ssc_tb;
     ring_write(SPINE_NODE, REG_TIMEOUT, 255);
     ring_expect(3, REG_STATUS, (32'h1 << STATUS_READY) | (32'h1 << STATUS_TRAINED));
 
+    // Hold the reset for ten ring cycles, so that the command is offered inside it at any ratio.
     note("ring: command offered during a core reset");
     fork
       ring_during_core_reset();
     join_none
-    core_reset(40);
+    core_reset(int'($ceil(10 * ring_period / core_period)));
     core_release();
     wait_cycles(1);
     while (ring_owned) begin
@@ -1903,6 +1939,7 @@ module ssc_tb;
     case (test_name)
       "workload": watchdog_cycles = 20000;
       "resets": watchdog_cycles = 60000;
+      "ring": watchdog_cycles = 90000;
       default: watchdog_cycles = 30000;
     endcase
     fork
@@ -1925,6 +1962,8 @@ module ssc_tb;
     core_release();
 
     if (test_name == "ring") begin
+      test_ring();
+      restart_ring_clock(RING_SLOW_RATIO, RING_SLOW_PHASE);
       test_ring();
     end else begin
       train(4'b1111, 4'b1111, 1, 1, 1'b0);

@@ -63,7 +63,8 @@ set wiring_height [expr {$wires / $wires_per_um}]
 
 # The spine also has to hold its cells at the planned utilization
 set cell_height [expr {$spine_area / ($::env(TOP_SPINE_UTILIZATION) * $core_width)}]
-set spine_height [snap_up [expr {max($wiring_height, $cell_height)}] $y_grid]
+# Keep 3% of the wiring height in hand, which the coarser grid of run 006 left by chance
+set spine_height [snap_up [expr {max(1.03 * $wiring_height, $cell_height)}] $y_grid]
 puts [format "Top size: %d bus wires at %.1f per um need %.1f um, the cells %.1f um, so the spine is %.2f um" \
   $wires $wires_per_um $wiring_height $cell_height $spine_height]
 
