@@ -30,6 +30,9 @@ help:
 	@echo "Four-state reset check and channel scan shift check: make four-state scan-shift (and -bad)"
 	@echo "Spine scan shift check of the placed top (outside CI, about 8 min): make scan-shift-top (and -bad)"
 	@echo "Whole sign-off runs, channel then top: make signoff (or signoff-channel, signoff-top)"
+	@echo "Figures the sign-off command does not give, and the cell accounting: make figures cell-accounting (and figures-bad)"
+	@echo "Pin plan of both levels: make pin-plan PIN_PLAN_CHANNEL_RUN=N PIN_PLAN_TOP_RUN=N (and pin-plan-bad)"
+	@echo "Hand-off views of both levels under build/handoff: make handoff (and handoff-bad)"
 	@echo "Continuous integration: make ci"
 
 # Continuous integration: the function checks at both levels, the channel through global placement
@@ -146,8 +149,8 @@ $(CHANNEL_PLACE_STAMP): | $(CHANNEL_CHECK_STAMP)
 	$(call write_stamp,place,$(CHANNEL_PLACE_INPUTS))
 
 # Show that the checks catch a turned and overlapping macro, macro pins under an M5 track or off the M4
-# tracks, a pin on the wrong edge, a broken chain, an open supply pin, a constraint that names nothing and an
-# unconstrained output
+# tracks, a pin on the wrong edge, a broken chain, a die off the height grid, too square and too large, an
+# open supply pin, a constraint that names nothing and an unconstrained output
 CHANNEL_BAD := $(CHANNEL_BUILD)/check_test
 channel-check-test: | $(CHANNEL_CHECK_STAMP)
 	@echo "== channel checks on a bad layout"
@@ -157,7 +160,8 @@ channel-check-test: | $(CHANNEL_CHECK_STAMP)
 	! $(PYTHON) scripts/check_floorplan.py --stage global --config $(CHANNEL_CONFIG) \
 		--floorplan $(CHANNEL_RESULTS)/2_floorplan.odb --placed $(CHANNEL_BAD)/bad.odb > $(CHANNEL_BAD)/floorplan.log 2>&1
 	@for fault in "is turned" "overlaps" "u_write_queue/u_slice3/u_macro has a pin column" \
-		"u_write_queue/u_slice2/u_macro has .* pins off the M4 tracks" "core_clk is not on the north edge" "chain 0 breaks"; do \
+		"u_write_queue/u_slice2/u_macro has .* pins off the M4 tracks" "core_clk is not on the north edge" "chain 0 breaks" \
+		"height .* is not a multiple of 2.16 um" "aspect ratio .* outside" "area .* over 10800"; do \
 		grep -q "^FAIL.*$$fault" $(CHANNEL_BAD)/floorplan.log || { echo "floorplan check missed: $$fault"; exit 1; }; \
 		echo "floorplan check caught: $$fault"; done
 	! $(call channel_run,flow/ssc_channel/check_stage.tcl,channel_check_bad,CHECK_ODB=$(abspath $(CHANNEL_BAD))/bad.odb \
@@ -168,7 +172,7 @@ channel-check-test: | $(CHANNEL_CHECK_STAMP)
 	! $(PYTHON) scripts/check_floorplan.py --stage global --config $(CHANNEL_CONFIG) \
 		--floorplan $(CHANNEL_BAD)/missing.odb --placed $(CHANNEL_BAD)/bad.odb > $(CHANNEL_BAD)/missing.log 2>&1
 	@grep -q "^FAIL: input .* is missing" $(CHANNEL_BAD)/missing.log && echo "floorplan check caught: missing input"
-	@echo "channel check test: 11 faults caught"
+	@echo "channel check test: 14 faults caught"
 
 channel-clean:
 	rm -rf $(CHANNEL_BUILD)
@@ -194,3 +198,5 @@ signoff-top: | $(TOP_FINAL_STAMP)
 	signoff run signoff/ssc_top.toml -j $(SIGNOFF_JOBS)
 include model/model.mk
 include scripts/checks.mk
+include scripts/figures.mk
+include flow/handoff/handoff.mk

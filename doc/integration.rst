@@ -1,283 +1,478 @@
 Spreadwing-SSC integration notes
 ================================
 
-Spreadwing-SSC (``ssc_top``) is a hard block of about 359 um by 233 um in ASAP7. It contains four
-identical channel partitions (``ssc_channel``) and the spine, the flat logic that joins them to four
-fabric ports and the configuration ring. The ports are described in the interface description, and
-their behaviour in the specification.
+Spreadwing-SSC (``ssc_top``) is a hard block in ASAP7 at 1.0 GHz. It contains four copies of the channel
+partition ``ssc_channel``, each driving one PHY, and the spine, the flat logic that joins them to four
+fabric ports and the configuration ring. You place it as one macro, with its PHY edges facing the four
+PHYs and its fabric edges facing the accelerator fabric. The ports and their behaviour are in the
+interface description, and the position, layer, clock and budget of every pin are in the pin plan, which
+``make pin-plan`` writes from the final databases.
 
-Floorplan
----------
+Figures below name the run that measured them. The partition of run 008 and the top of run 006 are the
+last ones taken to GDS. Runs 009 (partition) and 010 (top) change the partition outline from 175.392 um by
+60.48 um to 163.296 um by 64.8 um, so every size and coordinate of the top will change, and the figures
+that those runs will replace are marked "to be measured".
 
-The partitions sit in two rows with the spine between them. ``u_ch2`` and ``u_ch3`` are south of the
-spine in R0, and ``u_ch0`` and ``u_ch1`` are north of it in MX, so each pair is mirrored about the spine
-and every PHY edge faces the north or south die edge. Between the two partitions of each row there is a
-plain channel that holds no cells and no rows.
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from the final databases into ``build/handoff``, one
+folder per level, and lists each file with its size. It stops when a view is missing or empty, and when
+the partition's views were not written from the same final database as its layout.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``NAME.gds``, ``NAME.odb``, ``NAME.v``
+     - the final layout, database and netlist as the flow wrote them. The top's GDS contains the
+       partition's. The register files have no layout in the kit, so their cells are empty.
+   * - ``NAME.lef``
+     - the abstract. It obstructs M1 to M6 over the whole partition, and M1 to M9 over the whole top.
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - the timing model at SS, TT and FF, each written in a session of its own with the built clock
+       tree propagated and without the SDC's input driver. The top's model reads each partition through
+       the partition's model of the same corner.
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - parasitics extracted from the final database with the kit's rules, as the flow's final report
+       does. The kit's rules hold a single model, so the three files carry the same values.
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - the constraints of each mode, read against the final layout and written out with the reference
+       register of every budget resolved, so that they need only the netlist.
+
+The register file's model is typical only and is derated by 10% at every corner, so every figure that
+passes through a register file is an estimate. On run 006 the top's SPEF names the nets and pins around
+the spine's scan port buffers differently from the database (review item P11), and ``make handoff``
+reports how many. The flow has named those buffers without brackets since.
+
+Placing the block
+-----------------
+
+The block is characterized in R0, in which the PHYs of channels 0 and 1 lie along the north edge and
+those of channels 2 and 3 along the south edge, and the fabric ports ``fab0`` and ``fab1`` enter on the
+west edge and ``fab2`` and ``fab3`` on the east edge. Its abstract obstructs every routing layer, so you
+cannot route over it. Signals use M2 to M7 inside it, and power M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
    * - Item
-     - Origin (um)
-     - Size (um)
-     - Notes
-   * - Die
-     - 0, 0
-     - 358.560 x 233.280
-     - core inset 1.296 in x and 1.08 in y
-   * - ``u_ch2``, ``u_ch3``
-     - 1.296, 8.640 and 181.872, 8.640
-     - 175.392 x 60.480 each
-     - R0, PHY edge south
-   * - Spine strip
-     - 1.296, 69.120
-     - 355.968 x 95.040
-     - all spine logic and its buses
-   * - ``u_ch0``, ``u_ch1``
-     - 1.296, 164.160 and 181.872, 164.160
-     - 175.392 x 60.480 each
-     - MX, PHY edge north
-   * - Channels
-     - 176.688, 8.640 and 176.688, 164.160
-     - 5.184 x 60.480 each
-     - no cells
-   * - PHY buffer strips
-     - 1.296, 1.080 and 1.296, 224.640
-     - 355.968 x 7.560 each
-     - 28 rows for the PHY port buffers
+     - Runs 006 and 008
+     - Runs 009 and 010
+   * - Die of ``ssc_top``
+     - 358.560 um by 233.280 um (run 006)
+     - (run 010: to be measured)
+   * - Partition outline
+     - 175.392 um by 60.480 um (run 008)
+     - 163.296 um by 64.800 um (run 009)
+   * - Pins on the west and east edges
+     - 1,235 at 0.077 um and 1,150 at 0.083 um, on M4 (run 006)
+     - (run 010: to be measured)
 
-The die is derived from the partition's abstract, not set by hand, so it follows the partition when the
-partition changes. The derivation is as follows:
+The fabric, ring, scan and test ports lie down the spine's height on M4, and your fabric wiring must
+arrive on M4 at their step or be fanned out before the edge. Every PHY port lies on M5 on the north or
+south edge, straight out from the partition pin that it feeds.
 
-* Each partition origin lies on an 8.64 um grid in y and a 0.432 um grid in x. These are the common
-  steps of the rows (0.27 um), the sites (0.054 um) and the M2 to M6 tracks, so a mirrored copy keeps
-  its pins on the top's tracks. The partition height is a multiple of 8.64 um for the same reason.
-* The PHY buffer strip needs eight rows (2.16 um) above the core inset. The first grid line above that
-  is 8.64 um, which gives each strip 28 rows.
-* The channel is the smallest multiple of 0.432 um that is at least 5 um, which is 5.184 um.
-* The spine height is set by its wiring. At the middle of the spine, two fabric ports' requests
-  (286 bits each) cross in each direction, and four response buses (267 bits each) run between the
-  channel buffers, the centre registers and the ports, which makes 2,212 wires. M4 and M6 at 70% use
-  carry 24.1 wires per um, after the M6 tracks under the spine's own power straps are taken out. That
-  needs 91.8 um, which rounds up to 95.04 um on the grid. The spine's cells alone would need 45.5 um at
-  50% utilization.
+Partitions inside the block
+---------------------------
 
-The spine synthesizes to 39,833 cells, of which 15,563 are flops (8,101 um2 with scan flops), well
-above the plan's first estimate of 15,000 cells. The buffers of the fabric ports and the six-entry
-response buffers account for most of the flops. The wiring, not the cell area, sets the strip.
-
-Pins
-----
-
-Every PHY port is placed on the die edge straight out from the partition pin that it feeds, on M5, so
-its wire crosses only the PHY buffer strip. The fabric, ring and scan ports are spread down the spine's
-height on M4, in the order below from north to south.
+The four copies of ``ssc_channel`` are instantiated without parameter overrides. The south pair is placed
+in R0 and the north pair in MX, so each pair is mirrored about the spine and every PHY edge faces the
+die edge. MX mirrors y only, so a pin keeps its x coordinate, and slice 0 of every copy is at its west end.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 14 35 35
 
-   * - Edge
-     - Ports
-     - Layer
-   * - North
-     - ``phy0_*`` over ``u_ch0``, ``core_clk`` at x = 179.280 um, ``phy1_*`` over ``u_ch1``
-     - M5
-   * - South
-     - ``phy2_*`` under ``u_ch2``, ``phy3_*`` under ``u_ch3``
-     - M5
-   * - West
-     - scan chains 0 to 7 and 32 to 35, ``fab0_*``, then ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
-       ``scan_en``, ``test_mode``, ``ring_cmd_*``, ``ring_rsp_*``, then ``fab1_*``, scan chains 16 to 23
-     - M4
-   * - East
-     - scan chains 8 to 15 and 36 to 39, ``fab2_*``, ``fab3_*``, scan chains 24 to 31
-     - M4
+   * - Instance
+     - Orientation
+     - Origin, run 006
+     - Origin, run 010
+   * - ``u_ch0``
+     - MX
+     - 1.296 um, 164.160 um
+     - (run 010: to be measured)
+   * - ``u_ch1``
+     - MX
+     - 181.872 um, 164.160 um
+     - (run 010: to be measured)
+   * - ``u_ch2``
+     - R0
+     - 1.296 um, 8.640 um
+     - (run 010: to be measured)
+   * - ``u_ch3``
+     - R0
+     - 181.872 um, 8.640 um
+     - (run 010: to be measured)
 
-Within a fabric port the control and address bits come first, then the request and response data bits
-interleaved by bit number, then the response tag and handshake. The west edge holds 1,235 pins at a
-step of 0.077 um and the east edge 1,150 at 0.083 um, so your fabric wiring must arrive on M4 at the
-same pitch or be fanned out before the edge.
+The origin is the lower left corner of the copy's outline. The pin plan checks every copy's pins against
+the partition's database, moved by its orientation. The sizes of the partition and the spine are derived
+in the specification's section on floorplan and sizes.
+
+Keep-outs and halos
+~~~~~~~~~~~~~~~~~~~
+
+* The plain channel between the two partitions of each row holds no cells and no rows. It is 5.184 um
+  wide (run 006), the smallest multiple of 0.432 um that is at least 5 um, and ``core_clk`` runs down
+  the northern one. Rows stop 3 um short of the west and east sides of every partition.
+* The partition's abstract obstructs M1 to M6 over its outline, so the top routes over a partition only
+  on M7, and its power reaches the partition on M7 to M9.
+* A strip along the north and the south die edge holds the top's PHY port buffers. It was 7.56 um
+  (28 rows) deep in run 006.
+* Inside the partition every register file has a 2 um halo in which the rows are cut, and exclusive
+  fences along the spine edge and the PHY edge hold the boundary registers, as the floorplan description
+  gives.
+
+Pin order
+~~~~~~~~~
+
+Data crosses the partition along its short dimension, so every 256-bit bus is cut into four 64-bit
+slices and each slice owns one column of the partition. On the spine edge, slice k of ``req_data`` and
+``rsp_data`` takes one stretch of the edge, bit by bit in turn. On the PHY edge, slice k of
+``phy_wr_data`` and ``phy_rd_data`` takes the stretch straight across from it, and the slice's write-queue and
+read-return register files stand between the two. A request's write data therefore runs straight from
+the spine to the PHY, and read data straight back. Slices 0 and 1 lie west of the control pins and
+slices 2 and 3 east of them, with ``core_clk`` and ``phy_rx_clk`` in the middle of their edges. A read
+lane (two bits, lane i on bits 2i and 2i+1) never straddles a slice.
+
+At the top each PHY port lies straight out from its partition pin, so the PHY's lanes follow the same
+slices. The fabric ports take the request and response data bits in turn as well, by bit number. The
+pin plan lists every bus by 64-bit slice with its span along the edge, for the partition in R0 and in MX
+and for the top.
 
 Clocks
 ------
 
-``core_clk`` enters on the north edge over the channel between ``u_ch0`` and ``u_ch1``. Its trunk runs
-down that channel to a root buffer at the centre of the spine (179.3 um, 116.6 um), from which the tree
-is built. The tree is balanced to the registers inside the partitions, not to their clock pins. The
-partition's Liberty view gives the insertion delay of its own tree on its ``core_clk`` pin
-(``max_clock_tree_path``), and the tree builder treats the pin as a sink that is that much later. Each
-partition's ``core_clk`` pin is therefore reached earlier than the spine's registers by the partition's
-insertion delay, and the spine's and the partitions' registers see the same edge. This is what keeps
-PHY transmit setup and the hold of the spine-to-partition paths inside their budgets. Flat timing of
-both levels (``make flat-timing``) shows how well it holds, and the status below gives its result.
-
-``ring_clk`` enters on the west edge and has a tree of its own to the ring hub and the four partitions.
-Each ``phyN_rx_clk`` enters directly over its partition's ``phy_rx_clk`` pin and drives it through one
-port buffer, because the receive clock has no register at the top level.
-
 .. list-table::
    :header-rows: 1
+   :widths: 20 12 30 38
 
    * - Clock
      - Period
-     - Pin
+     - Entry
      - Relation
    * - ``core_clk``
      - 1.0 ns
-     - north, centre
+     - north edge, over the channel between ``u_ch0`` and ``u_ch1``
      - main clock
    * - ``ring_clk``
      - 4.0 ns
-     - west
+     - west edge, among the ring ports
      - asynchronous
    * - ``phy0_rx_clk`` to ``phy3_rx_clk``
      - 1.0 ns
-     - north (0, 1), south (2, 3)
+     - over each partition's ``phy_rx_clk`` pin, north for 0 and 1, south for 2 and 3
      - asynchronous to every other clock
 
-In scan shift every clock runs at 10 ns.
+In scan shift every clock runs at 10 ns. The pin plan gives each clock pin's coordinate.
 
-Port timing
------------
-
-The budgets below are what the block assumes of your chip. An input delay is the time after the clock
-edge at which the input is stable, and an output delay is the time your side needs before the next edge.
-Both count from the mean arrival of the clock at the block's registers, except PHY read data, which
-counts from the ``phyN_rx_clk`` pin. Every minimum delay is 0 ps. Inputs are assumed to be driven by a
-``BUFx2_ASAP7_75t_L`` and outputs to drive 5 fF.
+``core_clk`` runs down the channel to a root buffer at the centre of the spine, from which the spine's
+tree is built. The partitions' registers, not their clock pins, are balanced with the spine's registers.
+Each partition's slow Liberty view gives its own insertion delay on its ``core_clk`` pin (the clock tree
+paths), and from run 010 on each partition pin has a feed of its own from the root, a chain of buffers
+that reaches the pin at the spine registers' mean arrival at SS less that delay. In run 006 the pins
+were sinks of the spine's tree, and the balance was not met (review item P9). ``ring_clk`` has a tree of
+its own to the ring hub and the four partitions. Each ``phyN_rx_clk`` drives its partition's pin
+through one port buffer, because no register at the top is on that clock.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 30 30
 
-   * - Ports
-     - Clock
-     - Maximum input and output delay
-   * - ``phyN_cmd_*``, ``phyN_wr_data``, ``phyN_sb_*``
-     - ``core_clk``
-     - 650 ps
-   * - ``phyN_rd_*``
-     - ``phyN_rx_clk`` pin
-     - 650 ps
-   * - ``fabN_*``
-     - ``core_clk``
-     - 450 ps
-   * - ``ring_cmd_*``, ``ring_rsp_*``
-     - ``ring_clk``
-     - 1.6 ns
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - the chain's clock, ``core_clk`` for the controls
-     - 500 ps
-   * - ``core_rst_n``, ``ring_rst_n``, ``phyN_rx_rst_n``
-     - none
-     - asynchronous, at most 1 ns to the synchronizers
+   * - Insertion delay at SS
+     - Runs 006 and 008
+     - Runs 009 and 010
+   * - Partition, ``core_clk`` pin to registers
+     - 256.9 ps, the longest path in the slow view (run 008)
+     - (run 009: to be measured)
+   * - Partition, ``phy_rx_clk`` pin to capture registers
+     - 143 ps, 83 ps at FF (runs 004 and 005, review item P3)
+     - (run 009: to be measured)
+   * - Top, ``core_clk`` port to the partitions' pins
+     - 210.8 ps (run 006)
+     - (run 010: to be measured)
+   * - Top, ``core_clk`` port to the spine's registers
+     - 211.9 ps to 529.8 ps (run 006)
+     - (run 010: to be measured)
+   * - Top, ``core_clk`` and ``ring_clk`` in the top's Liberty view
+     - not recorded for run 006
+     - (run 010: to be measured)
 
-In scan shift every port has 5 ns, against the same clocks at 10 ns.
-
-Power
------
-
-The block has one supply, VDD, and one ground, VSS, with its pins on M9. The grid has five levels:
-
-* M1 and M2 rails on every row of the spine and the PHY buffer strips;
-* M5 and M6 straps at 5.4 um over the same area, as inside the partitions;
-* M7 straps (0.544 um) in pairs every 10.8 um across the whole die, which also cross the partitions and
-  connect to their M6 supply pins through V6 vias;
-* M8 and M9 straps (1.6 um), one strap of each rail every 40 um in each direction, the two rails 20 um
-  apart.
-
-The block assumes a power bump array with a pitch of 40 um for each rail, the VSS grid offset by 20 um
-in x and y from the VDD grid. A bump of a rail sits where an M9 strap of that rail crosses an M8 strap
-of the same rail, so the straps line up with your bumps without any offset. ``make top-bumps`` writes
-the feed points of these bumps (54 per rail on the die above) as three points on the M9 strap under each
-bump, 6 um apart, for the sign-off configuration's power sources.
-
-Static IR drop is budgeted at 1.4% of the supply at the top level and 0.6% inside each partition, 2% in
-all, at the workload's power with 1.5 mW per register file macro.
+The top of run 006 was built against a clock-tree view of the partition that gave 197.7 ps, so the
+partitions' registers saw the edge at about 409 ps, in the middle of the spine's spread. Your chip's
+``core_clk`` tree must reach the block's port early by the top's insertion delay, which its Liberty view
+gives, so that the block's registers and the PHY's capture registers see the same edge.
 
 Resets
 ------
 
-Every flop has a synchronous reset or none, so the clocks must run while a reset is low. Hold each reset
-low for at least four cycles of every clock that samples it, which covers the two synchronizer stages,
-the distribution register and the partition's input register. ``core_rst_n`` and ``ring_rst_n`` are
-synchronized once in the spine and distributed through registers of equal depth, so the spine and all
-four partitions leave reset in the same cycle. ``phyN_rx_rst_n`` goes straight to partition N, which
-synchronizes it to both its receive clock and ``core_clk``. The resets can be applied in any order and
-each can be applied alone. What each does, and when each port accepts again, is given in the
-specification's section on clocks, resets and modes and in the interface description's table of first
-acceptances. Use the ready signals rather than counting cycles.
-
-Scan
-----
-
-There are 40 chains, each on one clock. In shift you hold ``test_mode`` and ``scan_en`` at 1, keep
-every reset high and run every clock at 10 ns. Every chain starts and ends at a top-level port.
+Every flop has a synchronous reset or none, so the clocks must run while a reset is low. Each reset is
+sampled as data by a two-flop synchronizer, so both its assertion and its release reach the logic at
+least two edges late.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 45 35
+
+   * - Reset
+     - Synchronizers
+     - Timing at the port
+   * - ``core_rst_n``
+     - one in the spine on ``core_clk``, then one register to each partition, which registers it once
+       more, and two to the spine's own logic
+     - 500 ps on ``core_clk``, 0 ps minimum
+   * - ``ring_rst_n``
+     - one in the spine on ``ring_clk``, distributed in the same way
+     - 1,600 ps on ``ring_clk``, 0 ps minimum
+   * - ``phyN_rx_rst_n``
+     - none at the top; partition N has one on its receive clock and one on ``core_clk``
+     - asynchronous, at most 1,000 ps to both synchronizers
+
+So the spine and all four partitions leave a core or ring reset in the same cycle. Hold ``core_rst_n`` and
+``ring_rst_n`` low for at least four cycles of their clock, which covers the two synchronizer stages, the
+distribution register and the partition's input register. Hold ``phyN_rx_rst_n`` low for at least three
+cycles of both ``core_clk`` and ``phyN_rx_clk``, because the core side must see it before the receive
+side's write pointer returns to zero. The resets can be applied in any order and each alone. What each
+does, and when each port accepts again, is given in the specification's section on clocks, resets and
+modes and in the interface description's table of first acceptances. In scan shift every reset is held
+high.
+
+Port budgets
+------------
+
+The budgets below are what the block assumes of your chip in the functional mode. An input delay is the
+time after the clock edge at which the input is stable, and an output delay is the time that your side
+needs before the next edge. Both count from the mean arrival of the clock at the block's registers,
+except PHY read data, which counts from the ``phyN_rx_clk`` pin. Inputs are assumed to be driven by a
+``BUFx2_ASAP7_75t_L`` and outputs to drive 5 fF. In scan shift every port has 5,000 ps and 0 ps against
+clocks of 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 12 8 32
+
+   * - Ports
+     - Clock
+     - Max
+     - Min
+     - Reason
+   * - ``phyN_cmd_*``, ``phyN_wr_data``, ``phyN_sb_*``
+     - ``core_clk``
+     - 650 ps
+     - 0 ps
+     - the PHY's serializer and delay lines take the rest of the cycle
+   * - ``phyN_rd_valid``, ``phyN_rd_data``
+     - ``phyN_rx_clk`` pin
+     - 650 ps
+     - 0 ps
+     - as above, on the returned clock
+   * - ``fabN_*``
+     - ``core_clk``
+     - 450 ps
+     - 0 ps
+     - set by the specification
+   * - ``ring_cmd_*``, ``ring_rsp_*``, ``ring_rst_n``
+     - ``ring_clk``
+     - 1,600 ps
+     - 0 ps
+     - set by the specification
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``core_rst_n``
+     - the chain's clock, ``core_clk`` for the rest
+     - 500 ps
+     - 0 ps
+     - half a core cycle, left to your test and reset logic
+   * - ``phyN_rx_rst_n``
+     - none
+     - 1,000 ps
+     - none
+     - asynchronous, bounded to the partition's synchronizers
+
+Inside the block, one set of partition budgets holds for all four copies in both orientations, because
+the spine edge faces the spine and the PHY edge faces the TSV field in R0 and in MX alike. The spine
+side has 150 ps each way, the PHY transmit outputs 730 ps (the top's 650 ps, its port buffer's 50 ps and
+30 ps of clock skew), the receive inputs 670 ps and -10 ps from the ``phy_rx_clk`` pin, and the ring
+1,000 ps. The floorplan description derives each of them in its section on port budgets.
+
+What the PHY must meet
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 650 ps at the PHY ports is the PHY's own part of the cycle, and the block keeps the other 350 ps,
+less the 30 ps of setup uncertainty, for its launch or capture registers, its port buffer and its wire.
+For that to hold, the PHY must meet the following:
+
+* Transmit: capture ``phyN_cmd_*``, ``phyN_wr_data`` and ``phyN_sb_*`` on ``core_clk``, with its capture
+  registers clocked at the block's mean register arrival, its own path from the pin (setup included)
+  taking at most 650 ps, and no hold requirement past the clock edge itself (0 ps minimum).
+* Receive: launch ``phyN_rd_valid`` and ``phyN_rd_data`` on the returned clock at single rate, so that
+  at the block's pins they change no earlier than the ``phyN_rx_clk`` edge and are stable at most 650 ps
+  after it. The budget counts from the pin, so the PHY's own latency to that pin does not enter it.
+* Keep ``phyN_rx_clk`` running at 1.0 GHz whenever ``phyN_rx_rst_n`` is low, and hold that reset as the
+  section on resets gives.
+* Serve the protocol that the interface description gives: no stall of the command stream, one line
+  per read in command order, full bandwidth up to a round trip of 48 core cycles, and a sideband code
+  in effect within ``TRAIN_SETTLE`` cycles.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. Its supply pins are straps on M9, 1.6 um wide and
+one of each rail every 40 um, the two rails 20 um apart. The grid below them has M1 and M2 rails on every
+row of the spine and the PHY buffer strips, M5 and M6 straps every 5.4 um over the same area, and pairs
+of M7 straps every 10.8 um across the whole die. The M7 straps cross the partitions and reach their
+supply pins, which are M6 straps 0.288 um wide, through V6 vias. The partition's straps stand every
+2.7 um from run 009 on, against 5.4 um in run 008.
+
+The block assumes a power bump array with a pitch of 40 um for each rail, the VSS bumps offset by 20 um
+in x and y from the VDD bumps. A bump of a rail sits where an M9 strap of that rail crosses an M8 strap
+of the same rail, so the straps line up with your bumps without any offset. ``make top-bumps`` writes
+the feed points of these bumps for the sign-off configuration's power sources.
+
+The static IR drop limit of 2% of the supply per rail is shared out between the levels, because their
+drops add: 1.4% for the top and 0.6% inside each partition, at the workload's power with 1.5 mW for each
+register file macro. Note that the partition's drop is judged with every M6 pin as an ideal source, while
+the top feeds those pins only where an M7 strap crosses them, so the drop along a pin between two straps
+is counted by neither level's analysis. The floorplan description's section on the power grid estimates
+it at 1 to 3 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Item
+     - Budget
+     - Runs 006 and 008
+     - Runs 009 and 010
+   * - Partition static drop
+     - 0.6%
+     - 1.47% VDD, 1.33% VSS (run 008, over, review item P7)
+     - (run 009: to be measured)
+   * - Top static drop
+     - 1.4%
+     - not measured, the analysis stopped on the parasitics (run 006, review item P11)
+     - (run 010: to be measured)
+   * - Partition power, workload
+     -
+     - 68.4 mW (run 008)
+     - (run 009: to be measured)
+   * - Top power, workload
+     -
+     - not measured (run 006, review item P11)
+     - (run 010: to be measured)
+
+Scan and the configuration ring
+-------------------------------
+
+There are 40 scan chains, each on one clock, and every chain starts and ends at a top-level port. In
+shift you hold ``test_mode`` and ``scan_en`` at 1, keep every reset high and run every clock at 10 ns.
+The flops are SDFH scan flops, whose only output is QN, so data inverts at every stage and your patterns
+must allow for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 20 36
 
    * - Chains
      - Where
      - Clock
+     - Ports
    * - 8N to 8N+5
      - partition ``u_chN``
      - ``core_clk``
+     - west edge for N = 0 and 2, east edge for 1 and 3
    * - 8N+6
      - partition ``u_chN``
      - ``phyN_rx_clk``
+     - as above
    * - 8N+7
      - partition ``u_chN``
      - ``ring_clk``
+     - as above
    * - 32 to 38
      - spine, stitched by location
      - ``core_clk``
+     - 32 to 35 west, 36 to 38 east
    * - 39
      - spine
      - ``ring_clk``
+     - east
 
-Flops are SDFH scan flops, whose only output is QN, so data inverts at every stage and your patterns
-must allow for it.
+A partition's core chains start and end near its spine edge. The shift checks trace and shift every
+chain of each level, and the status table below gives their last results.
+
+The configuration ring runs from the hub in the spine through ``u_ch0``, ``u_ch1``, ``u_ch2`` and
+``u_ch3`` and back to the hub, which are ring nodes 0 to 3, and the hub's own registers are node 4. Each
+partition takes the ring in at the west end of its spine edge and passes it on at the east end, so the
+hops from ``u_ch0`` to ``u_ch1`` and from ``u_ch2`` to ``u_ch3`` cross only the plain channel, and the
+longest hop, from ``u_ch1`` to ``u_ch2``, crosses the spine. The floorplan description budgets that hop.
 
 What you provide
 ----------------
 
-* The four PHYs along the north and south die edges, with their pins facing the ``phyN_*`` pins listed
-  above.
-* ``core_clk`` at the north pin, ``ring_clk`` at the west pin, and each PHY's returned clock at its
-  ``phyN_rx_clk`` pin.
-* The power bump array above, or a grid that matches it.
+* The four PHYs along the north and south die edges, with their pins facing the ``phyN_*`` pins of the
+  pin plan, meeting the PHY terms above.
+* ``core_clk`` at its north pin, early by the block's insertion delay, ``ring_clk`` at its west pin, and
+  each PHY's returned clock at its ``phyN_rx_clk`` pin.
+* The power bump array above, or a grid that matches it. The top's 1.4% share of the drop assumes it.
 * Port timing within the budgets above, with drivers no weaker than ``BUFx2_ASAP7_75t_L``.
 * Test control that holds ``test_mode`` and ``scan_en`` low in operation.
 
 Status
 ------
 
-The block has been routed to GDS once (top run 006, with the partition of run 008), and the
-sign-off command has been run on both levels. It is not signed off, and the open items are listed in
-the repository's ``signoff/pending``. The figures that matter most for integration are below, at SS
-for setup and at the corner named for hold.
+The block is not signed off, and its open items are listed in the repository's ``signoff/pending``. The
+figures that matter most for integration are below, at SS for setup and at the corner named for hold.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 35 25
 
    * - Result
-     - Value
-   * - Top-level cells, without partitions, taps and fillers
-     - 63,460 (10,825 um2)
-   * - Worst setup slack, top level with the partition's views
-     - -62.3 ps, inside the response crossbar
-   * - Worst hold slack, top level with the partition's views
-     - -36.9 ps at SS, on spine scan inputs
-   * - Worst setup slack, flat
-     - -62.3 ps
-   * - Worst hold slack, flat
-     - -31.7 ps at SS, -21.4 ps at FF
+     - Runs 006 and 008
+     - Runs 009 and 010
    * - Partition setup, at its own level
-     - -51.6 ps on the receive capture registers
-   * - Partition static IR drop
-     - 1.47% against its 0.6% budget
+     - -51.6 ps on 160 receive capture endpoints (run 008)
+     - (run 009: to be measured)
+   * - Partition hold at FF
+     - +7.8 ps (run 008)
+     - (run 009: to be measured)
+   * - Partition cells, routed
+     - 30,105 (run 008)
+     - (run 009: to be measured)
+   * - Partition DRC, LVS and routing
+     - clean (run 008)
+     - (run 009: to be measured)
+   * - Top setup with the partition's views
+     - -62.3 ps, 93 of 33,588 endpoints, in the response crossbar (run 006)
+     - (run 010: to be measured)
+   * - Top hold with the partition's views
+     - -36.9 ps at SS, on spine scan inputs (run 006)
+     - (run 010: to be measured)
+   * - Top clock skew at port registers
+     - 70.1 ps from the mean at SS against 50 ps, 259 of 3,531 registers (run 006)
+     - (run 010: to be measured)
+   * - Top cells of its own, routed
+     - 63,460 (run 006)
+     - (run 010: to be measured)
+   * - Top DRC, LVS and routing
+     - DRC and LVS clean, four VSS rail shorts to the partitions' abstract (run 006, review item P10)
+     - (run 010: to be measured)
+   * - Flat timing, setup
+     - -62.3 ps at SS (``make flat-timing`` on runs 006 and 008)
+     - (run 010: to be measured)
+   * - Flat timing, hold
+     - -31.7 ps at SS, -21.4 ps at FF (``make flat-timing`` on runs 006 and 008)
+     - (run 010: to be measured)
+   * - Partition scan chains, shifted
+     - 8 chains, 5,350 flops in all (``make scan-shift`` on run 007)
+     - (run 009: to be measured)
+   * - Spine scan chains, shifted
+     - 8 chains, 15,563 flops, 2,198 to 2,199 on ``core_clk`` and 172 on ``ring_clk`` (``make
+       scan-shift-top`` on run 006)
+     - (run 010: to be measured)
 
-The partitions' registers are not yet balanced with the spine's. After the clock tree of run 006, the
-tree reaches each partition's ``core_clk`` pin at 210.8 ps and the spine's registers from 211.9 ps to 529.8 ps, so the partitions'
-registers, about 200 ps inside, fall in the middle of the spine's spread. Until that and the items
-in ``signoff/pending`` are closed, treat the block's timing as preliminary.
+The top of run 006 was built against the partition's clock-tree views of run 005, not the final views
+of run 008 (review item P10), so its figures and flat timing mix two partition builds. Until the items in
+``signoff/pending`` are closed, treat the block's timing as preliminary.
