@@ -25,7 +25,8 @@ help:
 	@echo "Partition views (LEF and Liberty per corner): make views"
 	@echo "Top level (ssc_top): make top-synth, top-floorplan, top-place, top-check, top-report, top-bumps"
 	@echo "  make top-cts top-route top-final   top clock tree, routing and GDS (needs the channel's GDS)"
-	@echo "Flat timing of both levels' final netlists and parasitics, at SS and FF: make flat-timing"
+	@echo "Flat timing, func and shift at SS and FF: make flat-timing (FLAT_REQUIRE_CLEAN=1 fails on violations),"
+	@echo "  budget-check (port budgets of all four partitions), budget-check-bad, flat-summary-bad"
 	@echo "Protocol models (outside CI): make model"
 	@echo "Four-state reset check and channel scan shift check: make four-state scan-shift (and -bad)"
 	@echo "Spine scan shift check of the placed top (outside CI, about 8 min): make scan-shift-top (and -bad)"
@@ -185,7 +186,7 @@ include flow/flat/flat.mk
 # The top is judged against the partition's views written from the final channel database.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-channel signoff-top views-final
-signoff: signoff-channel signoff-top
+signoff: signoff-channel signoff-top flat-signoff
 
 signoff-channel: | $(CHANNEL_FINAL_STAMP)
 	signoff run signoff/ssc_channel.toml -j $(SIGNOFF_JOBS)
@@ -196,6 +197,13 @@ views-final:
 signoff-top: | $(TOP_FINAL_STAMP)
 	$(MAKE) --no-print-directory views-final
 	signoff run signoff/ssc_top.toml -j $(SIGNOFF_JOBS)
+
+# Flat timing of both levels in every mode at SS and FF, held clean, and the port budgets of all four
+# partition copies
+.PHONY: flat-signoff
+flat-signoff: | $(TOP_FINAL_STAMP) $(CHANNEL_FINAL_STAMP)
+	status=0; $(MAKE) --no-print-directory flat-timing FLAT_REQUIRE_CLEAN=1 || status=1; \
+	$(MAKE) --no-print-directory budget-check || status=1; exit $$status
 include model/model.mk
 include scripts/checks.mk
 include scripts/figures.mk

@@ -31,13 +31,23 @@ set_load 12 $spine_outputs
 set_load 3 $phy_outputs
 
 # Spine side on core_clk, registered on both sides of the boundary
-set core_inputs [get_ports {req_valid req_write req_addr* req_tag* req_data* rsp_credit core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_en test_mode}]
-set core_outputs [get_ports {req_credit rsp_valid rsp_write rsp_error rsp_tag* rsp_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set core_inputs [get_ports {req_valid req_write req_addr* req_tag* req_data* rsp_credit core_rst_n scan_en test_mode}]
+set core_outputs [get_ports {req_credit rsp_valid rsp_write rsp_error rsp_tag* rsp_data*}]
 set core_reference [at_mean_arrival core_clk]
 set_input_delay {*}$core_reference -max 150 $core_inputs
 set_input_delay {*}$core_reference -min -5 $core_inputs
 set_output_delay {*}$core_reference -max 150 $core_outputs
 set_output_delay {*}$core_reference -min -25 $core_outputs
+
+# Scan ports of the core chains. The scan inputs' arcs carry no condition on the enable, so they are
+# timed in this mode too. The top gives its scan ports 500 ps and reaches these pins through a port
+# buffer and up to 150 um of wire, so each way the budget is 650 ps.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$core_reference -max 650 $core_scan_inputs
+set_input_delay {*}$core_reference -min -5 $core_scan_inputs
+set_output_delay {*}$core_reference -max 650 $core_scan_outputs
+set_output_delay {*}$core_reference -min -25 $core_scan_outputs
 
 # PHY transmit on core_clk
 set_output_delay {*}$core_reference -max 730 $phy_outputs
@@ -48,11 +58,11 @@ set rx_inputs [get_ports {phy_rd_valid phy_rd_data*}]
 set_input_delay -clock phy_rx_clk -max 670 $rx_inputs
 set_input_delay -clock phy_rx_clk -min -10 $rx_inputs
 
-# Receive scan chain on phy_rx_clk, spine side
+# Receive scan chain on phy_rx_clk, budgeted as the core chains' scan ports
 set rx_reference [at_mean_arrival phy_rx_clk]
-set_input_delay {*}$rx_reference -max 150 [get_ports {scan_in[6]}]
+set_input_delay {*}$rx_reference -max 650 [get_ports {scan_in[6]}]
 set_input_delay {*}$rx_reference -min -5 [get_ports {scan_in[6]}]
-set_output_delay {*}$rx_reference -max 150 [get_ports {scan_out[6]}]
+set_output_delay {*}$rx_reference -max 650 [get_ports {scan_out[6]}]
 set_output_delay {*}$rx_reference -min -25 [get_ports {scan_out[6]}]
 
 # Configuration ring on ring_clk

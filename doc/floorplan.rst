@@ -241,8 +241,16 @@ spine, about 330 um along the die and 94 um across it. Buffered at about 1 ps pe
 with clock to QN and register skew, that takes about 520 ps of the 4,000 ps ring period. The ring budget
 is 1,000 ps each way, with -5 ps and -25 ps as minimums as on the spine side.
 
-In functional mode the scan ports are timed like spine ports on the clock of their chain. In shift mode
-every clock runs at 10 ns and every port has 5,000 ps and 0 ps.
+The scan flops' scan input arcs carry no condition on the enable, so the scan ports are timed in
+functional mode too, on the clock of their chain. The top gives its scan ports 500 ps, and a core or
+receive chain's port reaches the partition pin through one port buffer and up to 150 um of wire, so
+those scan ports have 650 ps each way, with the spine ports' minimums. The ring chain's scan ports have
+the ring budget.
+
+In shift mode every clock runs at 10 ns. The top gives each of its ports 5,000 ps, and its port
+buffers and wires take up to 200 ps on the way to a partition pin, so every partition port has 5,200 ps
+and 0 ps. Flat timing of runs 006 and 008 showed the first budgets (150 ps for the scan ports and
+5,000 ps in shift) missed by up to 651 ps and 294 ps at those pins.
 
 Summary
 ~~~~~~~
@@ -251,16 +259,16 @@ Summary
 Ports                                          Clock        Counted from  Max         Min
 =============================================  ===========  ============  ==========  =========
 ``req_*``, ``rsp_credit``, ``core_rst_n``,     core_clk     mean arrival  150 ps      -5 ps
-``scan_en``, ``test_mode``, ``scan_in[5:0]``
-``rsp_*`` outputs, ``req_credit``,             core_clk     mean arrival  150 ps      -25 ps
-``scan_out[5:0]``
+``scan_en``, ``test_mode``
+``rsp_*`` outputs, ``req_credit``              core_clk     mean arrival  150 ps      -25 ps
+``scan_in[5:0]`` / ``scan_out[5:0]``           core_clk     mean arrival  650 ps      -5 / -25 ps
 ``phy_cmd_*``, ``phy_wr_data``, ``phy_sb_*``   core_clk     mean arrival  730 ps      0 ps
 ``phy_rd_valid``, ``phy_rd_data``              phy_rx_clk   pin           670 ps      -10 ps
-``scan_in[6]`` / ``scan_out[6]``               phy_rx_clk   mean arrival  150 ps      -5 / -25 ps
+``scan_in[6]`` / ``scan_out[6]``               phy_rx_clk   mean arrival  650 ps      -5 / -25 ps
 ``ring_in_*``, ``ring_rst_n``, ``scan_in[7]``  ring_clk     mean arrival  1,000 ps    -5 ps
 ``ring_out_*``, ``scan_out[7]``                ring_clk     mean arrival  1,000 ps    -25 ps
 ``phy_rx_rst_n``                               none         asynchronous  1,000 ps    none
-every port in ``shift``                        its clock    mean arrival  5,000 ps    0 ps
+every port in ``shift``                        its clock    mean arrival  5,200 ps    0 ps
 =============================================  ===========  ============  ==========  =========
 
 The constraints are in ``constraints/ssc_channel.func.sdc`` and ``constraints/ssc_channel.shift.sdc``.

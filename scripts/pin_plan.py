@@ -24,12 +24,14 @@ CLOCK = "clock input"
 # reference, max, min. The first row that matches a port is taken.
 CHANNEL_BUDGETS = [
     ("in", r"core_clk|phy_rx_clk|ring_clk", None, CLOCK, None, None),
-    ("in", r"scan_in\[6\]", "phy_rx_clk", MEAN, 150, -5),
-    ("out", r"scan_out\[6\]", "phy_rx_clk", MEAN, 150, -25),
+    ("in", r"scan_in\[6\]", "phy_rx_clk", MEAN, 650, -5),
+    ("out", r"scan_out\[6\]", "phy_rx_clk", MEAN, 650, -25),
     ("in", r"ring_in_.*|ring_rst_n|scan_in\[7\]", "ring_clk", MEAN, 1000, -5),
     ("out", r"ring_out_.*|scan_out\[7\]", "ring_clk", MEAN, 1000, -25),
-    ("in", r"req_.*|rsp_credit|core_rst_n|scan_in\[[0-5]\]|scan_en|test_mode", "core_clk", MEAN, 150, -5),
-    ("out", r"req_credit|rsp_.*|scan_out\[[0-5]\]", "core_clk", MEAN, 150, -25),
+    ("in", r"scan_in\[[0-5]\]", "core_clk", MEAN, 650, -5),
+    ("out", r"scan_out\[[0-5]\]", "core_clk", MEAN, 650, -25),
+    ("in", r"req_.*|rsp_credit|core_rst_n|scan_en|test_mode", "core_clk", MEAN, 150, -5),
+    ("out", r"req_credit|rsp_.*", "core_clk", MEAN, 150, -25),
     ("out", r"phy_cmd_.*|phy_wr_data.*|phy_sb_.*", "core_clk", MEAN, 730, 0),
     ("in", r"phy_rd_valid|phy_rd_data.*", "phy_rx_clk", PIN, 670, -10),
     ("in", r"phy_rx_rst_n", None, ASYNC, 1000, None),
@@ -408,7 +410,7 @@ def main():
         "",
         "Each row gives the clock that times the port and its budget in the functional mode, counted from the mean "
         "clock arrival at the block's registers or from the clock pin. An asynchronous port has only a maximum "
-        "delay to its synchronizers. In the shift mode every port has 5,000 ps and 0 ps against clocks of 10 ns. "
+        "delay to its synchronizers. In the shift mode every port has 5,200 ps and 0 ps against clocks of 10 ns. "
         "The partition's budgets are derived in the floorplan description, and the top's are explained in the "
         "integration notes.",
         "",

@@ -42,10 +42,11 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL */HB3xp67_ASAP7_75t_SL */HB4xp67_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells */BUFx*]
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells */BUFx*]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 

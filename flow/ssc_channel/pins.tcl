@@ -16,9 +16,9 @@ lappend control {*}[concat rsp_valid rsp_write rsp_error [bus_bits rsp_tag 0 9]]
 set middle [expr {[llength $control] / 2}]
 set control [linsert $control $middle core_clk]
 
-# Give every pin of the spine edge the same share of its length
-set ring_in [port_names ring_in_*]
-set ring_out [port_names ring_out_*]
+# Give every pin of the spine edge the same share of its length, buses in index order
+set ring_in [lsort -dictionary [port_names ring_in_*]]
+set ring_out [lsort -dictionary [port_names ring_out_*]]
 set slice_count [expr {2 * 64}]
 set total [expr {[llength $ring_in] + [llength $ring_out] + [llength $control] + 4 * $slice_count}]
 set share [expr {$width / $total}]

@@ -119,13 +119,15 @@ report_clock_latency -digits 1
 # Repair setup at both corners
 repair_timing_helper -setup
 
-# Free the kit's hold buffers in LVT and SLVT for hold repair only. Each ps of hold that they add at
-# FF costs 1.75 to 1.9 ps at SS, against 2.1 for the RVT ones that run 008 used (HB4xp67: 54 ps at FF
-# and 114 ps at SS with 1.5 fF), which cost the receive inputs their setup slack.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL */HB3xp67_ASAP7_75t_SL */HB4xp67_ASAP7_75t_SL}]
+# Repair hold with the kit's hold buffers in LVT and SLVT alone. Each ps that they add at FF costs 1.75
+# to 1.9 ps at SS (HB4xp67 in SLVT: 38.6 ps at FF, 67.5 ps at SS with 1.5 fF), and each gives two to
+# three times the delay of a BUFx2, which the repair took when it was free: eleven BUFx2 on every receive
+# input and 8,311 hold cells in all in run 009's first tree.
+set_dont_use [get_lib_cells */BUFx*]
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells */BUFx*]
 
 # Legalize with port buffers kept in their edge strips
 source $::env(PROJECT_ROOT)/flow/ssc_channel/fences.tcl

@@ -62,7 +62,7 @@ proc fabric_ports {port} {
 set west_groups [list \
   [scan_ports {0 1 2 3 4 5 6 7 32 33 34 35}] \
   [fabric_ports fab0] \
-  [concat core_rst_n ring_clk ring_rst_n scan_en test_mode [port_names {ring_cmd_* ring_rsp_*}]] \
+  [concat core_rst_n ring_clk ring_rst_n scan_en test_mode [lsort -dictionary [port_names {ring_cmd_* ring_rsp_*}]]] \
   [fabric_ports fab1] \
   [scan_ports {16 17 18 19 20 21 22 23}]]
 set east_groups [list \

@@ -24,7 +24,7 @@ puts [format "Clock: spine registers at %.1f ps at SS, partition insertion %.1f 
   $spine_mean $partition_delay $feed_target]
 
 set block [ord::get_db_block]
-set root [$block findInst core_clk_root]
+set root [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
 set root_net [[$root findITerm Y] getNet]
 set root_box [$root getBBox]
 
@@ -86,10 +86,11 @@ report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_clock_latency -digits 1
 
-# Repair setup at both corners, then hold with the kit's hold buffers freed for this repair only
+# Repair setup at both corners, then hold with the kit's LVT and SLVT hold buffers alone, which give two to
+# three times the delay of a BUFx2 for less added setup at SS (see the partition's post_cts.tcl)
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL */HB3xp67_ASAP7_75t_SL */HB4xp67_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells */BUFx*]
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 
 # Repair hold with the scan enable free, so that the shift paths from the scan inputs and between
 # flops are repaired too. Run 006 held scan_en at 0 here and missed hold on the scan inputs by 36.9 ps.
@@ -97,6 +98,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells */BUFx*]
 
 detailed_placement
 check_placement -verbose
