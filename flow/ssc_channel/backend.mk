@@ -86,3 +86,21 @@ $(CHANNEL_FINAL_STAMP): | $(CHANNEL_ROUTE_STAMP)
 	$(call channel_timing,$(CHANNEL_RESULTS)/6_final.odb,slow,SS,spef)
 	$(call channel_timing,$(CHANNEL_RESULTS)/6_final.odb,fast,FF,spef)
 	$(call write_stamp,final,$(CHANNEL_BACKEND_SCRIPTS))
+
+# Each clock's arrival at its registers and the hold cell count, at SS and FF, on the tree and the
+# final database
+define channel_clocks
+	@TIMING_ODB=$(CHANNEL_RESULTS)/$(1).odb TIMING_CORNER=$(2) TIMING_LIBERTY="$(call channel_liberty,$(3))" \
+	TIMING_PARASITICS=$(4) TIMING_SDC=$(abspath $(CHANNEL_FUNC_SDC)) TIMING_LAYER_RC=$(CHANNEL_PLATFORM)/setRC.tcl \
+	TIMING_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
+	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/ssc_channel/clock_report.tcl 2>&1 \
+		| tee $(CHANNEL_BUILD)/clocks_$(1)_$(2).txt | grep "^Clocks"
+	@grep -q "^Clocks: done" $(CHANNEL_BUILD)/clocks_$(1)_$(2).txt
+endef
+
+.PHONY: channel-clock-report
+channel-clock-report: | $(CHANNEL_FINAL_STAMP)
+	$(call channel_clocks,4_cts,slow,SS,placement)
+	$(call channel_clocks,4_cts,fast,FF,placement)
+	$(call channel_clocks,6_final,slow,SS,spef)
+	$(call channel_clocks,6_final,fast,FF,spef)
