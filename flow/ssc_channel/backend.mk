@@ -1,6 +1,6 @@
 # Channel partition clock tree, routing and GDS
 
-CHANNEL_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/eco.tcl $(addprefix flow/ssc_channel/,cts.tcl post_cts.tcl timing.tcl)
+CHANNEL_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/scan.tcl $(addprefix flow/ssc_channel/,cts.tcl post_cts.tcl timing.tcl)
 CHANNEL_CTS_TCL := $(abspath flow/ssc_channel/cts.tcl)
 CHANNEL_POST_CTS_TCL := $(abspath flow/ssc_channel/post_cts.tcl)
 
@@ -16,7 +16,7 @@ CHANNEL_BACKEND_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 PRE_CTS_TCL=$(CHANNEL_CTS_T
 CHANNEL_BACKEND_ORFS := $(CHANNEL_ORFS) $(CHANNEL_BACKEND_SETTINGS)
 
 CHANNEL_CTS_HASH := $(call content_hash,$(CHANNEL_BACKEND_SCRIPTS),$(CHANNEL_PLACE_HASH) $(CHANNEL_BACKEND_SETTINGS))
-CHANNEL_ROUTE_HASH := $(call content_hash,,$(CHANNEL_CTS_HASH))
+CHANNEL_ROUTE_HASH := $(call content_hash,flow/lib/eco.tcl,$(CHANNEL_CTS_HASH))
 CHANNEL_FINAL_HASH := $(call content_hash,,$(CHANNEL_ROUTE_HASH))
 
 CHANNEL_CTS_STAMP := $(CHANNEL_STAMPS)/cts-$(CHANNEL_CTS_HASH)
@@ -61,8 +61,8 @@ $(CHANNEL_CTS_STAMP): | $(CHANNEL_PLACE_STAMP)
 	$(call channel_timing,$(CHANNEL_RESULTS)/4_cts.odb,fast,FF,placement)
 	$(call write_stamp,cts,$(CHANNEL_BACKEND_SCRIPTS))
 
-# Global route with repair, detailed route and filler cells, then the ECO on the routed database for
-# the last hold, slew and load misses at the extracted wires (5 ps of hold margin)
+# Global route with repair, detailed route and filler cells, then the ECO on the routed database: the last
+# setup, slew and load misses at the extracted wires, mended by threshold swaps that keep every footprint
 $(CHANNEL_ROUTE_STAMP): | $(CHANNEL_CTS_STAMP)
 	@echo "== channel routing"
 	$(call channel_timed,$(CHANNEL_BACKEND_ORFS) do-5_1_grt,global route)
@@ -71,7 +71,7 @@ $(CHANNEL_ROUTE_STAMP): | $(CHANNEL_CTS_STAMP)
 	$(call channel_timed,$(CHANNEL_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,filler cells)
 	$(call channel_timed,$(CHANNEL_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_HOLD_MARGIN=5 > /dev/null,routed ECO)
-	@grep -h "^ECO\|^worst slack" $(CHANNEL_LOGS)/5_4_eco.log
+	@grep -h "^ECO" $(CHANNEL_LOGS)/5_4_eco.log
 	@grep -q "^ECO: done" $(CHANNEL_LOGS)/5_4_eco.log
 	$(call channel_timing,$(CHANNEL_RESULTS)/5_route.odb,slow,SS,extraction)
 	$(call channel_timing,$(CHANNEL_RESULTS)/5_route.odb,fast,FF,extraction)

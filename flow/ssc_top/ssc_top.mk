@@ -106,13 +106,13 @@ top-clean:
 
 # The partition's GDS for the merge. Its register files have no layout in the kit.
 TOP_PARTITION_GDS ?= $(CHANNEL_RESULTS)/6_final.gds
-TOP_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/eco.tcl $(addprefix flow/ssc_top/,clock.tcl post_clock.tcl final_rc.tcl)
+TOP_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/scan.tcl $(addprefix flow/ssc_top/,clock.tcl post_clock.tcl final_rc.tcl)
 TOP_BACKEND_SETTINGS := CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 \
 	ADDITIONAL_GDS=$(abspath $(TOP_PARTITION_GDS)) GDS_ALLOW_EMPTY=fakeregfile.*
 TOP_BACKEND_ORFS := $(TOP_ORFS) $(TOP_BACKEND_SETTINGS)
 
 TOP_CTS_HASH := $(call content_hash,$(TOP_BACKEND_SCRIPTS),$(TOP_PLACE_HASH) $(TOP_BACKEND_SETTINGS))
-TOP_ROUTE_HASH := $(call content_hash,,$(TOP_CTS_HASH))
+TOP_ROUTE_HASH := $(call content_hash,flow/lib/eco.tcl,$(TOP_CTS_HASH))
 TOP_FINAL_HASH := $(call content_hash,,$(TOP_ROUTE_HASH))
 TOP_CTS_STAMP := $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 TOP_ROUTE_STAMP := $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
@@ -138,7 +138,7 @@ $(TOP_ROUTE_STAMP): | $(TOP_CTS_STAMP)
 	$(call top_timed,$(TOP_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,filler cells)
 	$(call top_timed,$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_HOLD_MARGIN=5 > /dev/null,routed ECO)
-	@grep -h "^ECO\|^worst slack" $(TOP_LOGS)/5_4_eco.log
+	@grep -h "^ECO" $(TOP_LOGS)/5_4_eco.log
 	@grep -q "^ECO: done" $(TOP_LOGS)/5_4_eco.log
 	$(call top_stamp,route,$(TOP_BACKEND_SCRIPTS))
 
