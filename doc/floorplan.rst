@@ -152,6 +152,37 @@ only where an M7 strap crosses them, every 10.8 um, so the drop along the M6 pin
 (1 to 3 mV by hand) is counted by neither analysis unless the top's reads the partitions' grids. This is
 an open point of the split between the levels.
 
+Clock trees
+-----------
+
+The tree builder makes the register trees of ``core_clk``, ``phy_rx_clk`` and ``ring_clk`` with BUFx12f,
+in clusters of at most 16 registers within 30 um, so that no leaf net is long enough to slow its clock
+edge past 60 ps at TT. Run 008 left the clustering to the buffer's load limit, and leaves of up to 50 um
+reached 118 ps. The register files are taken off the clock nets before the tree is built, and each of
+their clock pins is then hung on the leaf net of its own clock that is driven nearest to it, so that a
+register file is clocked with the registers around it.
+
+The receive capture registers have a tree of their own, built by script after the tree builder. Their
+clock gate (``u_read_fifo/u_capture_gate``) stands beside the ``phy_rx_clk`` pin and is fed straight
+from the pin's net. A BUFx16f beside the gate drives a trunk along the PHY strip, and eight BUFx12f
+leaves each clock 32 registers in x order from the middle of those registers. The capture clock thus
+passes the gate and two buffers, against the gate behind two tree buffers and three more buffers below
+it in run 008.
+
+Hold is repaired with the kit's hold buffers (HB1xp67 to HB4xp67) in LVT and SLVT alone. Each ps of
+delay that they add at FF costs 1.75 to 1.9 ps at SS, against 2.1 for the RVT ones, and each gives two
+to three times the delay of a BUFx2. With BUFx2 free, run 009's first tree took eleven BUFx2 on every
+receive input and 8,311 hold cells in all, against 3,639 with the hold buffers alone.
+
+Each scan chain keeps the registers of one clock net together (see Scan chains), because a link from a
+gated register to a free one crosses the gate's skew and needs hold cells. In run 009's first tree,
+with the chains changing clock net at most links, 2,986 of the 10,254 hold cells were on scan links.
+
+``scan_en`` and ``test_mode`` reach 5,350 and 84 pins and are held constant in functional mode, so
+placement leaves them alone. After the tree, their buffer trees are built by ``repair_design`` with the
+case analysis released and 20% of the slew limit and 10% of the load limit kept in hand, so that the
+trees stay clear of the 320 ps limit once extracted.
+
 Scan chains
 -----------
 
@@ -167,7 +198,9 @@ Chains     Clock           Ports
 =========  ==============  ============================================
 
 The core flops are cut into six strips of equal count from west to east. Each chain runs down the
-west half of its strip and back up the east half, so it starts and ends near the spine edge. A chain
+west half of its strip and back up the east half, so it starts and ends near the spine edge. Within a
+chain, the registers of one clock net (the free core clock, or one clock gate's output) are taken
+together, in the order in which that path first meets the net. A chain
 never ends on the first stage of a synchronizer, which is a register whose data comes straight from
 another clock domain, from ``phy_rx_rst_n`` or from a constant. Since SDFH has only QN, every chain
 inverts at each stage.
@@ -224,12 +257,26 @@ strip, so each top port reaches its partition pin through one buffer and a few m
   transmit registers may be clocked up to 30 ps late against the top's mean. The partition budget is
   650 + 50 + 30 = 730 ps, which leaves 240 ps inside the partition against about 110 ps of clock to QN,
   port buffer and wire. The minimum stays at 0 ps, so the top's buffer delay is hold margin.
-* For the receive inputs, the top buffers ``phyN_rx_clk`` and the data in the same strip with the same
-  cell, and the partition counts from its own ``phy_rx_clk`` pin. The latest data and earliest clock differ by
-  37 - 33 = 4 ps at the slow corner, and the earliest data and latest clock by -2 ps at the fast corner.
-  With margin for the different loads of the two buffers, the budget is 670 ps and -10 ps. The receive
-  clock tree's insertion delay inside the partition adds to the setup slack (270 ps before it) and costs
-  the same amount of hold, which the hold cells in the PHY strip make up.
+* For the receive inputs, the PHY launches its read data up to 650 ps after the edge of the clock that it
+  returns with them, and the top times them against its ``phyN_rx_clk`` port. The top buffers
+  ``phyN_rx_clk`` and the data in the same strip with the same cell, and the partition counts from its
+  own ``phy_rx_clk`` pin. The latest data and earliest clock differ by 37 - 33 = 4 ps at the slow
+  corner, and the earliest data and latest clock by -2 ps at the fast corner. With margin for the
+  different loads of the two buffers, the budget is 670 ps and -10 ps.
+
+  Inside the partition the returned clock reaches the capture registers through the receive capture
+  tree (see Clock trees). In run 009's final database it arrives at 108 to 115 ps at SS and 63 to
+  70 ps at FF after the pin. Against the PHY's 650 ps this gives the input paths
+
+  * for setup at SS, 1,000 - 670 + 108 (earliest capture clock) - 30 (uncertainty) - 27 (setup) =
+    381 ps, of which the port buffer and wire take about 40 ps,
+  * for hold at FF, at least 70 (latest capture clock) + 8 (uncertainty) + 3 (hold) + 10 (the budget's
+    -10 ps) = 91 ps of delay, which the hold buffers in the PHY strip make up.
+
+  The hold buffers are LVT and SLVT, whose delay grows by 1.75 to 1.9 times from FF to SS, so the 91 ps
+  at FF cost about 175 ps at SS and leave the setup paths about 165 ps. In run 008 the capture clock
+  arrived at 162 ps at SS and 98 ps at FF behind a gate and five tree buffers, and RVT hold buffers
+  turned the larger hold need into a setup miss of 51.6 ps.
 * ``phy_rx_rst_n`` is asynchronous. It is bounded by a maximum delay of 1,000 ps to both of its reset
   synchronizers, with no hold check.
 

@@ -40,5 +40,5 @@ if {[llength $::top_partition_clocks] != 4} {
 puts "Clock: [llength $::top_partition_clocks] partition core_clk pins taken off the tree"
 
 # Cluster the register sinks as in the partition, and move each spine clock gate beside its registers
-set_cts_config -sink_clustering_size 12 -sink_clustering_max_diameter 24
+set_cts_config -sink_clustering_size 16 -sink_clustering_max_diameter 30
 puts "Clock: [place_clock_gates] clock gates moved beside their registers"
