@@ -33,9 +33,21 @@ proc is_register {cell} {
   return [regexp {^(S?DFF|SDF|DHL|DLL|ICG|fakeregfile)} [get_property $cell ref_name]]
 }
 
+set block [ord::get_db_block]
+
+# Give each net that shares its name with an instance a name of its own, which the netlist needs. The
+# receive capture tree of run 009 named each leaf buffer and its net alike.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets renamed apart from their instances"
+
 extract_routed
 report_misses before
-set block [ord::get_db_block]
 
 # Setup misses: cells on each failing path go to SLVT, one a path each round, where their hold slack
 # leaves four times the hold margin. The resizer's own threshold swap, and odb's swapMaster, stop with a segmentation fault on extracted
