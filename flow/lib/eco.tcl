@@ -1,8 +1,13 @@
-# Routed database ECO
+# Routed database ECO, planned on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+
+# Every change is also written to a list, which eco_apply.tcl makes on the routed database as it was.
+# The extraction drops the router's patches from the database in memory, so this one is not written.
+set ::changes [open $::env(RESULTS_DIR)/5_4_eco_changes.tcl w]
+puts $::changes "# Changes of the routed database ECO, written by flow/lib/eco.tcl"
 
 # Extract the routed wires
 proc extract_routed {} {
@@ -25,6 +30,7 @@ proc swap_vt {cell suffix} {
   set name [get_property $cell ref_name]
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt] || $vt eq $suffix} { return 0 }
   if {[get_lib_cells -quiet */$stem$suffix] eq ""} { return 0 }
+  puts $::changes [list swap_master [[sta::sta_to_db_inst $cell] getName] $stem$suffix]
   replace_cell $cell $stem$suffix
   return 1
 }
@@ -40,6 +46,7 @@ set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
+    puts $::changes [list rename_net [$net getName] "[$net getName]_net"]
     $net rename "[$net getName]_net"
     incr renamed
   }
@@ -116,5 +123,5 @@ for {set round 0} {$round < 3 && [sta::max_slew_violation_count] + [sta::max_cap
 puts "ECO: $swapped drivers swapped to SLVT for slew and load"
 
 report_misses after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+close $::changes
 puts "ECO: done"

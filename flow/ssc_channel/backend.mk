@@ -16,7 +16,7 @@ CHANNEL_BACKEND_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 PRE_CTS_TCL=$(CHANNEL_CTS_T
 CHANNEL_BACKEND_ORFS := $(CHANNEL_ORFS) $(CHANNEL_BACKEND_SETTINGS)
 
 CHANNEL_CTS_HASH := $(call content_hash,$(CHANNEL_BACKEND_SCRIPTS),$(CHANNEL_PLACE_HASH) $(CHANNEL_BACKEND_SETTINGS))
-CHANNEL_ROUTE_HASH := $(call content_hash,flow/lib/eco.tcl,$(CHANNEL_CTS_HASH))
+CHANNEL_ROUTE_HASH := $(call content_hash,flow/lib/eco.tcl flow/lib/eco_apply.tcl,$(CHANNEL_CTS_HASH))
 CHANNEL_FINAL_HASH := $(call content_hash,,$(CHANNEL_ROUTE_HASH))
 
 CHANNEL_CTS_STAMP := $(CHANNEL_STAMPS)/cts-$(CHANNEL_CTS_HASH)
@@ -73,6 +73,9 @@ $(CHANNEL_ROUTE_STAMP): | $(CHANNEL_CTS_STAMP)
 		ECO_HOLD_MARGIN=5 > /dev/null,routed ECO)
 	@grep -h "^ECO" $(CHANNEL_LOGS)/5_4_eco.log
 	@grep -q "^ECO: done" $(CHANNEL_LOGS)/5_4_eco.log
+	$(call channel_timed,$(CHANNEL_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
+		> /dev/null,ECO applied)
+	@grep -q "^ECO: applied" $(CHANNEL_LOGS)/5_5_eco_apply.log
 	$(call channel_timing,$(CHANNEL_RESULTS)/5_route.odb,slow,SS,extraction)
 	$(call channel_timing,$(CHANNEL_RESULTS)/5_route.odb,fast,FF,extraction)
 	$(call write_stamp,route,$(CHANNEL_BACKEND_SCRIPTS))

@@ -112,7 +112,7 @@ TOP_BACKEND_SETTINGS := CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 \
 TOP_BACKEND_ORFS := $(TOP_ORFS) $(TOP_BACKEND_SETTINGS)
 
 TOP_CTS_HASH := $(call content_hash,$(TOP_BACKEND_SCRIPTS),$(TOP_PLACE_HASH) $(TOP_BACKEND_SETTINGS))
-TOP_ROUTE_HASH := $(call content_hash,flow/lib/eco.tcl,$(TOP_CTS_HASH))
+TOP_ROUTE_HASH := $(call content_hash,flow/lib/eco.tcl flow/lib/eco_apply.tcl,$(TOP_CTS_HASH))
 TOP_FINAL_HASH := $(call content_hash,,$(TOP_ROUTE_HASH))
 TOP_CTS_STAMP := $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 TOP_ROUTE_STAMP := $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
@@ -140,6 +140,9 @@ $(TOP_ROUTE_STAMP): | $(TOP_CTS_STAMP)
 		ECO_HOLD_MARGIN=5 > /dev/null,routed ECO)
 	@grep -h "^ECO" $(TOP_LOGS)/5_4_eco.log
 	@grep -q "^ECO: done" $(TOP_LOGS)/5_4_eco.log
+	$(call top_timed,$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
+		> /dev/null,ECO applied)
+	@grep -q "^ECO: applied" $(TOP_LOGS)/5_5_eco_apply.log
 	$(call top_stamp,route,$(TOP_BACKEND_SCRIPTS))
 
 $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
