@@ -101,3 +101,13 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 10,608
+   * - 009
+     - ``ssc_channel``, outline 2.52:1, 2.7 um grid, designed trees
+     - GDS, whole sign-off run
+     - 28,522
+     - 5.7
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - 10,582
