@@ -142,11 +142,13 @@ whose cover has not run yet says so.
        setup by 43.7 ps after global routing. The review's R9 assumed 73 ps of latency and 360 ps of
        setup slack.
      - serious
-     - Open. The HB4xp67 cells are weak, and with their own slew a chain of three took 364 ps at SS for
-       about 120 ps at FF (run 005, ``phy_rd_valid``). Repairing the input paths first with plain
-       buffers needed 4,127 BUFx2 for 557 endpoints and was not kept. What remains is a short capture
-       tree along the PHY strip, or a receive budget derived from the measured tree.
-     - runs 004 and 005
+     - Fixed in run 009. The capture registers have a tree of their own (gate at the ``phy_rx_clk`` pin,
+       one driver, eight leaves of 32), which brings the capture clock to 108 to 115 ps at SS and 63 to
+       70 ps at FF, and hold is repaired with the LVT and SLVT hold buffers alone, whose SS to FF ratio
+       is 1.75 to 1.9. The receive budget is derived from the measured tree in the floorplan document.
+       Setup at SS is +5.7 ps. ``capture_valid`` stayed on the receive register tree and is 55.7 ps
+       ahead of the capture tree's mean (open, ``ssc_channel:clocks``).
+     - runs 004, 005 and 009 (sign-off ``slack``)
    * - P4
      - An M5 track passes through the 24 nm M4 pins of three register files, and detailed routing stops
        on pin access (DRT-0255).
@@ -160,13 +162,13 @@ whose cover has not run yet says so.
        adds 4,341 delay cells, and the pick loop misses setup by 15 ps. Placement also leaves
        ``scan_en`` as one unbuffered net of 5,350 pins.
      - serious
-     - Open. ``scan_en`` is buffered after the tree (207 buffers). Measured by group on run 004's tree,
-       the registers behind each core clock gate are only 23 to 35 ps ahead of the free registers'
-       mean (260 ps at SS), and the extremes come from the spread inside each tree (free registers
-       240 to 300 ps). A buffer ahead of each early gate, and moving gates and register-file clock
-       pins to other tree nets, made setup worse (-33 to -62 ps) and was not kept. The tree itself
-       needs tighter clusters.
-     - runs 004 and 005
+     - Partly fixed in run 009. Clusters of at most 16 registers within 30 um, scan chains that keep
+       each clock net's registers together, and hold repair with the hold buffers alone took the hold
+       cells from 5,274 to 3,801 and the core clock's spread at the registers from 45.0 to 36.1 ps at
+       SS. The gated branches are still about 130 ps ahead of the deepest free registers in the tree
+       builder's own report. Moving each gate beside its registers before the tree changed nothing.
+       ``scan_en`` and ``test_mode`` trees are built after the tree with 20% of the slew limit in hand.
+     - runs 004, 005 and 009 (``make channel-clock-report``)
    * - P6
      - From a random start, the spine's reset synchronizer output is itself random for its first two
        edges, so the response crossbar's overflow assertion, which checks whenever ``rst_n`` is high,
@@ -181,16 +183,18 @@ whose cover has not run yet says so.
      - The channel's static drop is 1.47% on VDD and 1.33% on VSS against 0.6%, worst at
        ``u_read_fifo/u_slice0/u_macro``, fed over the 11 M6 supply pin shapes of the abstract.
      - serious
-     - Open: more M6 supply pins and straps over the register files, and the drop recomputed with the
-       top's M7 straps as the sources.
-     - run 007 sign-off (ir)
+     - Fixed in run 009: M5 and M6 straps at 2.7 um (three of each rail over every register file, 23
+       and 24 M6 pins). The drop is 0.574% on ``VDD`` and 0.541% on ``VSS``. The drop along the M6 pins
+       between the top's M7 straps is counted at neither level (review item F2).
+     - runs 007 and 009 (sign-off ``ir``)
    * - P8
      - Clock slew at the registers reaches 107.8 ps at TT against 60 ps, at 180 of the 5,350 clock pins
        (``u_ingress/line_write_data[15]``).
      - serious
-     - Open: smaller sink clusters or a slew target for the tree builder, then the leaf buffers
-       resized.
-     - run 007 sign-off (clocks)
+     - Partly fixed in run 009: clusters of at most 16 within 30 um took the pins over 60 ps from 171 to
+       41 (112.1 ps). Each of the 41 sits on a leaf that also drives two register-file clock pins of
+       25 fF. Open: a leaf buffer of its own for each register file's clock pins.
+     - runs 007 and 009 (sign-off ``clocks``)
    * - P9
      - The top's tree puts the spine's 56 clock gates and the partitions' clock pins on one macro tree.
        The spine's registers are clocked from 211.9 ps to 529.8 ps at SS, the latest behind the
