@@ -143,8 +143,8 @@ whose cover has not run yet says so.
        setup slack.
      - serious
      - Fixed in run 009. The capture registers have a tree of their own (gate at the ``phy_rx_clk`` pin,
-       one driver, eight leaves of 32), which brings the capture clock to 108 to 115 ps at SS and 63 to
-       70 ps at FF, and hold is repaired with the LVT and SLVT hold buffers alone, whose SS to FF ratio
+       one driver, eight leaves of 32), which brings the capture clock to 106.8 to 121.0 ps at SS and 60.3
+       to 75.0 ps at FF, and hold is repaired with the LVT and SLVT hold buffers alone, whose SS to FF ratio
        is 1.75 to 1.9. The receive budget is derived from the measured tree in the floorplan document.
        Setup at SS is +5.7 ps. ``capture_valid`` stayed on the receive register tree and is 55.7 ps
        ahead of the capture tree's mean (open, ``ssc_channel:clocks``).

@@ -265,18 +265,19 @@ strip, so each top port reaches its partition pin through one buffer and a few m
   different loads of the two buffers, the budget is 670 ps and -10 ps.
 
   Inside the partition the returned clock reaches the capture registers through the receive capture
-  tree (see Clock trees). In run 009's final database it arrives at 108 to 115 ps at SS and 63 to
-  70 ps at FF after the pin. Against the PHY's 650 ps this gives the input paths
+  tree (see Clock trees). In run 009's final database it arrives at 106.8 to 121.0 ps at SS and 60.3 to
+  75.0 ps at FF after the pin. Against the PHY's 650 ps this gives the input paths
 
-  * for setup at SS, 1,000 - 670 + 108 (earliest capture clock) - 30 (uncertainty) - 27 (setup) =
-    381 ps, of which the port buffer and wire take about 40 ps,
-  * for hold at FF, at least 70 (latest capture clock) + 8 (uncertainty) + 3 (hold) + 10 (the budget's
-    -10 ps) = 91 ps of delay, which the hold buffers in the PHY strip make up.
+  * for setup at SS, 1,000 - 670 + 106.8 (earliest capture clock) - 30 (uncertainty) - 27 (setup) =
+    380 ps, of which the port buffer and wire take about 40 ps,
+  * for hold at FF, at least 75 (latest capture clock) + 8 (uncertainty) + 3 (hold) + 10 (the budget's
+    -10 ps) = 96 ps of delay, which the hold buffers in the PHY strip make up.
 
-  The hold buffers are LVT and SLVT, whose delay grows by 1.75 to 1.9 times from FF to SS, so the 91 ps
-  at FF cost about 175 ps at SS and leave the setup paths about 165 ps. In run 008 the capture clock
-  arrived at 162 ps at SS and 98 ps at FF behind a gate and five tree buffers, and RVT hold buffers
-  turned the larger hold need into a setup miss of 51.6 ps.
+  The hold buffers are LVT and SLVT, whose delay grows by 1.75 to 1.9 times from FF to SS, so the 96 ps
+  at FF cost about 175 ps at SS. The repair adds more than this minimum (its 15 ps margin, the derates
+  and whole cells), and in run 009's sign-off run the worst receive input keeps 5.7 ps of setup slack
+  at SS. In run 008 the capture clock arrived at 162 ps at SS and 98 ps at FF behind a gate and five
+  tree buffers, and RVT hold buffers turned the larger hold need into a setup miss of 51.6 ps.
 * ``phy_rx_rst_n`` is asynchronous. It is bounded by a maximum delay of 1,000 ps to both of its reset
   synchronizers, with no hold check.
 

@@ -8,10 +8,10 @@ PHYs and its fabric edges facing the accelerator fabric. The ports and their beh
 interface description, and the position, layer, clock and budget of every pin are in the pin plan, which
 ``make pin-plan`` writes from the final databases.
 
-Figures below name the run that measured them. The partition of run 008 and the top of run 006 are the
-last ones taken to GDS. Runs 009 (partition) and 010 (top) change the partition outline from 175.392 um by
-60.48 um to 163.296 um by 64.8 um, so every size and coordinate of the top will change, and the figures
-that those runs will replace are marked "to be measured".
+Figures below name the run that measured them. The partition of run 009 and the top of run 006 are the
+last ones taken to GDS. Run 009 changed the partition outline from 175.392 um by 60.48 um to 163.296 um by
+64.8 um, so every size and coordinate of the top will change in run 010, which is still being built, and
+the figures that run 010 will replace are marked "to be measured".
 
 Hand-off views
 --------------
@@ -176,7 +176,10 @@ paths), and from run 010 on each partition pin has a feed of its own from the ro
 that reaches the pin at the spine registers' mean arrival at SS less that delay. In run 006 the pins
 were sinks of the spine's tree, and the balance was not met (review item P9). ``ring_clk`` has a tree of
 its own to the ring hub and the four partitions. Each ``phyN_rx_clk`` drives its partition's pin
-through one port buffer, because no register at the top is on that clock.
+through one port buffer, because no register at the top is on that clock. From run 009 on, the pin
+clocks the partition's receive capture registers through a tree of their own (a clock gate beside the
+pin, one BUFx16f and eight BUFx12f leaves), and the 16 other receive registers, ``capture_valid`` among
+them, sit on the receive register tree.
 
 .. list-table::
    :header-rows: 1
@@ -187,10 +190,11 @@ through one port buffer, because no register at the top is on that clock.
      - Runs 009 and 010
    * - Partition, ``core_clk`` pin to registers
      - 256.9 ps, the longest path in the slow view (run 008)
-     - (run 009: to be measured)
+     - 226.7 ps mean, 204.3 ps to 262.8 ps, in the clock report (run 009)
    * - Partition, ``phy_rx_clk`` pin to capture registers
      - 143 ps, 83 ps at FF (runs 004 and 005, review item P3)
-     - (run 009: to be measured)
+     - 106.8 ps to 121.0 ps, 60.3 ps to 75.0 ps at FF, and 56 ps at SS for ``capture_valid`` (run 009, review
+       item P3)
    * - Top, ``core_clk`` port to the partitions' pins
      - 210.8 ps (run 006)
      - (run 010: to be measured)
@@ -294,7 +298,12 @@ Inside the block, one set of partition budgets holds for all four copies in both
 the spine edge faces the spine and the PHY edge faces the TSV field in R0 and in MX alike. The spine
 side has 150 ps each way, the PHY transmit outputs 730 ps (the top's 650 ps, its port buffer's 50 ps and
 30 ps of clock skew), the receive inputs 670 ps and -10 ps from the ``phy_rx_clk`` pin, and the ring
-1,000 ps. The floorplan description derives each of them in its section on port budgets.
+1,000 ps. The scan ports of the core and receive chains have 650 ps each way, because the top's 500 ps
+reaches them through a port buffer and up to 150 um of wire, and the ring chain's scan ports have the
+ring budget. In scan shift every partition port has 5,200 ps and 0 ps, the top's 5,000 ps and up to
+200 ps for its port buffers and wires. These scan budgets hold from run 009 on. Flat timing of runs 006
+and 008 showed that the earlier ones, 150 ps at the scan ports and 5,000 ps in shift, missed by up to
+651 ps and 294 ps. The floorplan description derives each budget in its section on port budgets.
 
 What the PHY must meet
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -323,7 +332,8 @@ one of each rail every 40 um, the two rails 20 um apart. The grid below them has
 row of the spine and the PHY buffer strips, M5 and M6 straps every 5.4 um over the same area, and pairs
 of M7 straps every 10.8 um across the whole die. The M7 straps cross the partitions and reach their
 supply pins, which are M6 straps 0.288 um wide, through V6 vias. The partition's straps stand every
-2.7 um from run 009 on, against 5.4 um in run 008.
+2.7 um from run 009 on, against 5.4 um in run 008. That gives 23 VDD pins and 24 VSS pins (run 009), so
+each of the top's M7 straps lands on 23 or 24 pins of its rail.
 
 The block assumes a power bump array with a pitch of 40 um for each rail, the VSS bumps offset by 20 um
 in x and y from the VDD bumps. A bump of a rail sits where an M9 strap of that rail crosses an M8 strap
@@ -348,7 +358,7 @@ it at 1 to 3 mV.
    * - Partition static drop
      - 0.6%
      - 1.47% VDD, 1.33% VSS (run 008, over, review item P7)
-     - (run 009: to be measured)
+     - 0.574% VDD, 0.541% VSS (run 009)
    * - Top static drop
      - 1.4%
      - not measured, the analysis stopped on the parasitics (run 006, review item P11)
@@ -356,7 +366,7 @@ it at 1 to 3 mV.
    * - Partition power, workload
      -
      - 68.4 mW (run 008)
-     - (run 009: to be measured)
+     - 68.45 mW (run 009)
    * - Top power, workload
      -
      - not measured (run 006, review item P11)
@@ -434,16 +444,16 @@ figures that matter most for integration are below, at SS for setup and at the c
      - Runs 009 and 010
    * - Partition setup, at its own level
      - -51.6 ps on 160 receive capture endpoints (run 008)
-     - (run 009: to be measured)
+     - +5.7 ps, at the receive capture input ``phy_rd_data[139]`` (run 009)
    * - Partition hold at FF
      - +7.8 ps (run 008)
-     - (run 009: to be measured)
+     - +8.0 ps (run 009)
    * - Partition cells, routed
      - 30,105 (run 008)
-     - (run 009: to be measured)
+     - 28,522 (run 009)
    * - Partition DRC, LVS and routing
      - clean (run 008)
-     - (run 009: to be measured)
+     - clean, with the DRC deck run on 36 of the die's 119 windows (run 009)
    * - Top setup with the partition's views
      - -62.3 ps, 93 of 33,588 endpoints, in the response crossbar (run 006)
      - (run 010: to be measured)
@@ -467,12 +477,15 @@ figures that matter most for integration are below, at SS for setup and at the c
      - (run 010: to be measured)
    * - Partition scan chains, shifted
      - 8 chains, 5,350 flops in all (``make scan-shift`` on run 007)
-     - (run 009: to be measured)
+     - 8 chains, 5,350 flops in all, each shifts (``make scan-shift`` on run 009's placement)
    * - Spine scan chains, shifted
      - 8 chains, 15,563 flops, 2,198 to 2,199 on ``core_clk`` and 172 on ``ring_clk`` (``make
        scan-shift-top`` on run 006)
-     - (run 010: to be measured)
+     - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 010's placement)
 
 The top of run 006 was built against the partition's clock-tree views of run 005, not the final views
-of run 008 (review item P10), so its figures and flat timing mix two partition builds. Until the items in
-``signoff/pending`` are closed, treat the block's timing as preliminary.
+of run 008 (review item P10), so its figures and flat timing mix two partition builds. The partition of
+run 009 still misses two clock limits. Clock slew reaches 112.1 ps at TT against 60 ps on 41 of 5,350
+pins, and ``capture_valid`` is clocked 55.7 ps ahead of the capture tree's mean at SS against 50 ps
+(review items P8 and P3). Until the items in ``signoff/pending`` are closed, treat the block's timing as
+preliminary.

@@ -52,15 +52,15 @@ Clock, corner   Run 008 mean (range)     Run 009 mean (range)     Spread 009
 ==============  =======================  =======================  ============
 core_clk, SS    223.4 (198.4 to 268.4)   226.7 (204.3 to 262.8)   36.1 ps
 core_clk, FF    135.6 (116.6 to 170.2)   137.9 (119.9 to 171.6)   33.7 ps
-phy_rx_clk, SS  162.5 (151.5 to 179.4)   107.8 (56.2 to 115.0)    51.6 ps
-phy_rx_clk, FF  98.4 (88.1 to 114.3)     63.4 (33.4 to 69.8)      30.0 ps
+phy_rx_clk, SS  162.5 (151.5 to 179.4)   112.1 (56.2 to 121.0)    55.9 ps
+phy_rx_clk, FF  98.4 (88.1 to 114.3)     66.8 (33.4 to 75.0)      33.5 ps
 ring_clk, SS    99.2 (95.6 to 101.4)     87.3 (85.6 to 89.8)      2.5 ps
 hold cells      5,274                    3,801
 ==============  =======================  =======================  ============
 
 The receive clock's range starts at the 16 receive registers outside the capture tree (pointers,
-reset synchronizer and ``capture_valid``) at 56 ps. The capture registers lie between 108 and 115 ps
-at SS.
+reset synchronizer and ``capture_valid``) at 56 ps. The capture registers lie between 106.8 and 121.0 ps
+at SS and between 60.3 and 75.0 ps at FF.
 
 The whole sign-off run (signoff 1.6d, ``-j 3``, 26 minutes, figures recorded in ``runs/signoff.csv``)
 passes 23 checks, among them DRC, LVS, routing, parasitics, crossings, equivalence, gatesim 20 of 20,

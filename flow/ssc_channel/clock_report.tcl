@@ -47,6 +47,17 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   puts [format "Clocks: %s %-10s %5d registers, mean %6.1f ps, %6.1f to %6.1f ps, spread %5.1f ps" $corner $clock \
     [llength $times] $mean $low $high [expr {max($mean - $low, $high - $mean)}]]
   incr found
+
+  # Report the receive capture registers on their own tree apart
+  if {$clock ne "phy_rx_clk"} continue
+  set capture {}
+  dict for {pin corners} $pins {
+    if {![string match *capture_data* [get_full_name $pin]]} continue
+    dict for {name time} $corners { lappend capture [sta::time_sta_ui $time] }
+  }
+  if {[llength $capture] == 0} { error "clock_report.tcl: no receive capture registers" }
+  puts [format "Clocks: %s %-10s %5d capture registers, %6.1f to %6.1f ps" $corner $clock [llength $capture] \
+    [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture]]
 }
 if {$found != 3} { error "clock_report.tcl: expected three clocks with registers, found $found" }
 puts "Clocks: done"

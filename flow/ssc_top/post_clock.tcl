@@ -41,6 +41,7 @@ proc add_clock_buffer {name master x y input_net} {
 }
 
 proc pin_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
   if {![dict exists $times core_clk $corner]} { error "post_clock.tcl: no core_clk arrival at $pin_name" }
   return [sta::time_sta_ui [dict get $times core_clk $corner]]
@@ -59,6 +60,15 @@ foreach entry $::top_partition_clocks {
   $iterm connect $net
   estimate_parasitics -placement
   set stages 2
+
+  # Take the feed from ahead of the root buffer where the root's own delay makes it late. Run 010's
+  # first tree reached the pins 33 ps past their target from behind the root.
+  if {[pin_arrival $inst_name/$pin_name slow] > $feed_target + 10} {
+    set feed [[$block findInst ${inst_name}_clock_feed] findITerm A]
+    $feed disconnect
+    $feed connect [[$block findBTerm core_clk] getNet]
+    estimate_parasitics -placement
+  }
   while {[pin_arrival $inst_name/$pin_name slow] < $feed_target - 10 && $stages < 10} {
     $iterm disconnect
     set net [add_clock_buffer ${inst_name}_clock_drive_[expr {$stages - 1}] BUFx8_ASAP7_75t_L $pin_x $pin_y $net]
