@@ -562,48 +562,51 @@ clock gates         an ICG master
 hold cells          ``hold*``
 ==================  ===========================================================================
 
-The tables below are of channel run 008 and top run 006, read from the saved databases of those two
-runs. The partition's counts are for one copy.
+The tables below are of channel run 009 and top run 010, read from their databases. The partition's
+counts are for one copy. Cells that the timing repair clones (``clone*``) count as repair buffers.
 
 =================  =========  ======  ======  ======
-``ssc_channel``    Synthesis  Placed  Tree    Routed
+``ssc_channel``    synthesis  placed    tree  routed
 =================  =========  ======  ======  ======
-registers          5,350      5,350   5,350   5,350
-logic              15,989     15,989  15,989  15,989
-ties               10         514     514     514
-synthesis buffers  2,137      0       0       0
-port buffers       0          1,194   1,198   1,198
-repair buffers     0          737     947     951
-clock buffers      0          0       799     799
-clock gates        84         84      84      84
-hold cells         0          0       4,237   5,220
-cells              23,570     23,868  29,118  30,105
-taps               0          1,752   1,752   1,752
-fill and decap     0          0       0       33,117
+registers              5,350   5,350   5,350   5,350
+logic                 15,989  15,989  15,989  15,989
+ties                      10     514     514     514
+synthesis buffers      2,137       0       0       0
+port buffers               0   1,204   1,208   1,208
+repair buffers             0     635     904     909
+clock buffers              0       0     721     721
+clock gates               84      84      84      84
+hold cells                 0       0   3,639   3,747
+cells                 23,570  23,776  28,409  28,522
+taps                       0   1,832   1,832   1,832
+fill and decap             0       0       0  32,044
+macros                     8       8       8       8
 =================  =========  ======  ======  ======
 
-=================  =========  ======  ======  ======
-``ssc_top``        Synthesis  Placed  Tree    Routed
-=================  =========  ======  ======  ======
-registers          15,563     15,563  15,563  15,563
-logic              21,342     21,342  21,342  21,342
-ties               3          4       4       4
-synthesis buffers  2,866      0       0       0
-port buffers       0          4,498   4,498   4,498
-repair buffers     0          4,706   5,947   5,980
-clock buffers      0          0       2,211   2,211
-clock gates        56         56      56      56
-hold cells         0          0       11,004  13,806
-cells              39,830     46,169  60,625  63,460
-taps               0          3,714   3,714   3,714
-fill and decap     0          0       0       152,079
-=================  =========  ======  ======  ======
+=================  =========  ======  ======  =======
+``ssc_top``        synthesis  placed    tree   routed
+=================  =========  ======  ======  =======
+registers             15,563  15,563  15,563   15,563
+logic                 21,342  21,342  21,342   21,342
+ties                       3       4       4        4
+synthesis buffers      2,866       0       0        0
+port buffers               0   4,554   4,554    4,554
+repair buffers             0   4,510   5,752    5,816
+clock buffers              0       0   1,337    1,337
+clock gates               56      56      56       56
+hold cells                 0       0   2,233    3,041
+cells                 39,830  46,029  50,841   51,713
+taps                       0   3,235   3,235    3,235
+fill and decap             0       0       0  132,918
+macros                     4       4       4        4
+=================  =========  ======  ======  =======
 
 Against the plan
 ~~~~~~~~~~~~~~~~
 
-The routed block has 183,880 cells against the 103,000 planned. The table splits each level into the
-function that synthesis makes (registers, logic and clock gates) and the cells that the flow adds.
+The routed block of runs 009 and 010 has 165,801 cells against the 103,000 planned (runs 008 and 006
+had 183,880). The table splits each level into the function that synthesis makes (registers, logic and
+clock gates) and the cells that the flow adds.
 
 .. list-table::
    :header-rows: 1
@@ -616,27 +619,27 @@ function that synthesis makes (registers, logic and clock gates) and the cells t
      - Clock buffers
      - Hold cells
      - Placed, routed
-   * - ``ssc_channel``, one copy
+   * - ``ssc_channel``, one copy (run 009)
      - 22,000
      - 21,423
-     - 2,663
-     - 799
-     - 5,220
-     - 23,868, 30,105
-   * - ``ssc_top``, own cells
+     - 2,631
+     - 721
+     - 3,747
+     - 23,776, 28,522
+   * - ``ssc_top``, own cells (run 010)
      - 15,000
      - 36,961
-     - 10,482
-     - 2,211
-     - 13,806
-     - 46,169, 63,460
+     - 10,374
+     - 1,337
+     - 3,041
+     - 46,029, 51,713
    * - block, four partitions and the top
      - 103,000
      - 122,653
-     - 21,134
-     - 5,407
-     - 34,686
-     - 141,641, 183,880
+     - 20,898
+     - 4,221
+     - 18,029
+     - 141,133, 165,801
 
 Note that the unit rows of the cell counts table add up to more than its totals: 24,400 for the
 partition with the 3,400 planned for its buffers, and 17,500 for the spine's four units against the
@@ -645,44 +648,46 @@ top's 15,000.
 The partition's function is on plan. Its registers, logic and clock gates come to 21,423 cells against
 21,000 for its units, although the training engine is more than twice its estimate and the scheduler
 about half of its own (see the cell counts table). The partition is over because of what the flow
-adds: 8,682 cells routed against the 3,400 planned for port buffers and hold cells. Of these, 5,220 are
-hold cells, 799 clock buffers and inverters, which the plan has no row for, and 512 are TIEHI cells that
+adds: 7,099 cells routed against the 3,400 planned for port buffers and hold cells. Of these, 3,747 are
+hold cells, 721 clock buffers and inverters, which the plan has no row for, and 512 are TIEHI cells that
 hold the register files' write-mask pins (64 on each macro).
 
 The top's function is 36,961 cells, more than twice the 17,500 of its units. The loop-sized buffers set
 it. The response crossbar has 7,604 registers, most of them in its 24 entries of 268 bits (six for each
 channel, from the response loop), and each fabric port has 1,648 registers in its request and response
 buffers (run 003 gives the derivation). Run 003 therefore put the top at about 46,000 cells as placed,
-which run 006 meets at placement (46,169). The clock tree and the repairs after it add 17,291 more.
+which run 010 meets at placement (46,029). The clock tree and the repairs after it add 5,684 more,
+against 17,291 in run 006.
 
-Hold cells are the largest part of the excess, 34,686 in the block. ``make cell-accounting`` traces each
-hold cell through hold, port and repair buffers to the pins that it delays, and back to where the path
-starts:
+The planned sizes are therefore corrected to what the function and the measured flow need: about
+28,500 cells for a partition and about 52,000 for the top, about 166,000 for the block, at the lowest
+accepted ``QUEUE_DEPTH`` of 16. Neither level was padded nor cut to reach a size.
 
-=================================================  =========  ======
-Hold cells in front of                             Partition  Top
-=================================================  =========  ======
-scan inputs, from the previous flop of the chain   2,313      11,630
-scan inputs, from a scan port                      10         7
-data inputs, from input ports                      1,652      743
-data inputs, from the partitions' outputs          0          741
-data inputs, from logic                            14         30
-register file or partition pins                    465        4
-logic, whose endpoints the trace does not follow   764        651
-output ports                                       2          0
-all                                                5,220      13,806
-=================================================  =========  ======
+Hold cells are still the largest part of the excess, 18,029 in the block (34,686 in runs 008 and 006).
+``make cell-accounting`` traces each hold cell through hold, port and repair buffers to the pins that it
+delays, and back to where the path starts:
 
-Most of them sit on scan links, where a flop's QN drives the next flop's SI with no logic between. The
-functional constraints hold ``scan_en`` at 0, but the hold check at SI stays, so the repair sees those
-links too. With the figures of the floorplan description (25 ps clock to QN and 3 ps hold at FF) and the
-8 ps hold uncertainty, a bare link has about 14 ps of hold slack before skew. The hold repair works to a
-margin of 15 ps in the partition and 10 ps at the top, so in the partition a link gets a hold cell
-whenever its capture flop is not clocked early, and at the top whenever it is clocked more than about
-4 ps late. Of the partition's hold cells from input ports, 1,325 are behind ``phy_rd_data``, against the
-1,000 or so that the floorplan description reserves room for in the PHY strip, and 286 behind
-``req_data``. At the top, 743 are behind the fabric ports' request data and 741 between the partitions'
-response outputs and the spine's response buffers.
+=================================================  ===========  ==========
+Hold cells in front of                             Partition    Top
+                                                   (run 009)    (run 010)
+=================================================  ===========  ==========
+scan inputs, from the previous flop of the chain   1,236        628
+scan inputs, from a scan port                      10           7
+data inputs, from input ports                      1,389        826
+data inputs, from the partitions' outputs          0            651
+data inputs, from logic                            1            76
+register file pins, from logic                     494          0
+logic, whose endpoints the trace does not follow   617          853
+all                                                3,747        3,041
+=================================================  ===========  ==========
+
+Scan links, where a flop's QN drives the next flop's SI with no logic between, keep a hold check at SI
+although the functional constraints hold ``scan_en`` at 0. Runs 009 and 010 keep each clock net's
+registers together along a chain, and repair hold with the kit's hold buffers alone, which took the
+scan-link hold cells from 2,313 to 1,236 in the partition and from 11,630 to 628 at the top. Of the
+partition's hold cells from input ports, 1,000 are behind ``phy_rd_data`` (about four on each receive
+input, see the receive budget in the floorplan document) and 283 behind ``req_data``. At the top, 821
+are behind the fabric ports' request data and 651 between the partitions' outputs and the spine.
 
 Protocol models
 ---------------

@@ -17,7 +17,7 @@ PHYSICAL = ("taps", "fill and decap")
 CLOCK_NAMES = re.compile(r"^(clkbuf|clkload|delaybuf|cts|.*_clk_root)")
 HOLD_NAMES = re.compile(r"^hold\d+$")
 PORT_NAMES = re.compile(r"^(input\d+|output\d+|.*_port_buffer|scan_out_buffer_\d+)$")
-REPAIR_NAMES = re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew|place|fanout|buffer|repeater)\d+$")
+REPAIR_NAMES = re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew|place|fanout|buffer|repeater|clone)\d+$")
 SYNTHESIS_NAMES = re.compile(r"^_\d+_(_\d+)?$")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 SUMMARY_TAG = "FIGURE_DATABASE "
@@ -101,6 +101,8 @@ def classify(inst):
         return None
     if SYNTHESIS_NAMES.match(leaf):
         return "logic"
+    if REPAIR_NAMES.match(leaf):
+        return "repair buffers"
     return None
 
 
