@@ -201,25 +201,30 @@ whose cover has not run yet says so.
        response crossbar's slot gates, and the partitions' registers at about 409 ps, so R7's balance
        to the partitions' registers is not met. Hold repair at the top had 13,240 endpoints.
      - serious
-     - Open: the slot gates' branches balanced against the free registers (as P5), and the partitions'
-       pins reached earlier by their insertion delay.
-     - run 006
+     - Fixed on the means in run 010: the partitions' ``core_clk`` pins are fed by script from the
+       clock port, timed by the partition's insertion delay from its slow view, and flat timing puts
+       each copy's registers within 4.8 ps of the common mean at SS (spine -1.1 ps). Hold cells at the
+       top fell from 13,806 to 3,041. Open: the spine's own spread (346 to 488 ps at SS) leaves 63 port
+       registers over the 50 ps port skew, and 27 crossbar clock pins over 60 ps of slew.
+     - runs 006 and 010 (sign-off ``clocks``, ``make flat-timing``)
    * - P10
      - The top of run 006 was built against the partition's clock-tree views to start early, and
        sign-off's macro check finds the abstract's obstructions changed in the final views. Its
        routing check also finds four VSS rails on M2 touching the final abstract's obstruction at the
        partitions' inner edges (for example at 88.983 um, 164.165 um beside ``u_ch0``).
      - moderate
-     - Open: build the top against the final views, which ``make`` now does by default.
-     - run 006 sign-off (macros, routing)
+     - Partly fixed in run 010, built by ``make`` from the final views: the macro check passes. The four
+       rail shorts remain, at the middle of each copy's spine edge, where the top's rows meet the
+       partition with no halo across the rows. Open: a one-row halo in y.
+     - runs 006 and 010 (sign-off ``macros``, ``routing``)
    * - P11
      - The 32 nets around the spine's 16 scan port buffers, whose instance names held brackets
        (``scan_out[39]_port_buffer``), have no parasitics in sign-off's extraction, and its power and
        drop analysis stop because the parasitics name an instance that the netlist escapes differently.
      - moderate
-     - The buffers and nets are now named without brackets (``scan_out_39_port_buffer``); not yet
-       rebuilt.
-     - run 006 sign-off (parasitics, power, ir)
+     - Fixed: the buffers and nets are named without brackets (``scan_out_39_port_buffer``), and run
+       010's parasitics, power (313.86 mW for the block at TT) and drop checks run.
+     - runs 006 and 010 (sign-off ``parasitics``, ``power``, ``ir``)
    * - P12
      - Two survivors of the top's mutants check (28 of 30). Mutant 6 makes ``hold_update`` of a channel's
        ring node toggle on every ring edge after a request, but the core reads it within three core
@@ -233,6 +238,17 @@ whose cover has not run yet says so.
        reasons, since the sign-off command cannot declare a mutant equivalent and its own proof does not
        finish on the top. Neither the design nor the draw was changed.
      - bench run ``ring`` (second pass), top mutants check (28 of 30, control 20 of 20)
+   * - P13
+     - The top's static drop is 9.47% on ``VDD`` and 6.62% on ``VSS`` against its 1.4% share, worst at
+       each partition's supply node and in the PHY strips at the die's north and south edges (54 mV at
+       y = 1.9 um). The strips lie between two of the top's M6 straps (5.4 um pitch), so their rails are
+       fed only along M2, and each partition draws its 98 mA through the M7 straps that cross its M6
+       pins every 10.8 um.
+     - serious
+     - Open: M6 straps inside each PHY strip and denser M7 straps over the partitions, which needs a new
+       top floorplan. The partition meets its own 0.6% (run 009), so the split between the levels is
+       not the cause.
+     - run 010 (sign-off ``ir`` with the bump feed points of run 010's die)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

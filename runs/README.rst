@@ -111,3 +111,13 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 10,582
+   * - 010
+     - ``ssc_top``, final views of run 009, scripted partition feeds
+     - GDS, whole sign-off run
+     - 51,713
+     - -20.4
+     - -37.4
+     - -15.3
+     - 0
+     - 0
+     - 78,001

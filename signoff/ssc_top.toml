@@ -56,5 +56,5 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # Assumed power bumps, 40 um pitch per rail: feed points written by flow/ssc_top/bumps.tcl (make top-bumps)
-sources.VDD = [["M9", 351.296, 25.080], ["M9", 351.296, 31.080], ["M9", 351.296, 37.080], ["M9", 351.296, 65.080], ["M9", 351.296, 71.080], ["M9", 351.296, 77.080], ["M9", 351.296, 105.080], ["M9", 351.296, 111.080], ["M9", 351.296, 117.080], ["M9", 351.296, 145.080], ["M9", 351.296, 151.080], ["M9", 351.296, 157.080], ["M9", 351.296, 185.080], ["M9", 351.296, 191.080], ["M9", 351.296, 197.080], ["M9", 351.296, 225.080], ["M9", 351.296, 231.080], ["M9", 311.296, 25.080], ["M9", 311.296, 31.080], ["M9", 311.296, 37.080], ["M9", 311.296, 65.080], ["M9", 311.296, 71.080], ["M9", 311.296, 77.080], ["M9", 311.296, 105.080], ["M9", 311.296, 111.080], ["M9", 311.296, 117.080], ["M9", 311.296, 145.080], ["M9", 311.296, 151.080], ["M9", 311.296, 157.080], ["M9", 311.296, 185.080], ["M9", 311.296, 191.080], ["M9", 311.296, 197.080], ["M9", 311.296, 225.080], ["M9", 311.296, 231.080], ["M9", 271.296, 25.080], ["M9", 271.296, 31.080], ["M9", 271.296, 37.080], ["M9", 271.296, 65.080], ["M9", 271.296, 71.080], ["M9", 271.296, 77.080], ["M9", 271.296, 105.080], ["M9", 271.296, 111.080], ["M9", 271.296, 117.080], ["M9", 271.296, 145.080], ["M9", 271.296, 151.080], ["M9", 271.296, 157.080], ["M9", 271.296, 185.080], ["M9", 271.296, 191.080], ["M9", 271.296, 197.080], ["M9", 271.296, 225.080], ["M9", 271.296, 231.080], ["M9", 231.296, 25.080], ["M9", 231.296, 31.080], ["M9", 231.296, 37.080], ["M9", 231.296, 65.080], ["M9", 231.296, 71.080], ["M9", 231.296, 77.080], ["M9", 231.296, 105.080], ["M9", 231.296, 111.080], ["M9", 231.296, 117.080], ["M9", 231.296, 145.080], ["M9", 231.296, 151.080], ["M9", 231.296, 157.080], ["M9", 231.296, 185.080], ["M9", 231.296, 191.080], ["M9", 231.296, 197.080], ["M9", 231.296, 225.080], ["M9", 231.296, 231.080], ["M9", 191.296, 25.080], ["M9", 191.296, 31.080], ["M9", 191.296, 37.080], ["M9", 191.296, 65.080], ["M9", 191.296, 71.080], ["M9", 191.296, 77.080], ["M9", 191.296, 105.080], ["M9", 191.296, 111.080], ["M9", 191.296, 117.080], ["M9", 191.296, 145.080], ["M9", 191.296, 151.080], ["M9", 191.296, 157.080], ["M9", 191.296, 185.080], ["M9", 191.296, 191.080], ["M9", 191.296, 197.080], ["M9", 191.296, 225.080], ["M9", 191.296, 231.080], ["M9", 151.296, 25.080], ["M9", 151.296, 31.080], ["M9", 151.296, 37.080], ["M9", 151.296, 65.080], ["M9", 151.296, 71.080], ["M9", 151.296, 77.080], ["M9", 151.296, 105.080], ["M9", 151.296, 111.080], ["M9", 151.296, 117.080], ["M9", 151.296, 145.080], ["M9", 151.296, 151.080], ["M9", 151.296, 157.080], ["M9", 151.296, 185.080], ["M9", 151.296, 191.080], ["M9", 151.296, 197.080], ["M9", 151.296, 225.080], ["M9", 151.296, 231.080], ["M9", 111.296, 25.080], ["M9", 111.296, 31.080], ["M9", 111.296, 37.080], ["M9", 111.296, 65.080], ["M9", 111.296, 71.080], ["M9", 111.296, 77.080], ["M9", 111.296, 105.080], ["M9", 111.296, 111.080], ["M9", 111.296, 117.080], ["M9", 111.296, 145.080], ["M9", 111.296, 151.080], ["M9", 111.296, 157.080], ["M9", 111.296, 185.080], ["M9", 111.296, 191.080], ["M9", 111.296, 197.080], ["M9", 111.296, 225.080], ["M9", 111.296, 231.080], ["M9", 71.296, 25.080], ["M9", 71.296, 31.080], ["M9", 71.296, 37.080], ["M9", 71.296, 65.080], ["M9", 71.296, 71.080], ["M9", 71.296, 77.080], ["M9", 71.296, 105.080], ["M9", 71.296, 111.080], ["M9", 71.296, 117.080], ["M9", 71.296, 145.080], ["M9", 71.296, 151.080], ["M9", 71.296, 157.080], ["M9", 71.296, 185.080], ["M9", 71.296, 191.080], ["M9", 71.296, 197.080], ["M9", 71.296, 225.080], ["M9", 71.296, 231.080], ["M9", 31.296, 25.080], ["M9", 31.296, 31.080], ["M9", 31.296, 37.080], ["M9", 31.296, 65.080], ["M9", 31.296, 71.080], ["M9", 31.296, 77.080], ["M9", 31.296, 105.080], ["M9", 31.296, 111.080], ["M9", 31.296, 117.080], ["M9", 31.296, 145.080], ["M9", 31.296, 151.080], ["M9", 31.296, 157.080], ["M9", 31.296, 185.080], ["M9", 31.296, 191.080], ["M9", 31.296, 197.080], ["M9", 31.296, 225.080], ["M9", 31.296, 231.080]]
+sources.VDD = [["M9", 311.296, 25.080], ["M9", 311.296, 31.080], ["M9", 311.296, 37.080], ["M9", 311.296, 65.080], ["M9", 311.296, 71.080], ["M9", 311.296, 77.080], ["M9", 311.296, 105.080], ["M9", 311.296, 111.080], ["M9", 311.296, 117.080], ["M9", 311.296, 145.080], ["M9", 311.296, 151.080], ["M9", 311.296, 157.080], ["M9", 311.296, 185.080], ["M9", 311.296, 191.080], ["M9", 311.296, 197.080], ["M9", 311.296, 225.080], ["M9", 311.296, 231.080], ["M9", 271.296, 25.080], ["M9", 271.296, 31.080], ["M9", 271.296, 37.080], ["M9", 271.296, 65.080], ["M9", 271.296, 71.080], ["M9", 271.296, 77.080], ["M9", 271.296, 105.080], ["M9", 271.296, 111.080], ["M9", 271.296, 117.080], ["M9", 271.296, 145.080], ["M9", 271.296, 151.080], ["M9", 271.296, 157.080], ["M9", 271.296, 185.080], ["M9", 271.296, 191.080], ["M9", 271.296, 197.080], ["M9", 271.296, 225.080], ["M9", 271.296, 231.080], ["M9", 231.296, 25.080], ["M9", 231.296, 31.080], ["M9", 231.296, 37.080], ["M9", 231.296, 65.080], ["M9", 231.296, 71.080], ["M9", 231.296, 77.080], ["M9", 231.296, 105.080], ["M9", 231.296, 111.080], ["M9", 231.296, 117.080], ["M9", 231.296, 145.080], ["M9", 231.296, 151.080], ["M9", 231.296, 157.080], ["M9", 231.296, 185.080], ["M9", 231.296, 191.080], ["M9", 231.296, 197.080], ["M9", 231.296, 225.080], ["M9", 231.296, 231.080], ["M9", 191.296, 25.080], ["M9", 191.296, 31.080], ["M9", 191.296, 37.080], ["M9", 191.296, 65.080], ["M9", 191.296, 71.080], ["M9", 191.296, 77.080], ["M9", 191.296, 105.080], ["M9", 191.296, 111.080], ["M9", 191.296, 117.080], ["M9", 191.296, 145.080], ["M9", 191.296, 151.080], ["M9", 191.296, 157.080], ["M9", 191.296, 185.080], ["M9", 191.296, 191.080], ["M9", 191.296, 197.080], ["M9", 191.296, 225.080], ["M9", 191.296, 231.080], ["M9", 151.296, 25.080], ["M9", 151.296, 31.080], ["M9", 151.296, 37.080], ["M9", 151.296, 65.080], ["M9", 151.296, 71.080], ["M9", 151.296, 77.080], ["M9", 151.296, 105.080], ["M9", 151.296, 111.080], ["M9", 151.296, 117.080], ["M9", 151.296, 145.080], ["M9", 151.296, 151.080], ["M9", 151.296, 157.080], ["M9", 151.296, 185.080], ["M9", 151.296, 191.080], ["M9", 151.296, 197.080], ["M9", 151.296, 225.080], ["M9", 151.296, 231.080], ["M9", 111.296, 25.080], ["M9", 111.296, 31.080], ["M9", 111.296, 37.080], ["M9", 111.296, 65.080], ["M9", 111.296, 71.080], ["M9", 111.296, 77.080], ["M9", 111.296, 105.080], ["M9", 111.296, 111.080], ["M9", 111.296, 117.080], ["M9", 111.296, 145.080], ["M9", 111.296, 151.080], ["M9", 111.296, 157.080], ["M9", 111.296, 185.080], ["M9", 111.296, 191.080], ["M9", 111.296, 197.080], ["M9", 111.296, 225.080], ["M9", 111.296, 231.080], ["M9", 71.296, 25.080], ["M9", 71.296, 31.080], ["M9", 71.296, 37.080], ["M9", 71.296, 65.080], ["M9", 71.296, 71.080], ["M9", 71.296, 77.080], ["M9", 71.296, 105.080], ["M9", 71.296, 111.080], ["M9", 71.296, 117.080], ["M9", 71.296, 145.080], ["M9", 71.296, 151.080], ["M9", 71.296, 157.080], ["M9", 71.296, 185.080], ["M9", 71.296, 191.080], ["M9", 71.296, 197.080], ["M9", 71.296, 225.080], ["M9", 71.296, 231.080], ["M9", 31.296, 25.080], ["M9", 31.296, 31.080], ["M9", 31.296, 37.080], ["M9", 31.296, 65.080], ["M9", 31.296, 71.080], ["M9", 31.296, 77.080], ["M9", 31.296, 105.080], ["M9", 31.296, 111.080], ["M9", 31.296, 117.080], ["M9", 31.296, 145.080], ["M9", 31.296, 151.080], ["M9", 31.296, 157.080], ["M9", 31.296, 185.080], ["M9", 31.296, 191.080], ["M9", 31.296, 197.080], ["M9", 31.296, 225.080], ["M9", 31.296, 231.080]]
 sources.VSS = [["M9", 331.296, 5.080], ["M9", 331.296, 11.080], ["M9", 331.296, 17.080], ["M9", 331.296, 45.080], ["M9", 331.296, 51.080], ["M9", 331.296, 57.080], ["M9", 331.296, 85.080], ["M9", 331.296, 91.080], ["M9", 331.296, 97.080], ["M9", 331.296, 125.080], ["M9", 331.296, 131.080], ["M9", 331.296, 137.080], ["M9", 331.296, 165.080], ["M9", 331.296, 171.080], ["M9", 331.296, 177.080], ["M9", 331.296, 205.080], ["M9", 331.296, 211.080], ["M9", 331.296, 217.080], ["M9", 291.296, 5.080], ["M9", 291.296, 11.080], ["M9", 291.296, 17.080], ["M9", 291.296, 45.080], ["M9", 291.296, 51.080], ["M9", 291.296, 57.080], ["M9", 291.296, 85.080], ["M9", 291.296, 91.080], ["M9", 291.296, 97.080], ["M9", 291.296, 125.080], ["M9", 291.296, 131.080], ["M9", 291.296, 137.080], ["M9", 291.296, 165.080], ["M9", 291.296, 171.080], ["M9", 291.296, 177.080], ["M9", 291.296, 205.080], ["M9", 291.296, 211.080], ["M9", 291.296, 217.080], ["M9", 251.296, 5.080], ["M9", 251.296, 11.080], ["M9", 251.296, 17.080], ["M9", 251.296, 45.080], ["M9", 251.296, 51.080], ["M9", 251.296, 57.080], ["M9", 251.296, 85.080], ["M9", 251.296, 91.080], ["M9", 251.296, 97.080], ["M9", 251.296, 125.080], ["M9", 251.296, 131.080], ["M9", 251.296, 137.080], ["M9", 251.296, 165.080], ["M9", 251.296, 171.080], ["M9", 251.296, 177.080], ["M9", 251.296, 205.080], ["M9", 251.296, 211.080], ["M9", 251.296, 217.080], ["M9", 211.296, 5.080], ["M9", 211.296, 11.080], ["M9", 211.296, 17.080], ["M9", 211.296, 45.080], ["M9", 211.296, 51.080], ["M9", 211.296, 57.080], ["M9", 211.296, 85.080], ["M9", 211.296, 91.080], ["M9", 211.296, 97.080], ["M9", 211.296, 125.080], ["M9", 211.296, 131.080], ["M9", 211.296, 137.080], ["M9", 211.296, 165.080], ["M9", 211.296, 171.080], ["M9", 211.296, 177.080], ["M9", 211.296, 205.080], ["M9", 211.296, 211.080], ["M9", 211.296, 217.080], ["M9", 171.296, 5.080], ["M9", 171.296, 11.080], ["M9", 171.296, 17.080], ["M9", 171.296, 45.080], ["M9", 171.296, 51.080], ["M9", 171.296, 57.080], ["M9", 171.296, 85.080], ["M9", 171.296, 91.080], ["M9", 171.296, 97.080], ["M9", 171.296, 125.080], ["M9", 171.296, 131.080], ["M9", 171.296, 137.080], ["M9", 171.296, 165.080], ["M9", 171.296, 171.080], ["M9", 171.296, 177.080], ["M9", 171.296, 205.080], ["M9", 171.296, 211.080], ["M9", 171.296, 217.080], ["M9", 131.296, 5.080], ["M9", 131.296, 11.080], ["M9", 131.296, 17.080], ["M9", 131.296, 45.080], ["M9", 131.296, 51.080], ["M9", 131.296, 57.080], ["M9", 131.296, 85.080], ["M9", 131.296, 91.080], ["M9", 131.296, 97.080], ["M9", 131.296, 125.080], ["M9", 131.296, 131.080], ["M9", 131.296, 137.080], ["M9", 131.296, 165.080], ["M9", 131.296, 171.080], ["M9", 131.296, 177.080], ["M9", 131.296, 205.080], ["M9", 131.296, 211.080], ["M9", 131.296, 217.080], ["M9", 91.296, 5.080], ["M9", 91.296, 11.080], ["M9", 91.296, 17.080], ["M9", 91.296, 45.080], ["M9", 91.296, 51.080], ["M9", 91.296, 57.080], ["M9", 91.296, 85.080], ["M9", 91.296, 91.080], ["M9", 91.296, 97.080], ["M9", 91.296, 125.080], ["M9", 91.296, 131.080], ["M9", 91.296, 137.080], ["M9", 91.296, 165.080], ["M9", 91.296, 171.080], ["M9", 91.296, 177.080], ["M9", 91.296, 205.080], ["M9", 91.296, 211.080], ["M9", 91.296, 217.080], ["M9", 51.296, 5.080], ["M9", 51.296, 11.080], ["M9", 51.296, 17.080], ["M9", 51.296, 45.080], ["M9", 51.296, 51.080], ["M9", 51.296, 57.080], ["M9", 51.296, 85.080], ["M9", 51.296, 91.080], ["M9", 51.296, 97.080], ["M9", 51.296, 125.080], ["M9", 51.296, 131.080], ["M9", 51.296, 137.080], ["M9", 51.296, 165.080], ["M9", 51.296, 171.080], ["M9", 51.296, 177.080], ["M9", 51.296, 205.080], ["M9", 51.296, 211.080], ["M9", 51.296, 217.080], ["M9", 11.296, 5.080], ["M9", 11.296, 11.080], ["M9", 11.296, 17.080], ["M9", 11.296, 45.080], ["M9", 11.296, 51.080], ["M9", 11.296, 57.080], ["M9", 11.296, 85.080], ["M9", 11.296, 91.080], ["M9", 11.296, 97.080], ["M9", 11.296, 125.080], ["M9", 11.296, 131.080], ["M9", 11.296, 137.080], ["M9", 11.296, 165.080], ["M9", 11.296, 171.080], ["M9", 11.296, 177.080], ["M9", 11.296, 205.080], ["M9", 11.296, 211.080], ["M9", 11.296, 217.080]]
