@@ -8,10 +8,11 @@ PHYs and its fabric edges facing the accelerator fabric. The ports and their beh
 interface description, and the position, layer, clock and budget of every pin are in the pin plan, which
 ``make pin-plan`` writes from the final databases.
 
-Figures below name the run that measured them. The partition of run 009 and the top of run 006 are the
-last ones taken to GDS. Run 009 changed the partition outline from 175.392 um by 60.48 um to 163.296 um by
-64.8 um, so every size and coordinate of the top will change in run 010, which is still being built, and
-the figures that run 010 will replace are marked "to be measured".
+Figures below name the run that measured them. The partition of run 009 and the top of run 010, which
+was built from run 009's final views, are the last ones taken to GDS. Run 009 changed the partition
+outline from 175.392 um by 60.48 um to 163.296 um by 64.8 um, so run 010 has a narrower die and new
+partition origins. The tables give the figures of runs 006 and 008 beside those of runs 009 and 010, and
+a figure of run 010 that no report gives yet is marked "to be measured".
 
 Hand-off views
 --------------
@@ -42,10 +43,13 @@ the partition's views were not written from the same final database as its layou
      - the constraints of each mode, read against the final layout and written out with the reference
        register of every budget resolved, so that they need only the netlist.
 
+For run 010, ``make handoff`` wrote every view of both levels, 24 files in all.
+
 The register file's model is typical only and is derated by 10% at every corner, so every figure that
-passes through a register file is an estimate. On run 006 the top's SPEF names the nets and pins around
+passes through a register file is an estimate. On run 006 the top's SPEF named the nets and pins around
 the spine's scan port buffers differently from the database (review item P11), and ``make handoff``
-reports how many. The flow has named those buffers without brackets since.
+reports how many. Run 010 names those buffers without brackets, and its sign-off finds parasitics on
+every one of the top's 56,364 loaded nets.
 
 Placing the block
 -----------------
@@ -64,13 +68,13 @@ cannot route over it. Signals use M2 to M7 inside it, and power M8 and M9.
      - Runs 009 and 010
    * - Die of ``ssc_top``
      - 358.560 um by 233.280 um (run 006)
-     - (run 010: to be measured)
+     - 334.368 um by 233.280 um (run 010)
    * - Partition outline
      - 175.392 um by 60.480 um (run 008)
      - 163.296 um by 64.800 um (run 009)
    * - Pins on the west and east edges
      - 1,235 at 0.077 um and 1,150 at 0.083 um, on M4 (run 006)
-     - (run 010: to be measured)
+     - 1,235 and 1,150 on M4, on a step of 0.096 um (0.048 um at the least) (run 010)
 
 The fabric, ring, scan and test ports lie down the spine's height on M4, and your fabric wiring must
 arrive on M4 at their step or be fanned out before the edge. Every PHY port lies on M5 on the north or
@@ -94,34 +98,38 @@ die edge. MX mirrors y only, so a pin keeps its x coordinate, and slice 0 of eve
    * - ``u_ch0``
      - MX
      - 1.296 um, 164.160 um
-     - (run 010: to be measured)
+     - 1.296 um, 164.160 um
    * - ``u_ch1``
      - MX
      - 181.872 um, 164.160 um
-     - (run 010: to be measured)
+     - 169.776 um, 164.160 um
    * - ``u_ch2``
      - R0
      - 1.296 um, 8.640 um
-     - (run 010: to be measured)
+     - 1.296 um, 4.320 um
    * - ``u_ch3``
      - R0
      - 181.872 um, 8.640 um
-     - (run 010: to be measured)
+     - 169.776 um, 4.320 um
 
-The origin is the lower left corner of the copy's outline. The pin plan checks every copy's pins against
-the partition's database, moved by its orientation. The sizes of the partition and the spine are derived
-in the specification's section on floorplan and sizes.
+The origin is the lower left corner of the copy's outline. In run 010 the spine between the two rows of
+partitions is 95.04 um high. The pin plan checks every copy's pins against the partition's database,
+moved by its orientation. The sizes of the partition and the spine are derived in the specification's
+section on floorplan and sizes.
 
 Keep-outs and halos
 ~~~~~~~~~~~~~~~~~~~
 
 * The plain channel between the two partitions of each row holds no cells and no rows. It is 5.184 um
-  wide (run 006), the smallest multiple of 0.432 um that is at least 5 um, and ``core_clk`` runs down
-  the northern one. Rows stop 3 um short of the west and east sides of every partition.
+  wide (runs 006 and 010), the smallest multiple of 0.432 um that is at least 5 um, and ``core_clk``
+  runs down the northern one. Rows stop 3 um short of the west and east sides of every partition.
+* The top's rows run up to each partition's spine edge with no halo across them. In run 010 a VSS rail
+  on M2 overlaps the abstract's obstruction by 5 nm at the middle of every copy's spine edge, which
+  gives the four shorts of the status table (review item P10).
 * The partition's abstract obstructs M1 to M6 over its outline, so the top routes over a partition only
   on M7, and its power reaches the partition on M7 to M9.
-* A strip along the north and the south die edge holds the top's PHY port buffers. It was 7.56 um
-  (28 rows) deep in run 006.
+* A strip along the north and the south die edge holds the top's PHY port buffers. It is 12 rows deep
+  in run 010, against 28 rows (7.56 um) in run 006.
 * Inside the partition every register file has a 2 um halo in which the rows are cut, and exclusive
   fences along the spine edge and the PHY edge hold the boundary registers, as the floorplan description
   gives.
@@ -171,15 +179,16 @@ In scan shift every clock runs at 10 ns. The pin plan gives each clock pin's coo
 
 ``core_clk`` runs down the channel to a root buffer at the centre of the spine, from which the spine's
 tree is built. The partitions' registers, not their clock pins, are balanced with the spine's registers.
-Each partition's slow Liberty view gives its own insertion delay on its ``core_clk`` pin (the clock tree
-paths), and from run 010 on each partition pin has a feed of its own from the root, a chain of buffers
-that reaches the pin at the spine registers' mean arrival at SS less that delay. In run 006 the pins
-were sinks of the spine's tree, and the balance was not met (review item P9). ``ring_clk`` has a tree of
-its own to the ring hub and the four partitions. Each ``phyN_rx_clk`` drives its partition's pin
-through one port buffer, because no register at the top is on that clock. From run 009 on, the pin
-clocks the partition's receive capture registers through a tree of their own (a clock gate beside the
-pin, one BUFx16f and eight BUFx12f leaves), and the 16 other receive registers, ``capture_valid`` among
-them, sit on the receive register tree.
+Each partition's slow Liberty view gives its own insertion delay on its ``core_clk`` pin, the midpoint
+of its clock tree paths (214.1 ps in the view of run 009). From run 010 on, the partitions' pins are
+taken off the spine's tree, and the flow's script feeds each of them from the ``core_clk`` port through
+two BUFx16f, timed to reach the pin at the spine registers' mean arrival at SS less that delay. In run
+006 the pins were sinks of the spine's tree, and the balance was not met (review item P9). ``ring_clk``
+has a tree of its own to the ring hub and the four partitions. Each ``phyN_rx_clk`` drives its
+partition's pin through one port buffer, because no register at the top is on that clock. From run 009
+on, the pin clocks the partition's receive capture registers through a tree of their own (a clock gate
+beside the pin, one BUFx16f and eight BUFx12f leaves), and the 16 other receive registers,
+``capture_valid`` among them, sit on the receive register tree.
 
 .. list-table::
    :header-rows: 1
@@ -197,18 +206,26 @@ them, sit on the receive register tree.
        item P3)
    * - Top, ``core_clk`` port to the partitions' pins
      - 210.8 ps (run 006)
-     - (run 010: to be measured)
+     - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, 18 ps to 40 ps past the feed target of 173.8 ps
+       (run 010)
    * - Top, ``core_clk`` port to the spine's registers
      - 211.9 ps to 529.8 ps (run 006)
-     - (run 010: to be measured)
+     - 411.9 ps mean, 346.4 ps to 487.7 ps, in flat timing (run 010)
+   * - Top, ``core_clk`` port to the partitions' registers
+     - about 409 ps (run 006)
+     - 408.3 ps to 417.7 ps mean by copy, 386.0 ps to 453.7 ps, in flat timing (run 010)
    * - Top, ``core_clk`` and ``ring_clk`` in the top's Liberty view
      - not recorded for run 006
-     - (run 010: to be measured)
+     - ``core_clk`` 272.5 ps to 435.5 ps and ``ring_clk`` 158.2 ps to 267.6 ps as clock tree paths in
+       the slow view that ``make handoff`` wrote (run 010)
 
 The top of run 006 was built against a clock-tree view of the partition that gave 197.7 ps, so the
-partitions' registers saw the edge at about 409 ps, in the middle of the spine's spread. Your chip's
-``core_clk`` tree must reach the block's port early by the top's insertion delay, which its Liberty view
-gives, so that the block's registers and the PHY's capture registers see the same edge.
+partitions' registers saw the edge at about 409 ps, in the middle of the spine's spread. In run 010 the
+mean arrival at each copy's registers lies within 5 ps of the mean of all ``core_clk`` registers,
+412.9 ps at SS. The feeds reach the pins late, but the view's midpoint is a little above the partitions'
+own mean, which makes up for it. Your chip's ``core_clk`` tree must reach the block's port early by the
+top's insertion delay, which its Liberty view gives, so that the block's registers and the PHY's capture
+registers see the same edge.
 
 Resets
 ------
@@ -305,6 +322,20 @@ ring budget. In scan shift every partition port has 5,200 ps and 0 ps, the top's
 and 008 showed that the earlier ones, 150 ps at the scan ports and 5,000 ps in shift, missed by up to
 651 ps and 294 ps. The floorplan description derives each budget in its section on port budgets.
 
+``make budget-check`` on runs 009 and 010 measures, from flat timing, how far every partition pin lies
+inside its budget at SS and FF. In the functional mode the transmit, receive and scan groups are within
+their budgets at every copy, and the spine-side groups are not. The spine-side inputs arrive up to
+334.1 ps after their 150 ps budget at SS and the responses leave up to 301.1 ps late, because the top of
+run 010 does not keep the spine's boundary registers within 10 um of each partition's edge. The responses
+also miss their -25 ps minimum by up to 40.7 ps. Of the ring outputs of ``u_ch1``, whose hop to ``u_ch2``
+crosses the spine, 18 of 48 miss their 1,000 ps budget by up to 468.2 ps. In shift the response outputs
+miss their 0 ps minimum by up to 65.7 ps and the receive inputs by up to 22.8 ps, and one request input
+of ``u_ch2`` by 0.4 ps at FF. The shift budgets count every port from the mean arrival, while the
+functional ones count the receive inputs from the ``phy_rx_clk`` pin. Flat timing passes on every path
+between the levels. The partitions' own spine-side paths use far less than the 850 ps that their budgets
+leave them, and the shift minimums, not the layout, are wrong at the response outputs and receive
+inputs.
+
 What the PHY must meet
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -330,10 +361,11 @@ Power
 The block has one supply, VDD, and one ground, VSS. Its supply pins are straps on M9, 1.6 um wide and
 one of each rail every 40 um, the two rails 20 um apart. The grid below them has M1 and M2 rails on every
 row of the spine and the PHY buffer strips, M5 and M6 straps every 5.4 um over the same area, and pairs
-of M7 straps every 10.8 um across the whole die. The M7 straps cross the partitions and reach their
-supply pins, which are M6 straps 0.288 um wide, through V6 vias. The partition's straps stand every
-2.7 um from run 009 on, against 5.4 um in run 008. That gives 23 VDD pins and 24 VSS pins (run 009), so
-each of the top's M7 straps lands on 23 or 24 pins of its rail.
+of M7 straps every 10.8 um across the whole die. In run 010 no M6 strap crosses the 12-row PHY strips,
+so their rails are fed only along M2 from the M5 straps. The M7 straps cross the partitions and reach
+their supply pins, which are M6 straps 0.288 um wide, through V6 vias. The partition's straps stand
+every 2.7 um from run 009 on, against 5.4 um in run 008. That gives 23 VDD pins and 24 VSS pins (run
+009), so each of the top's M7 straps lands on 23 or 24 pins of its rail.
 
 The block assumes a power bump array with a pitch of 40 um for each rail, the VSS bumps offset by 20 um
 in x and y from the VDD bumps. A bump of a rail sits where an M9 strap of that rail crosses an M8 strap
@@ -345,7 +377,8 @@ drops add: 1.4% for the top and 0.6% inside each partition, at the workload's po
 register file macro. Note that the partition's drop is judged with every M6 pin as an ideal source, while
 the top feeds those pins only where an M7 strap crosses them, so the drop along a pin between two straps
 is counted by neither level's analysis. The floorplan description's section on the power grid estimates
-it at 1 to 3 mV.
+it at 1 to 3 mV. The top's drop of run 010 was measured in a second run of the power and drop checks,
+with the bump feed points that ``make top-bumps`` wrote for run 010's die.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +395,7 @@ it at 1 to 3 mV.
    * - Top static drop
      - 1.4%
      - not measured, the analysis stopped on the parasitics (run 006, review item P11)
-     - (run 010: to be measured)
+     - 9.47% VDD, 6.62% VSS (run 010, over, review item P13)
    * - Partition power, workload
      -
      - 68.4 mW (run 008)
@@ -370,7 +403,12 @@ it at 1 to 3 mV.
    * - Top power, workload
      -
      - not measured (run 006, review item P11)
-     - (run 010: to be measured)
+     - 313.86 mW at TT for the block, each partition counted at its 68.45 mW of run 009 (run 010)
+
+The worst nodes of run 010 are each partition's supply node and the PHY strip cells at the north and
+south die edges. Each partition draws its 98 mA through the M7 straps that cross its M6 pins every
+10.8 um. M6 straps inside each PHY strip and denser M7 straps over the partitions need a new top
+floorplan.
 
 Scan and the configuration ring
 -------------------------------
@@ -456,25 +494,28 @@ figures that matter most for integration are below, at SS for setup and at the c
      - clean, with the DRC deck run on 36 of the die's 119 windows (run 009)
    * - Top setup with the partition's views
      - -62.3 ps, 93 of 33,588 endpoints, in the response crossbar (run 006)
-     - (run 010: to be measured)
+     - -20.4 ps, 3 of 33,588 endpoints, at a centre clock gate's enable in the response crossbar
+       (run 010)
    * - Top hold with the partition's views
      - -36.9 ps at SS, on spine scan inputs (run 006)
-     - (run 010: to be measured)
+     - -15.3 ps at FF on 40 fabric request inputs, and -7.4 ps at SS on 5 (run 010)
    * - Top clock skew at port registers
      - 70.1 ps from the mean at SS against 50 ps, 259 of 3,531 registers (run 006)
-     - (run 010: to be measured)
+     - 52.6 ps from the mean at SS against 50 ps, 63 of 3,529 registers (run 010)
    * - Top cells of its own, routed
      - 63,460 (run 006)
-     - (run 010: to be measured)
+     - 51,713 (run 010)
    * - Top DRC, LVS and routing
      - DRC and LVS clean, four VSS rail shorts to the partitions' abstract (run 006, review item P10)
-     - (run 010: to be measured)
+     - DRC and LVS clean, with the DRC deck run on 164 of the die's 816 windows, and the same four VSS
+       rail shorts (run 010, review item P10)
    * - Flat timing, setup
      - -62.3 ps at SS (``make flat-timing`` on runs 006 and 008)
-     - (run 010: to be measured)
+     - -20.4 ps at SS on 3 endpoints, all inside the spine (``make flat-timing`` on runs 009 and 010)
    * - Flat timing, hold
      - -31.7 ps at SS, -21.4 ps at FF (``make flat-timing`` on runs 006 and 008)
-     - (run 010: to be measured)
+     - -6.7 ps at SS, -9.0 ps at FF, -4.0 ps and -2.4 ps in shift, all inside the spine (``make
+       flat-timing`` on runs 009 and 010)
    * - Partition scan chains, shifted
      - 8 chains, 5,350 flops in all (``make scan-shift`` on run 007)
      - 8 chains, 5,350 flops in all, each shifts (``make scan-shift`` on run 009's placement)
@@ -484,8 +525,11 @@ figures that matter most for integration are below, at SS for setup and at the c
      - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 010's placement)
 
 The top of run 006 was built against the partition's clock-tree views of run 005, not the final views
-of run 008 (review item P10), so its figures and flat timing mix two partition builds. The partition of
-run 009 still misses two clock limits. Clock slew reaches 112.1 ps at TT against 60 ps on 41 of 5,350
-pins, and ``capture_valid`` is clocked 55.7 ps ahead of the capture tree's mean at SS against 50 ps
-(review items P8 and P3). Until the items in ``signoff/pending`` are closed, treat the block's timing as
-preliminary.
+of run 008 (review item P10), so its figures and flat timing mix two partition builds. The top of run
+010 was built from the final views of run 009. It also misses clock slew, 173.4 ps at TT against 60 ps
+on 27 of 15,563 spine clock pins, and data slew, 32 pins over 320 ps at SS with the worst at 377.3 ps.
+Its setup and hold misses need cells added, which the flow's threshold-swap ECO does not do. The
+partition of run 009 still misses two clock limits. Clock slew reaches 112.1 ps at TT against 60 ps on
+41 of 5,350 pins, and ``capture_valid`` is clocked 55.7 ps ahead of the capture tree's mean at SS
+against 50 ps (review items P8 and P3). Until the items in ``signoff/pending`` are closed, treat the
+block's timing as preliminary.

@@ -92,9 +92,11 @@ partitions arrive up to 334 ps after the 150 ps budget at SS, and the responses 
 at every copy. The budget assumes the spine's boundary registers within 10 um of each partition's edge
 (floorplan document, Port budgets), and the top's floorplan does not hold them there. Flat timing of the
 same paths passes, because the partitions' own paths use far less than the 850 ps that the budget leaves
-them. The transmit, receive, ring and scan groups of the functional mode are within their budgets. In
-shift the late ends pass, and the early ends fail on the response outputs (up to 65.7 ps) and the
-receive inputs (up to 22.8 ps): the shift budget counts every port from the mean arrival with 0 ps as
+them. The responses also leave up to 40.7 ps earlier than their -25 ps minimum, and 18 of the 48 ring
+outputs of ``u_ch1`` miss their 1,000 ps budget by up to 468.2 ps at SS. The transmit, receive and scan
+groups of the functional mode are within their budgets. In shift the late ends pass, and the early ends
+fail on the response outputs (up to 65.7 ps), the receive inputs (up to 22.8 ps) and one request input
+of ``u_ch2`` (0.4 ps): the shift budget counts every port from the mean arrival with 0 ps as
 its minimum, while the receive inputs are counted from the ``phy_rx_clk`` pin in the functional mode.
 Flat hold on these paths passes, so the shift minimums, not the layout, are wrong there.
 
