@@ -11,8 +11,7 @@ interface description, and the position, layer, clock and budget of every pin ar
 Figures below name the run that measured them. The partition of run 009 and the top of run 010, which
 was built from run 009's final views, are the last ones taken to GDS. Run 009 changed the partition
 outline from 175.392 um by 60.48 um to 163.296 um by 64.8 um, so run 010 has a narrower die and new
-partition origins. The tables give the figures of runs 006 and 008 beside those of runs 009 and 010, and
-a figure of run 010 that no report gives yet is marked "to be measured".
+partition origins. The tables give the figures of runs 006 and 008 beside those of runs 009 and 010.
 
 Hand-off views
 --------------
