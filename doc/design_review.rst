@@ -79,8 +79,10 @@ whose cover has not run yet says so.
    * - R11
      - A 64 um partition misses the 8.64 um grid, and an 86 um spine cannot carry its bus wires.
      - minor
-     - Partitions 60.48 um tall, a spine about 94 um tall, a die about 340 um by 220 um.
-     - floorplan check script, first global route (not run yet)
+     - Partitions 60.48 um tall, a spine about 94 um tall, a die about 340 um by 220 um. At RTL freeze
+       the outline became 163.296 um by 64.8 um on a 2.16 um step (review F5), with a spine of 95.04 um
+       and a die of 334.368 um by 233.28 um.
+     - floorplan check script, global routes of runs 009 and 010 (no overflow)
    * - S1
      - After a receive reset with ``rsp_ready`` held low, about 30 old reads are still in the tag FIFO
        when the drain ends. New reads resume, and the head old read takes the first new line without an

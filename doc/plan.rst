@@ -483,22 +483,23 @@ Every clock gate is an ``ICGx1_ASAP7_75t_L`` behind ``ssc_clock_gate``, with its
 Floorplan and sizes
 -------------------
 
-The partition is 60.48 um tall, seven steps of 8.64 um (the least common multiple of the 0.27 um row
-height and the M2, M4 and M6 pitches), so copies mirrored in MX stay on the top's rows and tracks. Its
-width is derived from the first synthesis for 54% starting utilization, with every flop counted at its
-scan flop's size. At ``QUEUE_DEPTH`` 16 that gives 175.392 um (run 002). The floorplan description gives
-the bands, fences, macro places and pin plan.
+The partition is 163.296 um wide and 64.8 um tall (2.52:1, 10,582 um2). Every partition pin is on M3 at
+a long edge and the top routes over the partitions only on M7, so the height needs only whole row pairs,
+and 64.8 um, on the 2.16 um step of the top's origins, is the height nearest 2.5:1 at 54% starting
+utilization with every flop counted at its scan flop's size (run 009). The floorplan description gives
+the derivation, the bands, fences, macro places and pin plan.
 
-The top places the four partitions on a die of 358.560 um by 233.280 um (run 003):
+The top places the four partitions on a die of 334.368 um by 233.280 um (run 010):
 
 ===========================  ====================================================================
 Dimension                    Derivation
 ===========================  ====================================================================
-die width, 358.560 um        two partitions of 175.392 um, the 5.184 um plain channel between
+die width, 334.368 um        two partitions of 163.296 um, the 5.184 um plain channel between
                              them, and the core margins
 spine strip, 95.04 um        2,212 bus wires cross its busiest section at 24.1 wires per um on M4
-                             and M6 at 70% use (91.8 um), against 45.5 um that its cells need
-die height, 233.280 um       two partitions of 60.48 um, the spine strip, eight-row buffer strips
+                             and M6 at 70% use (91.8 um, with 3% in hand), against 48.8 um that its
+                             cells need
+die height, 233.280 um       two partitions of 64.8 um, the spine strip, twelve-row buffer strips
                              along the north and south edges, and the core margins
 ===========================  ====================================================================
 
@@ -507,9 +508,9 @@ Cell counts
 
 The plan's estimates left out boundary registers, port buffers, repeaters and hold cells (R8). The
 table compares them with the first synthesis and with placement at ``QUEUE_DEPTH`` 16 (runs 002 and
-003). The routed partition has 30,105 cells (run 008), of which about 4,000 are hold cells and 527
-clock buffers, and the routed top 63,460 cells of its own (run 006), so the whole block has about
-184,000 cells against the 103,000 planned.
+003). The routed partition has 28,522 cells (run 009), of which 3,747 are hold cells and 721 clock
+buffers and inverters, and the routed top 51,713 cells of its own (run 010), so the whole block has
+165,801 cells against the 103,000 planned (see Cell accounting).
 
 =========================  ==========  ==========  ==========
 Unit                       Estimate    Synthesis   Placed
