@@ -123,8 +123,8 @@ M6         0.288 um   2.7 um      horizontal straps, one of each rail per pitch,
 
 A register file has 18 M4 bars of each rail across its 8.36 um width. At a 2.7 um pitch three M5 straps
 of each rail cross every register file, which gives 54 vias to each rail's bars, against 18 to 36 at the
-5.4 um pitch of run 008. The M6 pins lie 2.7 um apart, so each of the top's M7 straps (10.8 um pitch) lands on 23 or 24 pins of its
-rail. With the wide-metal spacing, each pair of straps blocks about 10 of the 56 M5 tracks (18%) and 13
+5.4 um pitch of run 008. The M6 pins lie 2.7 um apart, so each of the top's M7 straps (10.8 um
+pitch) lands on 23 or 24 pins of its rail. With the wide-metal spacing, each pair of straps blocks about 10 of the 56 M5 tracks (18%) and 13
 of the 42 M6 tracks (31%) in every 2.7 um. Run 008's global route used 7.8% of M5 and 14.7% of M6.
 
 Run 008's grid (both straps at 5.4 um) dropped 1.47% on ``VDD`` and 1.33% on ``VSS`` in sign-off, worst at
@@ -145,7 +145,8 @@ over the register files
 The worst cells of the second grid sit in one spot near x = 162 um. That spot was not examined further;
 the grid there was rebuilt over placed cells, which the flow never does. Scaled to sign-off's share, the
 register files' 3.1 mV becomes about 3.9 mV against the 4.2 mV limit, so the margin is thin. Run 009
-takes the 2.7 um grid, and its sign-off drop is in its run record.
+takes the 2.7 um grid, and its sign-off run measured 0.574% on ``VDD`` and 0.541% on ``VSS`` (4.02 mV and
+3.79 mV), worst at the register files, against 0.6%.
 
 The partition's own drop is judged with every M6 pin as an ideal source. At the top the M6 pins are fed
 only where an M7 strap crosses them, every 10.8 um, so the drop along the M6 pins between two straps
