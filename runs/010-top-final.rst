@@ -38,17 +38,17 @@ common mean at SS (below), since the views' midpoint is a little above the parti
 Results
 -------
 
-=============================  ==============  ==============
-Figure                         Run 006         Run 010
-=============================  ==============  ==============
-own cells placed, routed       46,169, 63,460  46,029, 51,713
-hold cells at the tree, routed 11,004, 13,806  2,233, 3,041
-clock buffers                  2,211           1,337
-global route overflow          0               0
-detailed route                 1 h 55 min      52 min (12 threads),
-                               (8 threads)     25,109 to 0 in 6 iterations
-wire                                           1,055,981 um
-=============================  ==============  ==============
+================================  ================  =================================
+Figure                            Run 006           Run 010
+================================  ================  =================================
+own cells placed, routed          46,169, 63,460    46,029, 51,713
+hold cells at the tree, routed    11,004, 13,806    2,233, 3,041
+clock buffers                     2,211             1,337
+global route overflow             0                 0
+detailed route                    1 h 55 min at 8   52 min at 12 threads, 25,109 to 0
+                                  threads           in 6 iterations
+wire                                                1,055,981 um
+================================  ================  =================================
 
 Flat timing (``make flat-timing``, both final netlists and parasitics, one corner a session), in ps:
 
