@@ -40,6 +40,21 @@ foreach iterm [$capture_net getITerms] {
   $iterm disconnect
 }
 [$capture_gate findITerm CLK] disconnect
+
+# Take capture_valid off the tree too. It is clocked by phy_rx_clk ahead of the gate, since its input is
+# the gate's enable, and it is a port register of the same budget as the capture registers. post_cts.tcl
+# gives it a branch of its own from the pin, matched to the capture tree (review item P3).
+set ::channel_capture_valid {}
+foreach inst [$block getInsts] {
+  if {[string match {u_read_fifo/capture_valid*} [$inst getName]] && [regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} {
+    lappend ::channel_capture_valid $inst
+  }
+}
+if {[llength $::channel_capture_valid] != 1} {
+  error "cts.tcl: expected one capture_valid register, found [llength $::channel_capture_valid]"
+}
+set ::channel_capture_valid [lindex $::channel_capture_valid 0]
+[$::channel_capture_valid findITerm CLK] disconnect
 set rx_box [[lindex [[$block findBTerm phy_rx_clk] getBPins] 0] getBBox]
 set ::channel_capture_x [expr {([$rx_box xMin] + [$rx_box xMax]) / 2}]
 $capture_gate setLocation [expr {$::channel_capture_x - [[$capture_gate getMaster] getWidth] / 2}] \

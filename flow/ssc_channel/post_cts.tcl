@@ -1,8 +1,11 @@
 # Channel partition timing repair after the tree
 
-# Hang each register file clock pin on the leaf net of its own clock's register tree that is
-# driven closest to the pin, so that the macro is clocked with the registers around it
+# Give each register file a leaf buffer of its own for each of its clocks, fed from the net that feeds
+# the leaf buffer of that clock's register tree nearest to its clock pin, so that the macro is clocked
+# with the registers around it. Run 009 hung the pins on that leaf net itself, and the two 25 fF pins
+# slowed its registers' clock edge to 112 ps at TT (review item P8).
 set block [ord::get_db_block]
+set macro_buffers [dict create]
 foreach entry $::channel_macro_clocks {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -47,9 +50,41 @@ foreach entry $::channel_macro_clocks {
   }
   if {$best eq "" && [llength $leaves] == 1} { set best [lindex $leaves 0] }
   if {$best eq ""} { error "post_cts.tcl: no register tree below $net_name for $inst_name/$pin_name" }
-  $iterm connect $best
-  puts [format "Clock: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-    [expr {[ord::dbu_to_microns $best_distance]}]]
+  if {[$best getFirstOutput] eq "NULL"} {
+    $iterm connect $best
+    puts "Clock: $inst_name/$pin_name on [$best getName], which has no tree buffer"
+    continue
+  }
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set feed [[$leaf_driver findITerm A] getNet]
+  if {$feed eq "NULL"} { error "post_cts.tcl: leaf buffer [$leaf_driver getName] has no input net" }
+
+  # One buffer for each register file and clock, of the leaf's own cell, beside the clock pin
+  set key "$inst_name $net_name"
+  if {![dict exists $macro_buffers $key]} {
+    set index [dict size $macro_buffers]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] register_file_clk_buffer_$index]
+    set macro_box [[$block findInst $inst_name] getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+      set buffer_x [expr {[$macro_box xMin] - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 0.5]}]
+    } else {
+      set buffer_x [expr {[$macro_box xMax] + [ord::microns_to_dbu 0.5]}]
+    }
+    $buffer setLocation $buffer_x [expr {$pin_y - $pin_y % [ord::microns_to_dbu 0.27]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block register_file_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    dict set macro_buffers $key $net
+  }
+  set net [dict get $macro_buffers $key]
+  $iterm connect $net
+  puts [format "Clock: %s/%s on %s, a buffer fed from %s beside the leaf %s (%.1f um away)" $inst_name $pin_name \
+    [$net getName] [$feed getName] [$leaf_driver getName] [expr {[ord::dbu_to_microns $best_distance]}]]
+}
+if {[dict size $macro_buffers] < 8 || [dict size $macro_buffers] > 16} {
+  error "post_cts.tcl: [dict size $macro_buffers] register file clock buffers, expected one for each file and clock"
 }
 
 # Build the receive capture tree: the gate on the phy_rx_clk pin's own net, one driver beside it and a
@@ -91,14 +126,71 @@ for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
   [$buffer findITerm Y] connect $net
   foreach entry $group { [[lindex $entry 2] findITerm CLK] connect $net }
 }
+
+# capture_valid: a branch of its own from the pin's net, a BUFx16f beside the gate in place of the gate
+# and a leaf buffer beside the register, in place of the capture tree's driver and leaf
+set rx_net [[$block findBTerm phy_rx_clk] getNet]
+set valid_box [$::channel_capture_valid getBBox]
+set stage_net $rx_net
+set valid_stages {}
+foreach {master x y} [list BUFx16f_ASAP7_75t_L [$gate_box xMax] [expr {[$gate_box yMin] + [ord::microns_to_dbu 0.54]}] \
+    BUFx12f_ASAP7_75t_L [$valid_box xMin] [$valid_box yMin]] {
+  set index [llength $valid_stages]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] capture_valid_clk_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $stage_net
+  set stage_net [odb::dbNet_create $block capture_valid_clk_$index]
+  $stage_net setSigType CLOCK
+  [$buffer findITerm Y] connect $stage_net
+  lappend valid_stages $buffer
+}
+[$::channel_capture_valid findITerm CLK] connect $stage_net
 global_connect
-puts "Clock: receive capture tree of $leaf_count leaves for [llength $ordered] registers"
+puts "Clock: receive capture tree of $leaf_count leaves for [llength $ordered] registers, capture_valid on a branch of [llength $valid_stages] buffers"
 
 # Count the port budgets from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(CHANNEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Report capture_valid's clock against the capture registers' mean at SS
+proc channel_clock_arrival {pin_name clock corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} { error "post_cts.tcl: no $clock arrival at $pin_name" }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+set capture_sum 0.0
+foreach inst $::channel_capture_registers {
+  set capture_sum [expr {$capture_sum + [channel_clock_arrival [$inst getName]/CLK phy_rx_clk slow]}]
+}
+set capture_mean [expr {$capture_sum / [llength $::channel_capture_registers]}]
+set valid_pin [$::channel_capture_valid getName]/CLK
+
+# The branch has no gate and no trunk, so it gains a buffer beside the register until it arrives within
+# 10 ps of the capture registers' mean. The first try without them arrived 54.6 ps early.
+set valid_box [$::channel_capture_valid getBBox]
+set valid_iterm [$::channel_capture_valid findITerm CLK]
+while {[channel_clock_arrival $valid_pin phy_rx_clk slow] < $capture_mean - 10 && [llength $valid_stages] < 10} {
+  set index [llength $valid_stages]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] capture_valid_clk_buffer_$index]
+  $buffer setLocation [$valid_box xMin] [$valid_box yMin]
+  $buffer setPlacementStatus PLACED
+  $valid_iterm disconnect
+  [$buffer findITerm A] connect $stage_net
+  set stage_net [odb::dbNet_create $block capture_valid_clk_$index]
+  $stage_net setSigType CLOCK
+  [$buffer findITerm Y] connect $stage_net
+  $valid_iterm connect $stage_net
+  lappend valid_stages $buffer
+  estimate_parasitics -placement
+}
+global_connect
+estimate_parasitics -placement
+puts [format "Clock: capture registers at %.1f ps at SS on average, capture_valid at %.1f ps through %d buffers" \
+  $capture_mean [channel_clock_arrival $valid_pin phy_rx_clk slow] [llength $valid_stages]]
 
 # Buffer the scan enable and the test mode. The functional mode holds both at 0, so placement left
 # them unbuffered (scan_en as one net of 5,350 pins, and test_mode at 339 ps of slew in run 007).
