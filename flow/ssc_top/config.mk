@@ -43,7 +43,9 @@ export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 0 0
 # At least half the channel between two partitions, so that no row is left in it
 export MACRO_ROWS_HALO_X = 3.0
-export MACRO_ROWS_HALO_Y = 0
+# One row between a partition's long edge and the top's rows, so that no M1 or M2 rail runs along the
+# partition's obstruction at its edge (run 010 shorted four VSS rails there)
+export MACRO_ROWS_HALO_Y = 0.27
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -58,6 +60,16 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # Spine M6 straps, which the spine height allows for
 export TOP_M6_STRAP_WIDTH_UM = 0.288
 export TOP_M6_STRAP_PITCH_UM = 5.4
+# M7 straps on a pitch that divides the partitions' spacing (168.48 um is 39 pitches), so that every copy
+# sees the same straps over its M6 pins, one of each rail across its centre column. The kit allows M7 at
+# most 0.64 um wide, and the top's signals use about 1% of M7 (run 010's global route).
+export TOP_M7_STRAP_WIDTH_UM = 0.544
+export TOP_M7_STRAP_PITCH_UM = 4.32
+export TOP_M7_STRAP_OFFSET_UM = 2.528
+# M8 and M9 straps of each rail every 8 um, a fifth of the bump pitch, 1.8 um wide (the kit's limit is
+# 2 um, with 1 um between wide straps)
+export TOP_UPPER_STRAP_PITCH_UM = 8.0
+export TOP_UPPER_STRAP_WIDTH_UM = 1.8
 # Assumed power bumps, each rail on a 40 um grid, the two rails offset by half of it
 export TOP_BUMP_PITCH_UM = 40.0
 export TOP_BUMP_OFFSET_UM = 10.0

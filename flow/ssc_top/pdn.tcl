@@ -14,16 +14,23 @@ add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -
 add_pdn_stripe -grid core_grid -layer M6 -width $::env(TOP_M6_STRAP_WIDTH_UM) -spacing 0.096 \
   -pitch $::env(TOP_M6_STRAP_PITCH_UM) -offset 0.513
 
-# M7 straps cross the whole die, over the partitions too
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+# M7 straps cross the whole die, over the partitions too, and take the current from M8 down to the
+# partitions' M6 pins and the spine's M6 straps
+add_pdn_stripe -grid core_grid -layer M7 -width $::env(TOP_M7_STRAP_WIDTH_UM) -spacing $::env(TOP_M7_STRAP_WIDTH_UM) -pitch $::env(TOP_M7_STRAP_PITCH_UM) -offset $::env(TOP_M7_STRAP_OFFSET_UM)
 
-# M8 and M9 carry the bump array, one strap of each rail under every row and column of its bumps
-set bump_pitch $::env(TOP_BUMP_PITCH_UM)
-set strap_width 1.6
-add_pdn_stripe -grid core_grid -layer M8 -width $strap_width -spacing [expr {$bump_pitch / 2 - $strap_width}] \
-  -pitch $bump_pitch -offset $::env(TOP_BUMP_OFFSET_UM)
-add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -spacing [expr {$bump_pitch / 2 - $strap_width}] \
-  -pitch $bump_pitch -offset $::env(TOP_BUMP_OFFSET_UM)
+# M8 and M9 spread each bump's current: one strap of each rail every TOP_UPPER_STRAP_PITCH_UM, an odd
+# fraction of the bump pitch, so that a bump of either rail lands on a strap crossing of its own rail
+# (flow/ssc_top/bumps.tcl). The straps stay under the 2 um width limit of both layers.
+set upper_pitch $::env(TOP_UPPER_STRAP_PITCH_UM)
+set upper_width $::env(TOP_UPPER_STRAP_WIDTH_UM)
+set per_bump [expr {$::env(TOP_BUMP_PITCH_UM) / $upper_pitch}]
+if {abs($per_bump - round($per_bump)) > 1e-6 || int(round($per_bump)) % 2 == 0} {
+  error "pdn.tcl: the bump pitch $::env(TOP_BUMP_PITCH_UM) um is not an odd multiple of the strap pitch $upper_pitch um"
+}
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core_grid -layer $layer -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] \
+    -pitch $upper_pitch -offset $::env(TOP_BUMP_OFFSET_UM)
+}
 
 # Default via arrays break the V6 and V8 spacing rules, so those cuts are spread out
 add_pdn_connect -grid core_grid -layers {M1 M2}

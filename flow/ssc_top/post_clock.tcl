@@ -4,6 +4,11 @@
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Split the leaf nets whose registers the tree builder spread over more than 40 um. Run 010 had 25 of
+# them, up to 118 um wide, and the clock edge reached 173 ps at TT on 27 response crossbar registers.
+source $::env(PROJECT_FLOW_LIB)/clock_leaves.tcl
+split_wide_leaves 40
 estimate_parasitics -placement
 
 # Feed each partition's core_clk pin from the root, so that the registers inside the partition reach the
@@ -104,9 +109,18 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 
 # Repair hold with the scan enable free, so that the shift paths from the scan inputs and between
 # flops are repaired too. Run 006 held scan_en at 0 here and missed hold on the scan inputs by 36.9 ps.
+# The fabric request inputs are repaired against a minimum input delay 20 ps below their budget of 0 ps.
+# In run 010 this repair left them at +10 ps, and sign-off, with the routed tree and extracted wires,
+# found 40 of them 15.3 ps short of hold at FF, into skid registers clocked 47.6 ps after the reference
+# register. The budget itself is restored after the repair. The response ready inputs are left out: in
+# run 011 the margin gave them hold buffers of 94 ps at SS in front of the queue clock gates, whose
+# enable then missed setup by 107 ps.
+set request_inputs [get_ports -filter "direction == input" fab*_req_*]
+set_input_delay {*}$core_reference -min -20 $request_inputs
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0 $request_inputs
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use [get_lib_cells */BUFx*]
 

@@ -95,6 +95,7 @@ top-report: | $(TOP_PLACE_STAMP)
 # Feed points of the assumed bump array, for the power sources of the sign-off configuration
 top-bumps: | $(TOP_FLOORPLAN_STAMP)
 	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_OUTPUT=$(TOP_BUILD)/power_sources.toml \
+	TOP_BUMP_PITCH_UM=$$(sed -n 's/^export TOP_BUMP_PITCH_UM = //p' $(TOP_CONFIG)) \
 	$(OPENROAD) -no_init -exit flow/ssc_top/bumps.tcl
 
 top-clean:
@@ -106,8 +107,11 @@ top-clean:
 
 # The partition's GDS for the merge. Its register files have no layout in the kit.
 TOP_PARTITION_GDS ?= $(CHANNEL_RESULTS)/6_final.gds
-TOP_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/scan.tcl $(addprefix flow/ssc_top/,clock.tcl post_clock.tcl final_rc.tcl)
-TOP_BACKEND_SETTINGS := CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 \
+TOP_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_leaves.tcl flow/lib/scan.tcl \
+	$(addprefix flow/ssc_top/,clock.tcl post_clock.tcl final_rc.tcl)
+# Repairs keep 20% of the slew limit and 10% of the load limit in hand, as in the partition. Run 010 left
+# 32 pins over the slew limit at SS.
+TOP_BACKEND_SETTINGS := CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=10 \
 	ADDITIONAL_GDS=$(abspath $(TOP_PARTITION_GDS)) GDS_ALLOW_EMPTY=fakeregfile.*
 TOP_BACKEND_ORFS := $(TOP_ORFS) $(TOP_BACKEND_SETTINGS)
 
@@ -152,3 +156,33 @@ $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 	$(call top_timed,$(TOP_BACKEND_ORFS) do-gds,GDS)
 	@test -s $(TOP_RESULTS)/6_final.gds || { echo "Top: no GDS written"; exit 1; }
 	$(call top_stamp,final,$(TOP_BACKEND_SCRIPTS))
+
+# ------------------------------------------------------------------------------
+# Static drop with each partition's current spread along its supply pins
+# ------------------------------------------------------------------------------
+
+# The sign-off command draws a partition's whole current at the middle of each of its pin shapes (see
+# flow/ssc_top/ir_spread.tcl). This analysis stands in for the top's ir check while that stays open.
+# It reads the sign-off power check's per-instance power and the channel's sign-off power, so it runs
+# after both sign-off runs.
+TOP_IR_BUILD := $(TOP_BUILD)/ir_spread
+TOP_IR_LIMIT_PCT := $(shell sed -n '/^\[limits\]/,/^\[/s/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/ssc_top.limits.toml)
+top_ir_spread = mkdir -p $(2) && IR_ODB=$(TOP_RESULTS)/6_final.odb IR_SOURCES=$(1) \
+	IR_INSTANCES=build/signoff/ssc_top/power/instances.tsv \
+	IR_PARTITION_MW=$$(python3 -c "import json; print(json.load(open('build/signoff/ssc_channel/report.json'))['figures']['power_mw'])") \
+	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) IR_SEGMENT_UM=2.7 IR_OUTPUT=$(abspath $(2)) \
+	$(OPENROAD) -no_init -no_splash -threads 4 -exit flow/ssc_top/ir_spread.tcl > $(2)/ir_spread.log 2>&1
+
+.PHONY: top-ir-spread top-ir-spread-bad
+top-ir-spread: | $(TOP_FINAL_STAMP)
+	@test -n "$(TOP_IR_LIMIT_PCT)" || { echo "Top: no ir_drop_pct in signoff/ssc_top.limits.toml"; exit 1; }
+	@status=0; $(call top_ir_spread,signoff/ssc_top.toml,$(TOP_IR_BUILD)) || status=1; \
+	grep "^IR spread\|rror" $(TOP_IR_BUILD)/ir_spread.log; \
+	test $$status = 0 && grep -q "^IR spread: PASS" $(TOP_IR_BUILD)/ir_spread.log
+
+# One bump of each rail, in the die's corner, must fail the check
+top-ir-spread-bad: | $(TOP_FINAL_STAMP)
+	! $(call top_ir_spread,tests/cases/ir_one_bump.toml,build/h_ir)
+	@grep "^IR spread" build/h_ir/ir_spread.log
+	@grep -q "^IR spread: FAIL" build/h_ir/ir_spread.log || { echo "the check did not fail on one bump"; exit 1; }
+	@echo "the spread drop check failed on one bump a rail, as it should"
