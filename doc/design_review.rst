@@ -148,9 +148,10 @@ whose cover has not run yet says so.
        one driver, eight leaves of 32), which brings the capture clock to 106.8 to 121.0 ps at SS and 60.3
        to 75.0 ps at FF, and hold is repaired with the LVT and SLVT hold buffers alone, whose SS to FF ratio
        is 1.75 to 1.9. The receive budget is derived from the measured tree in the floorplan document.
-       Setup at SS is +5.7 ps. ``capture_valid`` stayed on the receive register tree and is 55.7 ps
-       ahead of the capture tree's mean (open, ``ssc_channel:clocks``).
-     - runs 004, 005 and 009 (sign-off ``slack``)
+       Setup at SS is +5.7 ps. ``capture_valid`` stayed on the receive register tree, 55.7 ps ahead of
+       the capture tree's mean. Fixed in run 012: it has a branch of its own from the pin, matched to
+       the capture tree within 10 ps, and the port skew passes. Setup at SS is +3.8 ps.
+     - runs 004, 005, 009 and 012 (sign-off ``slack``, ``clocks``)
    * - P4
      - An M5 track passes through the 24 nm M4 pins of three register files, and detailed routing stops
        on pin access (DRT-0255).
@@ -195,8 +196,11 @@ whose cover has not run yet says so.
      - serious
      - Partly fixed in run 009: clusters of at most 16 within 30 um took the pins over 60 ps from 171 to
        41 (112.1 ps). Each of the 41 sits on a leaf that also drives two register-file clock pins of
-       25 fF. Open: a leaf buffer of its own for each register file's clock pins.
-     - runs 007 and 009 (sign-off ``clocks``)
+       25 fF. Partly fixed in run 012: each register file has a leaf buffer of its own for each clock,
+       and 6 pins remain at 61.8 ps, all on one leaf of the gated ``u_ingress/data_clk`` whose 16
+       registers the tree builder spread over 113 um, in spite of the 30 um cluster limit. Open: split
+       such leaves after the tree, as the top does from run 013 on; that needs a new partition tree.
+     - runs 007, 009 and 012 (sign-off ``clocks``)
    * - P9
      - The top's tree puts the spine's 56 clock gates and the partitions' clock pins on one macro tree.
        The spine's registers are clocked from 211.9 ps to 529.8 ps at SS, the latest behind the

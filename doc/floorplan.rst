@@ -153,15 +153,84 @@ only where an M7 strap crosses them, every 10.8 um, so the drop along the M6 pin
 (1 to 3 mV by hand) is counted by neither analysis unless the top's reads the partitions' grids. This is
 an open point of the split between the levels.
 
+Top level power grid
+--------------------
+
+The top's share of the drop is 1.4%, 9.8 mV on each rail. At the workload the block draws 314 mW (run
+010's sign-off), about 450 mA on each rail, and the four partitions draw 274 mW of it (68.4 mW each,
+98 mA). Each rail is fed by bumps on a 40 um grid, so a bump carries about 15 mA where it lies over a
+partition. Signals use M2 to M7; power has M7 to M9, and the top's M1 to M6 over the spine and the PHY
+strips.
+
+=========  =========  ==========  =====================================================================
+Layer      Width      Pitch       Role
+=========  =========  ==========  =====================================================================
+M1, M2     0.018 um   0.54 um     rails on every row of the spine and the PHY strips
+M5         0.12 um    5.4 um      vertical straps over the spine and the strips
+M6         0.288 um   5.4 um      horizontal straps over the spine and the strips (one pair lies in
+                                  each 12-row PHY strip)
+M7         0.544 um   4.32 um     vertical straps over the whole die, one of each rail per pitch, 0.544
+                                  um apart; the kit allows M7 at most 0.64 um wide
+M8, M9     1.8 um     8 um        horizontal (M8) and vertical (M9) straps of each rail, 4 um apart;
+                                  the kit allows at most 2 um, with 1 um between wide straps
+=========  =========  ==========  =====================================================================
+
+* M8 and M9 spread each bump's current. Run 010 had one strap of each rail every 40 um (1.6 um wide),
+  so a bump's current ran up to 20 um along a single strap to reach the M7 straps, and the M7 straps ran
+  up to 40 um between two M8 straps of their rail. At 8 um, a fifth of the bump pitch, a bump of either
+  rail still lands on a crossing of its own rail's straps, since the VSS bumps lie 20 um (two and a half
+  pitches) from the VDD bumps in x and y. ``make top-bumps`` writes the feed points.
+* M7 carries the current down to the partitions' M6 pins through V6 vias at every crossing. The top's
+  signals used 1.2% of M7 in run 010's global route, so the straps can be dense. Their pitch divides the
+  spacing of the two partition columns (168.48 um is 39 pitches), so that every copy sees the same straps
+  over its pins, and one strap of each rail crosses its centre column.
+
+Before run 011 the grid was tried on run 010's placed database, rebuilt with each grid in turn and
+analysed with OpenROAD's ``analyze_power_grid`` as sign-off sets it up: the same bump feed points, each
+cell at its workload power from run 010's sign-off power check, each partition at its own run's 68.4
+mW, and the same layer and via resistance. Run 010's own grid gave 66.2 mV on ``VDD`` and 46.3 mV on
+``VSS``, against 66.3 and 46.4 mV in sign-off.
+
+=======================================  ================  ================
+Grid (M7 pitch; M8 and M9 pitch, width)  ``VDD``           ``VSS``
+=======================================  ================  ================
+10.8 um; 40 um, 1.6 um (run 010)         66.2 mV (9.46%)   46.3 mV (6.61%)
+10.8 um; 8 um, 1.6 um                    33.0 mV           26.7 mV
+5.4 um; 8 um, 1.6 um                     29.3 mV           21.8 mV
+10.8 um; 8 um, 1.8 um                    31.0 mV           25.5 mV
+5.4 um; 8 um, 1.8 um                     27.5 mV           20.6 mV
+4.32 um; 8 um, 1.8 um (run 011 on)       22.7 mV (3.24%)   19.0 mV (2.71%)
+=======================================  ================  ================
+
+The denser grid halves the drop, but no grid within the kit's widths reaches 1.4% in this analysis,
+because of how it loads a partition. It draws each partition's whole current at the middle of each of
+the partition's supply pin shapes: 98 mA enters at the centre column of 24 pins, each of them 162 um
+long. In the current file of that analysis, the M6 pin segments that meet the centre column of
+``u_ch3`` carry 97.8 mA, the partition's whole current. The partition's own grid in fact takes its current
+from the pins at every M5 crossing, every 2.7 um along their whole length (see Power grid above), and
+its own sign-off run judges that drop.
+
+``make top-ir-spread`` (``flow/ssc_top/ir_spread.tcl``) repeats the analysis on the top's final
+database with each partition pin shape cut into 2.7 um segments in memory, so that the partition's
+current enters along the whole pin, and everything else as sign-off states it. It fails above 1.4% and on
+any input it cannot read, and ``make top-ir-spread-bad`` shows it failing with one bump of each rail.
+On the grid of run 011, with run 010's placement, it gave 4.3 mV (0.62%) on ``VDD`` and 13.7 mV
+(1.96%) on ``VSS``; the ``VSS`` worst lay in the north PHY strip's first row, whose rail ran along the
+partitions' edge (the P10 shorts), which the one-row halo of run 011 removes. The figures of the built
+runs are in the run records.
+
 Clock trees
 -----------
 
 The tree builder makes the register trees of ``core_clk``, ``phy_rx_clk`` and ``ring_clk`` with BUFx12f,
 in clusters of at most 16 registers within 30 um, so that no leaf net is long enough to slow its clock
 edge past 60 ps at TT. Run 008 left the clustering to the buffer's load limit, and leaves of up to 50 um
-reached 118 ps. The register files are taken off the clock nets before the tree is built, and each of
-their clock pins is then hung on the leaf net of its own clock that is driven nearest to it, so that a
-register file is clocked with the registers around it.
+reached 118 ps. The register files are taken off the clock nets before the tree is built. Each register
+file then gets a leaf buffer of its own for each of its clocks, of the leaf's cell, beside its clock
+pins, fed from the net that feeds the leaf buffer of that clock nearest to the pins, so that a register
+file is clocked with the registers around it (12 buffers for the 16 pins; a write queue slice's two
+pins share one). Run 009 hung the pins on that leaf net itself, and the two 25 fF pins slowed the clock
+edge of the leaf's registers to 112 ps at TT.
 
 The receive capture registers have a tree of their own, built by script after the tree builder. Their
 clock gate (``u_read_fifo/u_capture_gate``) stands beside the ``phy_rx_clk`` pin and is fed straight
@@ -169,6 +238,13 @@ from the pin's net. A BUFx16f beside the gate drives a trunk along the PHY strip
 leaves each clock 32 registers in x order from the middle of those registers. The capture clock thus
 passes the gate and two buffers, against the gate behind two tree buffers and three more buffers below
 it in run 008.
+
+``capture_valid`` registers ``phy_rd_valid``, the gate's own enable, so it is clocked ahead of the gate,
+and it is a port register of the receive budget like the capture registers. It has a branch of its own
+from the pin's net: a BUFx16f beside the gate and a BUFx12f beside the register, and then a BUFx4f at a
+time until it arrives within 10 ps of the capture registers' mean at SS. In run 012 it took three, and
+arrives at 116.7 ps against their 122.9 ps (placement estimates). Run 009 left it on the receive
+register tree, 55.7 ps ahead of the capture registers' mean.
 
 Hold is repaired with the kit's hold buffers (HB1xp67 to HB4xp67) in LVT and SLVT alone. Each ps of
 delay that they add at FF costs 1.75 to 1.9 ps at SS, against 2.1 for the RVT ones, and each gives two

@@ -357,18 +357,21 @@ For that to hold, the PHY must meet the following:
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Its supply pins are straps on M9, 1.6 um wide and
-one of each rail every 40 um, the two rails 20 um apart. The grid below them has M1 and M2 rails on every
-row of the spine and the PHY buffer strips, M5 and M6 straps every 5.4 um over the same area, and pairs
-of M7 straps every 10.8 um across the whole die. In run 010 no M6 strap crosses the 12-row PHY strips,
-so their rails are fed only along M2 from the M5 straps. The M7 straps cross the partitions and reach
-their supply pins, which are M6 straps 0.288 um wide, through V6 vias. The partition's straps stand
-every 2.7 um from run 009 on, against 5.4 um in run 008. That gives 23 VDD pins and 24 VSS pins (run
-009), so each of the top's M7 straps lands on 23 or 24 pins of its rail.
+The block has one supply, VDD, and one ground, VSS. Its supply pins are straps on M9, 1.8 um wide,
+one of each rail every 8 um, the two rails 4 um apart (from run 011 on; 1.6 um every 40 um before). The
+grid below them has M8 straps of the same width and pitch, pairs of M7 straps 0.544 um wide every 4.32
+um across the whole die, M5 and M6 straps every 5.4 um over the spine and the PHY strips (one M6 pair
+lies in each 12-row strip), and M1 and M2 rails on every row. The M7 straps cross the partitions and
+reach their supply pins, which are M6 straps 0.288 um wide, through V6 vias. The partition's straps
+stand every 2.7 um, which gives 23 VDD pins and 24 VSS pins, so each of the top's M7 straps lands on 23
+or 24 pins of its rail. The M7 pitch divides the spacing of the two partition columns, so every copy
+sees the same straps over its pins. The floorplan description's section on the top level power grid
+gives the derivation.
 
 The block assumes a power bump array with a pitch of 40 um for each rail, the VSS bumps offset by 20 um
 in x and y from the VDD bumps. A bump of a rail sits where an M9 strap of that rail crosses an M8 strap
-of the same rail, so the straps line up with your bumps without any offset. ``make top-bumps`` writes
+of the same rail (every fifth strap of the rail), so the straps line up with your bumps without any
+offset. ``make top-bumps`` writes
 the feed points of these bumps for the sign-off configuration's power sources.
 
 The static IR drop limit of 2% of the supply per rail is shared out between the levels, because their

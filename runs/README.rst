@@ -121,3 +121,23 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 78,001
+   * - 011
+     - ``ssc_top``, views of run 009, new top grid, halo in y (probe)
+     - detailed route, stopped in its second iteration
+     - 50,001 at the tree
+     - -95.3
+     - -982.1
+     -
+     - 0
+     - 34,024 after the first iteration
+     - 78,001
+   * - 012
+     - ``ssc_channel``, register file and ``capture_valid`` clocks of their own
+     - GDS, whole sign-off run
+     - 28,143
+     - 3.8
+     - 0.0
+     - 9.5
+     - 0
+     - 0
+     - 10,582
