@@ -183,10 +183,11 @@ include flow/ssc_top/ssc_top.mk
 include flow/flat/flat.mk
 
 # Whole sign-off runs, channel first, since the top's levels check reads the channel's run.
-# The top is judged against the partition's views written from the final channel database.
+# The top is judged against the partition's views written from the final channel database. The top's
+# spread drop check follows, since it reads both runs' power.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-channel signoff-top views-final
-signoff: signoff-channel signoff-top flat-signoff
+signoff: signoff-channel signoff-top top-ir-spread flat-signoff
 
 signoff-channel: | $(CHANNEL_FINAL_STAMP)
 	signoff run signoff/ssc_channel.toml -j $(SIGNOFF_JOBS)

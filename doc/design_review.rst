@@ -210,9 +210,14 @@ whose cover has not run yet says so.
      - Fixed on the means in run 010: the partitions' ``core_clk`` pins are fed by script from the
        clock port, timed by the partition's insertion delay from its slow view, and flat timing puts
        each copy's registers within 4.8 ps of the common mean at SS (spine -1.1 ps). Hold cells at the
-       top fell from 13,806 to 3,041. Open: the spine's own spread (346 to 488 ps at SS) leaves 63 port
-       registers over the 50 ps port skew, and 27 crossbar clock pins over 60 ps of slew.
-     - runs 006 and 010 (sign-off ``clocks``, ``make flat-timing``)
+       top fell from 13,806 to 3,041. The spine's own spread (346 to 488 ps at SS) left 63 port
+       registers over the 50 ps port skew, and 27 crossbar clock pins over 60 ps of slew on leaves of
+       up to 118 um. Run 013 splits leaves wider than 40 um after the tree: 2 pins stay over (76.4 ps),
+       the spine spreads 372 to 481 ps, and 16 port registers (``u_fab0/head_data``) stay 53.4 ps
+       early. The spine's mean moved 26 ps later between the tree's placement estimate, which sets the
+       partitions' feeds, and the extracted database, so flat timing misses hold between the levels at
+       SS by 12.8 ps. Open.
+     - runs 006, 010 and 013 (sign-off ``clocks``, ``make flat-timing``)
    * - P10
      - The top of run 006 was built against the partition's clock-tree views to start early, and
        sign-off's macro check finds the abstract's obstructions changed in the final views. Its
@@ -220,9 +225,10 @@ whose cover has not run yet says so.
        partitions' inner edges (for example at 88.983 um, 164.165 um beside ``u_ch0``).
      - moderate
      - Partly fixed in run 010, built by ``make`` from the final views: the macro check passes. The four
-       rail shorts remain, at the middle of each copy's spine edge, where the top's rows meet the
-       partition with no halo across the rows. Open: a one-row halo in y.
-     - runs 006 and 010 (sign-off ``macros``, ``routing``)
+       rail shorts remained, at the middle of each copy's spine edge, where the top's rows met the
+       partition with no halo across the rows. Fixed in run 013 by a one-row halo in y
+       (``MACRO_ROWS_HALO_Y``): the routing check passes.
+     - runs 006, 010 and 013 (sign-off ``macros``, ``routing``)
    * - P11
      - The 32 nets around the spine's 16 scan port buffers, whose instance names held brackets
        (``scan_out[39]_port_buffer``), have no parasitics in sign-off's extraction, and its power and
@@ -247,14 +253,33 @@ whose cover has not run yet says so.
    * - P13
      - The top's static drop is 9.47% on ``VDD`` and 6.62% on ``VSS`` against its 1.4% share, worst at
        each partition's supply node and in the PHY strips at the die's north and south edges (54 mV at
-       y = 1.9 um). The strips lie between two of the top's M6 straps (5.4 um pitch), so their rails are
-       fed only along M2, and each partition draws its 98 mA through the M7 straps that cross its M6
-       pins every 10.8 um.
+       y = 1.9 um). Each strip holds one M6 pair, but the M8 straps of each rail lie 40 um apart, so
+       the M7 straps carry the strips' and the partitions' current up to 40 um at 0.74 ohm per um.
      - serious
-     - Open: M6 straps inside each PHY strip and denser M7 straps over the partitions, which needs a new
-       top floorplan. The partition meets its own 0.6% (run 009), so the split between the levels is
-       not the cause.
-     - run 010 (sign-off ``ir`` with the bump feed points of run 010's die)
+     - Run 013 has M8 and M9 straps of each rail every 8 um and M7 every 4.32 um (floorplan document,
+       Top level power grid): 3.23% and 2.71% in sign-off. Its worst nodes are the partitions' pin
+       centres, where the command's analysis draws each partition's whole current, so the item stays
+       open on a ``tool:`` row. ``make top-ir-spread``, with the current along the pins, gives 0.775%
+       and 0.750%. The partition meets its own 0.6% (runs 009 and 012), so the split between the levels
+       is not the cause.
+     - runs 010 and 013 (sign-off ``ir``, ``make top-ir-spread``, ``make top-ir-spread-bad``)
+   * - P14
+     - The hold repair at the top's tree puts hold buffers of up to 94 ps at SS on the fabric response
+       ready inputs, which feed both a register that needs hold delay and the enables of the fabric
+       ports' queue clock gates, which are clocked about 220 ps ahead of the registers. The enables
+       then miss setup by up to 107.5 ps at the tree (run 011, with a 20 ps hold margin on every
+       fabric input) or 95.8 ps (run 013, margin on the request inputs alone).
+     - moderate
+     - Global routing repair and the ECO's threshold swaps mend it in run 013 (setup +1.2 ps in
+       sign-off). Open: the delay belongs on the register's branch alone.
+     - runs 011 and 013 (tree stage log)
+   * - P15
+     - The receive data inputs reach the partitions up to 6.2 ps earlier than their -10 ps minimum at
+       SS, counted from the ``phy_rx_clk`` pin (0.3 ps within it in run 010).
+     - moderate
+     - Open, and the cause is not yet traced. Run 013 differs from run 010 in the repairs' slew and load
+       margins, which also act on the PHY strips' port buffers.
+     - run 013 (``make budget-check``)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

@@ -196,3 +196,4 @@ foreach net_name {VDD VSS} {
     $net_name $pct $limit_pct [expr {$worst * 1000}] $where [expr {[llength $points] / 4}] $count $verdict]
 }
 puts "IR spread: [expr {$failed ? {FAIL} : {PASS}}]"
+if {$failed} { exit 1 }

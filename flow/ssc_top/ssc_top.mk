@@ -167,7 +167,7 @@ $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 # after both sign-off runs.
 TOP_IR_BUILD := $(TOP_BUILD)/ir_spread
 TOP_IR_LIMIT_PCT := $(shell sed -n '/^\[limits\]/,/^\[/s/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/ssc_top.limits.toml)
-top_ir_spread = mkdir -p $(2) && IR_ODB=$(TOP_RESULTS)/6_final.odb IR_SOURCES=$(1) \
+top_ir_spread = IR_ODB=$(TOP_RESULTS)/6_final.odb IR_SOURCES=$(1) \
 	IR_INSTANCES=build/signoff/ssc_top/power/instances.tsv \
 	IR_PARTITION_MW=$$(python3 -c "import json; print(json.load(open('build/signoff/ssc_channel/report.json'))['figures']['power_mw'])") \
 	IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl IR_LIMIT_PCT=$(TOP_IR_LIMIT_PCT) IR_SEGMENT_UM=2.7 IR_OUTPUT=$(abspath $(2)) \
@@ -176,12 +176,14 @@ top_ir_spread = mkdir -p $(2) && IR_ODB=$(TOP_RESULTS)/6_final.odb IR_SOURCES=$(
 .PHONY: top-ir-spread top-ir-spread-bad
 top-ir-spread: | $(TOP_FINAL_STAMP)
 	@test -n "$(TOP_IR_LIMIT_PCT)" || { echo "Top: no ir_drop_pct in signoff/ssc_top.limits.toml"; exit 1; }
+	@mkdir -p $(TOP_IR_BUILD)
 	@status=0; $(call top_ir_spread,signoff/ssc_top.toml,$(TOP_IR_BUILD)) || status=1; \
 	grep "^IR spread\|rror" $(TOP_IR_BUILD)/ir_spread.log; \
 	test $$status = 0 && grep -q "^IR spread: PASS" $(TOP_IR_BUILD)/ir_spread.log
 
 # One bump of each rail, in the die's corner, must fail the check
 top-ir-spread-bad: | $(TOP_FINAL_STAMP)
+	@mkdir -p build/h_ir
 	! $(call top_ir_spread,tests/cases/ir_one_bump.toml,build/h_ir)
 	@grep "^IR spread" build/h_ir/ir_spread.log
 	@grep -q "^IR spread: FAIL" build/h_ir/ir_spread.log || { echo "the check did not fail on one bump"; exit 1; }
