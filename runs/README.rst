@@ -141,3 +141,13 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 10,582
+   * - 013
+     - ``ssc_top``, final views of run 012, new grid, halo in y, leaves split
+     - GDS, whole sign-off run
+     - 52,757
+     - 1.2
+     - 0.0
+     - 3.4
+     - 0
+     - 0
+     - 78,001
