@@ -8,10 +8,12 @@ PHYs and its fabric edges facing the accelerator fabric. The ports and their beh
 interface description, and the position, layer, clock and budget of every pin are in the pin plan, which
 ``make pin-plan`` writes from the final databases.
 
-Figures below name the run that measured them. The partition of run 009 and the top of run 010, which
-was built from run 009's final views, are the last ones taken to GDS. Run 009 changed the partition
-outline from 175.392 um by 60.48 um to 163.296 um by 64.8 um, so run 010 has a narrower die and new
-partition origins. The tables give the figures of runs 006 and 008 beside those of runs 009 and 010.
+Figures below name the run that measured them. The partition of run 012 and the top of run 013, which
+was built from run 012's final views, are the last ones taken to GDS. Run 012 gave the partition's
+register files and ``capture_valid`` clock branches of their own, and run 013 gave the top a denser
+grid above M6 and a one-row halo at the partitions. The outline and the die are those of runs 009 and
+010. The tables give the figures of runs 009 and 010 beside those of runs 012 and 013, and the run
+records hold the older ones.
 
 Hand-off views
 --------------
@@ -42,7 +44,7 @@ the partition's views were not written from the same final database as its layou
      - the constraints of each mode, read against the final layout and written out with the reference
        register of every budget resolved, so that they need only the netlist.
 
-For run 010, ``make handoff`` wrote every view of both levels, 24 files in all.
+For runs 012 and 013, ``make handoff`` wrote every view of both levels, 24 files in all.
 
 The register file's model is typical only and is derated by 10% at every corner, so every figure that
 passes through a register file is an estimate. On run 006 the top's SPEF named the nets and pins around
@@ -63,17 +65,17 @@ cannot route over it. Signals use M2 to M7 inside it, and power M8 and M9.
    :widths: 34 33 33
 
    * - Item
-     - Runs 006 and 008
      - Runs 009 and 010
+     - Runs 012 and 013
    * - Die of ``ssc_top``
-     - 358.560 um by 233.280 um (run 006)
      - 334.368 um by 233.280 um (run 010)
+     - 334.368 um by 233.280 um (run 013)
    * - Partition outline
-     - 175.392 um by 60.480 um (run 008)
      - 163.296 um by 64.800 um (run 009)
+     - 163.296 um by 64.800 um (run 012)
    * - Pins on the west and east edges
-     - 1,235 at 0.077 um and 1,150 at 0.083 um, on M4 (run 006)
      - 1,235 and 1,150 on M4, on a step of 0.096 um (0.048 um at the least) (run 010)
+     - unchanged (run 013, ``make pin-plan``)
 
 The fabric, ring, scan and test ports lie down the spine's height on M4, and your fabric wiring must
 arrive on M4 at their step or be fanned out before the edge. Every PHY port lies on M5 on the north or
@@ -122,9 +124,9 @@ Keep-outs and halos
 * The plain channel between the two partitions of each row holds no cells and no rows. It is 5.184 um
   wide (runs 006 and 010), the smallest multiple of 0.432 um that is at least 5 um, and ``core_clk``
   runs down the northern one. Rows stop 3 um short of the west and east sides of every partition.
-* The top's rows run up to each partition's spine edge with no halo across them. In run 010 a VSS rail
-  on M2 overlaps the abstract's obstruction by 5 nm at the middle of every copy's spine edge, which
-  gives the four shorts of the status table (review item P10).
+* From run 013 on, the top's rows stop one row (0.27 um) short of each partition's long edges. In run
+  010 they ran up to the spine edge, and a VSS rail on M2 overlapped the abstract's obstruction by 5 nm
+  at the middle of every copy's spine edge (four shorts, review item P10).
 * The partition's abstract obstructs M1 to M6 over its outline, so the top routes over a partition only
   on M7, and its power reaches the partition on M7 to M9.
 * A strip along the north and the south die edge holds the top's PHY port buffers. It is 12 rows deep
@@ -194,29 +196,30 @@ beside the pin, one BUFx16f and eight BUFx12f leaves), and the 16 other receive 
    :widths: 40 30 30
 
    * - Insertion delay at SS
-     - Runs 006 and 008
      - Runs 009 and 010
+     - Runs 012 and 013
    * - Partition, ``core_clk`` pin to registers
-     - 256.9 ps, the longest path in the slow view (run 008)
      - 226.7 ps mean, 204.3 ps to 262.8 ps, in the clock report (run 009)
+     - 227.3 ps mean, 203.1 ps to 267.6 ps, in the clock report (run 012)
    * - Partition, ``phy_rx_clk`` pin to capture registers
-     - 143 ps, 83 ps at FF (runs 004 and 005, review item P3)
      - 106.8 ps to 121.0 ps, 60.3 ps to 75.0 ps at FF, and 56 ps at SS for ``capture_valid`` (run 009, review
        item P3)
+     - 110.8 ps to 124.5 ps, 62.7 ps to 76.7 ps at FF; ``capture_valid`` on a branch of its own, 116.7 ps
+       at the tree (run 012)
    * - Top, ``core_clk`` port to the partitions' pins
-     - 210.8 ps (run 006)
      - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, 18 ps to 40 ps past the feed target of 173.8 ps
        (run 010)
+     - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, against a feed target of 185.6 ps (run 013)
    * - Top, ``core_clk`` port to the spine's registers
-     - 211.9 ps to 529.8 ps (run 006)
      - 411.9 ps mean, 346.4 ps to 487.7 ps, in flat timing (run 010)
+     - 428.1 ps mean, 372.0 ps to 481.3 ps, in flat timing (run 013)
    * - Top, ``core_clk`` port to the partitions' registers
-     - about 409 ps (run 006)
      - 408.3 ps to 417.7 ps mean by copy, 386.0 ps to 453.7 ps, in flat timing (run 010)
+     - 409.3 ps to 421.0 ps mean by copy, 385.3 ps to 461.2 ps, in flat timing (run 013)
    * - Top, ``core_clk`` and ``ring_clk`` in the top's Liberty view
-     - not recorded for run 006
      - ``core_clk`` 272.5 ps to 435.5 ps and ``ring_clk`` 158.2 ps to 267.6 ps as clock tree paths in
        the slow view that ``make handoff`` wrote (run 010)
+     - not recorded for run 013
 
 The top of run 006 was built against a clock-tree view of the partition that gave 197.7 ps, so the
 partitions' registers saw the edge at about 409 ps, in the middle of the spine's spread. In run 010 the
@@ -321,19 +324,20 @@ ring budget. In scan shift every partition port has 5,200 ps and 0 ps, the top's
 and 008 showed that the earlier ones, 150 ps at the scan ports and 5,000 ps in shift, missed by up to
 651 ps and 294 ps. The floorplan description derives each budget in its section on port budgets.
 
-``make budget-check`` on runs 009 and 010 measures, from flat timing, how far every partition pin lies
-inside its budget at SS and FF. In the functional mode the transmit, receive and scan groups are within
+``make budget-check`` on runs 012 and 013 measures, from flat timing, how far every partition pin lies
+inside its budget at SS and FF. In the functional mode the transmit and scan output groups are within
 their budgets at every copy, and the spine-side groups are not. The spine-side inputs arrive up to
-334.1 ps after their 150 ps budget at SS and the responses leave up to 301.1 ps late, because the top of
-run 010 does not keep the spine's boundary registers within 10 um of each partition's edge. The responses
-also miss their -25 ps minimum by up to 40.7 ps. Of the ring outputs of ``u_ch1``, whose hop to ``u_ch2``
-crosses the spine, 18 of 48 miss their 1,000 ps budget by up to 468.2 ps. In shift the response outputs
-miss their 0 ps minimum by up to 65.7 ps and the receive inputs by up to 22.8 ps, and one request input
-of ``u_ch2`` by 0.4 ps at FF. The shift budgets count every port from the mean arrival, while the
-functional ones count the receive inputs from the ``phy_rx_clk`` pin. Flat timing passes on every path
-between the levels. The partitions' own spine-side paths use far less than the 850 ps that their budgets
-leave them, and the shift minimums, not the layout, are wrong at the response outputs and receive
-inputs.
+342.0 ps after their 150 ps budget at SS and the responses leave up to 306.7 ps late, because the top
+does not keep the spine's boundary registers within 10 um of each partition's edge. The responses also
+miss their -25 ps minimum by up to 63.2 ps. Of the ring outputs of ``u_ch1``, whose hop to ``u_ch2``
+crosses the spine, 32 of 48 miss their 1,000 ps budget by up to 465.2 ps. The receive inputs arrive up
+to 6.2 ps earlier than their -10 ps minimum at SS (0.3 ps within it in run 010, review item P15), and
+one or two scan inputs of each copy miss their 650 ps by up to 27.6 ps. In shift the response outputs
+miss their 0 ps minimum by up to 88.2 ps and the receive inputs theirs by up to 31.3 ps. The shift budgets
+count every port from the mean arrival, while the functional ones count the receive inputs from the
+``phy_rx_clk`` pin, so the shift minimums, not the layout, are wrong at the receive inputs. Flat timing
+of runs 012 and 013 misses hold on 23 paths from the partitions' responses into the spine at SS (see
+the status table), and passes on every other path between the levels.
 
 What the PHY must meet
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -388,29 +392,33 @@ with the bump feed points that ``make top-bumps`` wrote for run 010's die.
 
    * - Item
      - Budget
-     - Runs 006 and 008
      - Runs 009 and 010
+     - Runs 012 and 013
    * - Partition static drop
      - 0.6%
-     - 1.47% VDD, 1.33% VSS (run 008, over, review item P7)
      - 0.574% VDD, 0.541% VSS (run 009)
+     - 0.574% VDD, 0.541% VSS (run 012)
    * - Top static drop
      - 1.4%
-     - not measured, the analysis stopped on the parasitics (run 006, review item P11)
      - 9.47% VDD, 6.62% VSS (run 010, over, review item P13)
+     - 3.23% VDD, 2.71% VSS in sign-off, with each partition's current at its pins' centres; 0.775% VDD,
+       0.750% VSS with it along the pins (run 013, review item P13)
    * - Partition power, workload
      -
-     - 68.4 mW (run 008)
      - 68.45 mW (run 009)
+     - 68.50 mW (run 012)
    * - Top power, workload
      -
-     - not measured (run 006, review item P11)
      - 313.86 mW at TT for the block, each partition counted at its 68.45 mW of run 009 (run 010)
+     - 314.69 mW at TT for the block, each partition counted at its 68.50 mW of run 012 (run 013)
 
-The worst nodes of run 010 are each partition's supply node and the PHY strip cells at the north and
-south die edges. Each partition draws its 98 mA through the M7 straps that cross its M6 pins every
-10.8 um. M6 straps inside each PHY strip and denser M7 straps over the partitions need a new top
-floorplan.
+The worst nodes of run 010 were each partition's supply node and the PHY strip cells at the north and
+south die edges, because the M8 straps of each rail lay 40 um apart. In run 013 the worst nodes are the
+middles of the partitions' supply pins, where the sign-off command's analysis draws each partition's
+whole current. ``make top-ir-spread`` repeats the analysis with the current entering along the pins, as
+the partition's own grid draws it, and gives 0.775% and 0.750%; its worst nodes are the partition clock
+feed buffers at the centre of the spine. The drop along a partition pin between two of the top's M7
+straps (now 4.32 um apart) is counted in that analysis.
 
 Scan and the configuration ring
 -------------------------------
@@ -480,58 +488,56 @@ figures that matter most for integration are below, at SS for setup and at the c
    :widths: 40 35 25
 
    * - Result
-     - Runs 006 and 008
      - Runs 009 and 010
+     - Runs 012 and 013
    * - Partition setup, at its own level
-     - -51.6 ps on 160 receive capture endpoints (run 008)
      - +5.7 ps, at the receive capture input ``phy_rd_data[139]`` (run 009)
+     - +3.8 ps, at the receive capture input ``phy_rd_data[162]`` (run 012)
    * - Partition hold at FF
-     - +7.8 ps (run 008)
      - +8.0 ps (run 009)
+     - +9.5 ps (run 012)
    * - Partition cells, routed
-     - 30,105 (run 008)
      - 28,522 (run 009)
+     - 28,143 (run 012)
    * - Partition DRC, LVS and routing
-     - clean (run 008)
      - clean, with the DRC deck run on 36 of the die's 119 windows (run 009)
+     - clean (run 012)
    * - Top setup with the partition's views
-     - -62.3 ps, 93 of 33,588 endpoints, in the response crossbar (run 006)
      - -20.4 ps, 3 of 33,588 endpoints, at a centre clock gate's enable in the response crossbar
        (run 010)
+     - +1.2 ps (run 013)
    * - Top hold with the partition's views
-     - -36.9 ps at SS, on spine scan inputs (run 006)
      - -15.3 ps at FF on 40 fabric request inputs, and -7.4 ps at SS on 5 (run 010)
+     - +3.4 ps at SS, +3.8 ps at FF (run 013)
    * - Top clock skew at port registers
-     - 70.1 ps from the mean at SS against 50 ps, 259 of 3,531 registers (run 006)
      - 52.6 ps from the mean at SS against 50 ps, 63 of 3,529 registers (run 010)
+     - 53.4 ps from the mean at SS against 50 ps, 16 of 3,529 registers (run 013)
    * - Top cells of its own, routed
-     - 63,460 (run 006)
      - 51,713 (run 010)
+     - 52,757 (run 013)
    * - Top DRC, LVS and routing
-     - DRC and LVS clean, four VSS rail shorts to the partitions' abstract (run 006, review item P10)
      - DRC and LVS clean, with the DRC deck run on 164 of the die's 816 windows, and the same four VSS
        rail shorts (run 010, review item P10)
+     - clean, with the DRC deck run on 164 of the die's 816 windows (run 013)
    * - Flat timing, setup
-     - -62.3 ps at SS (``make flat-timing`` on runs 006 and 008)
      - -20.4 ps at SS on 3 endpoints, all inside the spine (``make flat-timing`` on runs 009 and 010)
+     - +1.2 ps at SS, clean in every mode (``make flat-timing`` on runs 012 and 013)
    * - Flat timing, hold
-     - -31.7 ps at SS, -21.4 ps at FF (``make flat-timing`` on runs 006 and 008)
      - -6.7 ps at SS, -9.0 ps at FF, -4.0 ps and -2.4 ps in shift, all inside the spine (``make
        flat-timing`` on runs 009 and 010)
+     - -12.8 ps at SS on 23 endpoints and -1.0 ps at FF on 2, in func and shift alike, from the partitions'
+       response registers into the spine (``make flat-timing`` on runs 012 and 013)
    * - Partition scan chains, shifted
-     - 8 chains, 5,350 flops in all (``make scan-shift`` on run 007)
      - 8 chains, 5,350 flops in all, each shifts (``make scan-shift`` on run 009's placement)
+     - not run again; the chains are those of run 009's placement
    * - Spine scan chains, shifted
-     - 8 chains, 15,563 flops, 2,198 to 2,199 on ``core_clk`` and 172 on ``ring_clk`` (``make
-       scan-shift-top`` on run 006)
      - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 010's placement)
+     - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 013's placement)
 
-The top of run 006 was built against the partition's clock-tree views of run 005, not the final views
-of run 008 (review item P10), so its figures and flat timing mix two partition builds. The top of run
-010 was built from the final views of run 009. It also misses clock slew, 173.4 ps at TT against 60 ps
-on 27 of 15,563 spine clock pins, and data slew, 32 pins over 320 ps at SS with the worst at 377.3 ps.
-Its setup and hold misses need cells added, which the flow's threshold-swap ECO does not do. The
-partition of run 009 still misses two clock limits. Clock slew reaches 112.1 ps at TT against 60 ps on
-41 of 5,350 pins, and ``capture_valid`` is clocked 55.7 ps ahead of the capture tree's mean at SS
-against 50 ps (review items P8 and P3). Until the items in ``signoff/pending`` are closed, treat the
-block's timing as preliminary.
+The top of run 013 was built from the final views of run 012. It meets setup and hold with the
+partition's views, and still misses clock slew, 76.4 ps at TT against 60 ps on 2 of 15,563 spine clock
+pins, and data slew, 11 pins over 320 ps at FF with the worst at 323.9 ps. In flat timing the
+partitions' response registers reach the spine's response buffer slots too early at SS, by up to 12.8
+ps, because the spine's registers sit 7.0 ps after the common mean and the west copies' 8.8 to 11.8 ps
+before it. The partition of run 012 misses clock slew on 6 of 5,350 pins by 1.8 ps (review item P8).
+Until the items in ``signoff/pending`` are closed, treat the block's timing as preliminary.

@@ -150,7 +150,8 @@ Still open
   tree's placement estimate.
 * The port budget check, as above.
 
-``make scan-shift-top`` passes on run 013's placement (8 chains, 15,563 flops, 292 s). Run times at 12
+``make scan-shift-top`` passes on run 013's placement (8 chains, 15,563 flops, 292 s), and ``make
+handoff`` wrote every view of both levels (24 files). Run times at 12
 threads: synthesis 55 s, floorplan 57 s, global placement 204 s, repair and detailed placement 98 s,
 clock tree 354 s, global route 1,162 s, detailed route 3,741 s, ECO 151 s, final report 323 s and GDS
 17 s.

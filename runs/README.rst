@@ -147,7 +147,7 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 52,757
      - 1.2
      - 0.0
-     - 3.4
+     - 3.8
      - 0
      - 0
      - 78,001
