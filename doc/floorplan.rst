@@ -214,10 +214,12 @@ its own sign-off run judges that drop.
 database with each partition pin shape cut into 2.7 um segments in memory, so that the partition's
 current enters along the whole pin, and everything else as sign-off states it. It fails above 1.4% and on
 any input it cannot read, and ``make top-ir-spread-bad`` shows it failing with one bump of each rail.
-On the grid of run 011, with run 010's placement, it gave 4.3 mV (0.62%) on ``VDD`` and 13.7 mV
-(1.96%) on ``VSS``; the ``VSS`` worst lay in the north PHY strip's first row, whose rail ran along the
-partitions' edge (the P10 shorts), which the one-row halo of run 011 removes. The figures of the built
-runs are in the run records.
+On the new grid with run 010's placement it gave 4.3 mV (0.62%) on ``VDD`` and 13.7 mV (1.96%) on
+``VSS``. The ``VSS`` worst lay in the north PHY strip's first row, whose rail ran along the partitions'
+edge (the P10 shorts), and the one-row halo of runs 011 and 013 removes that row. On run 013 sign-off
+measures 3.23% on ``VDD`` and 2.71% on ``VSS`` at the partitions' pin centres, and ``make
+top-ir-spread`` 0.775% and 0.750% (5.4 mV and 5.2 mV), worst at the partition clock feed buffers at the
+centre of the spine.
 
 Clock trees
 -----------
