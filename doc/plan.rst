@@ -602,6 +602,23 @@ fill and decap             0       0       0  132,918
 macros                     4       4       4        4
 =================  =========  ======  ======  =======
 
+Runs 012 and 013 changed the trees and the top's grid, not the logic. Their routed counts, from the same
+``make cell-accounting`` on their databases, differ from those above in the added cells alone:
+
+==================  ===========  ===========  ===========  ===========
+Routed              ``ssc_channel``           ``ssc_top``
+------------------  ------------------------  ------------------------
+Kind                run 009      run 012      run 010      run 013
+==================  ===========  ===========  ===========  ===========
+port buffers        1,208        1,208        4,554        4,565
+repair buffers      909          905          5,816        6,140
+clock buffers       721          738          1,337        1,375
+hold cells          3,747        3,355        3,041        3,712
+cells               28,522       28,143       51,713       52,757
+==================  ===========  ===========  ===========  ===========
+
+The block of runs 012 and 013 has 165,329 cells, 17,132 of them hold cells and 4,327 clock buffers.
+
 Against the plan
 ~~~~~~~~~~~~~~~~
 
