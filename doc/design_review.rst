@@ -277,8 +277,10 @@ whose cover has not run yet says so.
      - The receive data inputs reach the partitions up to 6.2 ps earlier than their -10 ps minimum at
        SS, counted from the ``phy_rx_clk`` pin (0.3 ps within it in run 010).
      - moderate
-     - Open, and the cause is not yet traced. Run 013 differs from run 010 in the repairs' slew and load
-       margins, which also act on the PHY strips' port buffers.
+     - Open. The receive budget assumes that the top buffers ``phyN_rx_clk`` and the read data with the
+       same cell, but in runs 010 and 013 alike the clock reaches the partition's pin straight from its
+       port, and each data bit passes a BUFx2 or BUFx3 in SLVT. Why the margin moved between the runs is
+       not traced. A port buffer on each ``phyN_rx_clk`` to match the data's is the fix to try.
      - run 013 (``make budget-check``)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
