@@ -376,8 +376,17 @@ the ring budget.
 
 In shift mode every clock runs at 10 ns. The top gives each of its ports 5,000 ps, and its port
 buffers and wires take up to 200 ps on the way to a partition pin, so every partition port has 5,200 ps
-and 0 ps. Flat timing of runs 006 and 008 showed the first budgets (150 ps for the scan ports and
+as its maximum. Flat timing of runs 006 and 008 showed the first budgets (150 ps for the scan ports and
 5,000 ps in shift) missed by up to 651 ps and 294 ps at those pins.
+
+The minimums in shift are those of the functional mode, group by group, and the receive inputs count
+from the ``phy_rx_clk`` pin in both modes. A hold check does not depend on the period: the registers,
+clock tree and wires on each side of a pin are the same in both modes. Up to run 013 the shift mode
+had 0 ps as every minimum, counted from the mean arrival, and the budget check of runs 012 and 013
+found those minimums up to 88.2 ps off at the response outputs and 31.3 ps at the receive inputs,
+where the functional minimums were 63.2 ps and 6.2 ps off. The change reaches only the partition's
+placement checks and sign-off: the flow repairs hold against the functional constraints, whose
+minimums the shift mode now repeats.
 
 Summary
 ~~~~~~~
@@ -395,7 +404,7 @@ Ports                                          Clock        Counted from  Max   
 ``ring_in_*``, ``ring_rst_n``, ``scan_in[7]``  ring_clk     mean arrival  1,000 ps    -5 ps
 ``ring_out_*``, ``scan_out[7]``                ring_clk     mean arrival  1,000 ps    -25 ps
 ``phy_rx_rst_n``                               none         asynchronous  1,000 ps    none
-every port in ``shift``                        its clock    mean arrival  5,200 ps    0 ps
+every port in ``shift``                        its clock    as above      5,200 ps    as above
 =============================================  ===========  ============  ==========  =========
 
 The constraints are in ``constraints/ssc_channel.func.sdc`` and ``constraints/ssc_channel.shift.sdc``.

@@ -1,6 +1,6 @@
 # Channel partition clock tree, routing and GDS
 
-CHANNEL_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/scan.tcl $(addprefix flow/ssc_channel/,cts.tcl post_cts.tcl timing.tcl)
+CHANNEL_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_leaves.tcl flow/lib/scan.tcl $(addprefix flow/ssc_channel/,cts.tcl post_cts.tcl timing.tcl)
 CHANNEL_CTS_TCL := $(abspath flow/ssc_channel/cts.tcl)
 CHANNEL_POST_CTS_TCL := $(abspath flow/ssc_channel/post_cts.tcl)
 

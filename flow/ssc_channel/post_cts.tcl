@@ -87,6 +87,12 @@ if {[dict size $macro_buffers] < 8 || [dict size $macro_buffers] > 16} {
   error "post_cts.tcl: [dict size $macro_buffers] register file clock buffers, expected one for each file and clock"
 }
 
+# Split the leaf nets whose registers the tree builder spread over more than 40 um. In run 012 one leaf of
+# the gated u_ingress/data_clk held 16 registers over 113 um, and its clock edge reached 61.8 ps at TT.
+# The receive capture tree below is built by this script with leaves of its own and is not split.
+source $::env(PROJECT_FLOW_LIB)/clock_leaves.tcl
+split_wide_leaves 40
+
 # Build the receive capture tree: the gate on the phy_rx_clk pin's own net, one driver beside it and a
 # leaf buffer for every 32 registers in x order, each at the middle of its registers
 set block [ord::get_db_block]
