@@ -234,6 +234,13 @@ file is clocked with the registers around it (12 buffers for the 16 pins; a writ
 pins share one). Run 009 hung the pins on that leaf net itself, and the two 25 fF pins slowed the clock
 edge of the leaf's registers to 112 ps at TT.
 
+The tree builder does not always keep to the 30 um: in run 012 it spread one leaf of the gated
+``u_ingress/data_clk`` over 113 um, and 6 of its 16 registers saw a clock edge of 61.8 ps at TT. After
+the tree, every leaf net whose registers spread wider than 40 um is therefore cut into groups along its
+wider axis, each with a buffer of the leaf's cell at the middle of its registers, fed from the net that
+feeds the leaf buffer. Run 014 split 7 leaves with 8 buffers, and its worst clock edge at a register is
+49.9 ps at TT.
+
 The receive capture registers have a tree of their own, built by script after the tree builder. Their
 clock gate (``u_read_fifo/u_capture_gate``) stands beside the ``phy_rx_clk`` pin and is fed straight
 from the pin's net. A BUFx16f beside the gate drives a trunk along the PHY strip, and eight BUFx12f

@@ -151,3 +151,13 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 78,001
+   * - 014
+     - ``ssc_channel``, wide clock leaves split after the tree
+     - GDS, whole sign-off run
+     - 28,485
+     - 2.0
+     - 0.0
+     - 10.8
+     - 0
+     - 0
+     - 10,582
