@@ -82,6 +82,7 @@ export TOP_FIRST_SPINE_CHAIN = 32
 
 # Placement
 export PLACE_DENSITY = 0.45
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/bands_release.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1

@@ -85,6 +85,29 @@ foreach entry $::top_partition_clocks {
     $stages [pin_arrival $inst_name/$pin_name slow] [pin_arrival $inst_name/$pin_name fast]]
 }
 
+# Buffer each receive clock beside its partition pin. Without a buffer the port's driver (BUFx2 in the SDC)
+# drives the partition's clock pin, its capture gate and two clock buffers, and in run 013 the returned
+# clock reached the partition's first clock cells 32 ps after the port edge at SS, while the read data
+# reached its first cells after 16 ps: the receive inputs were 6.2 ps past their -10 ps minimum. A
+# BUFx12f takes that load off the port's driver.
+foreach channel {0 1 2 3} {
+  set port_net [[$block findBTerm phy${channel}_rx_clk] getNet]
+  set partition [$block findInst u_ch$channel]
+  set iterm [$partition findITerm phy_rx_clk]
+  if {$port_net eq "NULL" || [$iterm getNet] ne $port_net} {
+    error "post_clock.tcl: phy${channel}_rx_clk does not reach u_ch$channel/phy_rx_clk directly"
+  }
+  set pin_box [$iterm getBBox]
+  set part_box [$partition getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set outside [ord::microns_to_dbu 1.5]
+  set pin_y [expr {[$pin_box yMin] > ([$part_box yMin] + [$part_box yMax]) / 2 ? [$part_box yMax] + $outside : [$part_box yMin] - $outside - [ord::microns_to_dbu 0.27]}]
+  $iterm disconnect
+  $iterm connect [add_clock_buffer phy${channel}_rx_clk_port_buffer BUFx12f_ASAP7_75t_L $pin_x $pin_y $port_net]
+}
+estimate_parasitics -placement
+puts "Clock: each phyN_rx_clk buffered beside its partition pin"
+
 # Buffer the scan enable and the test mode, which the functional mode holds at 0, so that placement
 # left them unbuffered
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -115,11 +138,20 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 # register. The budget itself is restored after the repair. The response ready inputs are left out: in
 # run 011 the margin gave them hold buffers of 94 ps at SS in front of the queue clock gates, whose
 # enable then missed setup by 107 ps.
+#
+# The partitions' arcs are derated early by 10% rather than 5% for this repair, which takes about 20 ps at
+# SS off each partition output's earliest arrival, so that the spine is repaired for outputs that change
+# little later than the budget's minimum allows (25 ps after the mean edge). In runs 012 and 013 the
+# repair held them to their own arrival: flat timing then found 23 response slots 12.8 ps short at SS,
+# and the budget check found the top asking the outputs to stay up to 88 ps past the mean edge.
 set request_inputs [get_ports -filter "direction == input" fab*_req_*]
 set_input_delay {*}$core_reference -min -20 $request_inputs
+set partitions [get_cells {u_ch0 u_ch1 u_ch2 u_ch3}]
+set_timing_derate -early -cell_delay 0.90 $partitions
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports scan_en]
+set_timing_derate -early -cell_delay 0.95 $partitions
 set_input_delay {*}$core_reference -min 0 $request_inputs
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use [get_lib_cells */BUFx*]
