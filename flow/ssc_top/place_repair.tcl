@@ -3,8 +3,13 @@
 # Buffer every net longer than 150 um. The ring's partition-to-partition nets have a 4 ns period and no
 # setup pressure, so run 013 left the 420 um net from u_ch1's ring outputs to u_ch2's ring inputs
 # unbuffered, and they missed the ring budget by 465 ps.
+#
+# No net drives more than 32 pins. In run 015 the slot select nets of the response buffers, up to 66 pins
+# along the band's inner edge, left 46 pins over the 320 ps slew limit once routed (up to 439 ps at SS),
+# where global routing's repair had seen 19. The limit reaches the later stages through the stage's SDC.
+set_max_fanout 32 [current_design]
 estimate_parasitics -placement
-repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 10
+repair_design -max_wire_length 150 -slew_margin 30 -cap_margin 10
 
 # Repair setup at both corners with the derates of the SDC, then legalize the changes
 estimate_parasitics -placement

@@ -144,14 +144,31 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 # little later than the budget's minimum allows (25 ps after the mean edge). In runs 012 and 013 the
 # repair held them to their own arrival: flat timing then found 23 response slots 12.8 ps short at SS,
 # and the budget check found the top asking the outputs to stay up to 88 ps past the mean edge.
+#
+# The partitions' hold checks at their pins are derated early by 10% for this repair too, which adds
+# about 8 ps at FF to what each input from the spine must hold. In run 015 the partitions' registers
+# landed up to 17 ps after the common core_clk mean once routed, and flat timing found 55 request
+# inputs of u_ch0 and u_ch3 4.0 ps short of hold at FF.
+#
+# The PHY read data are repaired against a minimum input delay 15 ps below their budget of 0 ps. In run
+# 015 the returned clock reached the partitions' first clock cells 33.9 ps after the port edge at SS,
+# and the read data their first cells after 15.9 ps, 8.1 ps earlier than the receive budget's -10 ps.
 set request_inputs [get_ports -filter "direction == input" fab*_req_*]
 set_input_delay {*}$core_reference -min -20 $request_inputs
+foreach channel {0 1 2 3} {
+  set_input_delay -clock phy${channel}_rx_clk -min -15 [get_ports "phy${channel}_rd_*"]
+}
 set partitions [get_cells {u_ch0 u_ch1 u_ch2 u_ch3}]
 set_timing_derate -early -cell_delay 0.90 $partitions
+set_timing_derate -early -cell_check 1.10 $partitions
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early -cell_delay 0.95 $partitions
+set_timing_derate -early -cell_check 1.0 $partitions
+foreach channel {0 1 2 3} {
+  set_input_delay -clock phy${channel}_rx_clk -min 0 [get_ports "phy${channel}_rd_*"]
+}
 set_input_delay {*}$core_reference -min 0 $request_inputs
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use [get_lib_cells */BUFx*]

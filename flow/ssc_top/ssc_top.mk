@@ -109,9 +109,9 @@ top-clean:
 TOP_PARTITION_GDS ?= $(CHANNEL_RESULTS)/6_final.gds
 TOP_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_leaves.tcl flow/lib/scan.tcl \
 	$(addprefix flow/ssc_top/,clock.tcl post_clock.tcl final_rc.tcl)
-# Repairs keep 20% of the slew limit and 10% of the load limit in hand, as in the partition. Run 010 left
-# 32 pins over the slew limit at SS.
-TOP_BACKEND_SETTINGS := CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20 CAP_MARGIN=10 \
+# Repairs keep 30% of the slew limit and 10% of the load limit in hand. Run 010 left 32 pins over the slew
+# limit at SS with no margin, and run 015 46 pins with 20%.
+TOP_BACKEND_SETTINGS := CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 SLEW_MARGIN=30 CAP_MARGIN=10 \
 	ADDITIONAL_GDS=$(abspath $(TOP_PARTITION_GDS)) GDS_ALLOW_EMPTY=fakeregfile.*
 TOP_BACKEND_ORFS := $(TOP_ORFS) $(TOP_BACKEND_SETTINGS)
 
