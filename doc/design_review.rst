@@ -198,9 +198,10 @@ whose cover has not run yet says so.
        41 (112.1 ps). Each of the 41 sits on a leaf that also drives two register-file clock pins of
        25 fF. Partly fixed in run 012: each register file has a leaf buffer of its own for each clock,
        and 6 pins remain at 61.8 ps, all on one leaf of the gated ``u_ingress/data_clk`` whose 16
-       registers the tree builder spread over 113 um, in spite of the 30 um cluster limit. Open: split
-       such leaves after the tree, as the top does from run 013 on; that needs a new partition tree.
-     - runs 007, 009 and 012 (sign-off ``clocks``)
+       registers the tree builder spread over 113 um, in spite of the 30 um cluster limit. Fixed in run
+       014: leaf nets wider than 40 um are split after the tree (7 leaves, 8 buffers), and sign-off's
+       worst clock slew at the registers is 49.9 ps at TT, with no pin over.
+     - runs 007, 009, 012 and 014 (sign-off ``clocks``)
    * - P9
      - The top's tree puts the spine's 56 clock gates and the partitions' clock pins on one macro tree.
        The spine's registers are clocked from 211.9 ps to 529.8 ps at SS, the latest behind the
@@ -216,8 +217,16 @@ whose cover has not run yet says so.
        the spine spreads 372 to 481 ps, and 16 port registers (``u_fab0/head_data``) stay 53.4 ps
        early. The spine's mean moved 26 ps later between the tree's placement estimate, which sets the
        partitions' feeds, and the extracted database, so flat timing misses hold between the levels at
-       SS by 12.8 ps. Open.
-     - runs 006, 010 and 013 (sign-off ``clocks``, ``make flat-timing``)
+       SS by 12.8 ps. In run 015, with the boundary registers in bands (P16), the spine's port registers
+       spread at most 43.4 ps from the mean and its worst clock edge at a register is 57.8 ps at TT:
+       sign-off's ``clocks`` check passes. From run 015 the hold repair at the tree derates the
+       partitions' arcs 10% early,
+       and the responses hold +19.1 ps at SS in flat timing. The spine's mean again moved 16 ps later
+       than its estimate, the partitions' feeds were already at their least delay, and ``u_ch0``'s
+       registers landed 17 ps after the common mean: 55 request inputs of ``u_ch0`` and ``u_ch3`` miss
+       hold at FF by 4.0 ps. Open: the flow of commit 3d40d96 also derates the partitions' hold checks
+       10% early in that repair (run 016).
+     - runs 006, 010, 013 and 015 (sign-off ``clocks``, ``make flat-timing``)
    * - P10
      - The top of run 006 was built against the partition's clock-tree views to start early, and
        sign-off's macro check finds the abstract's obstructions changed in the final views. Its
@@ -277,11 +286,62 @@ whose cover has not run yet says so.
      - The receive data inputs reach the partitions up to 6.2 ps earlier than their -10 ps minimum at
        SS, counted from the ``phy_rx_clk`` pin (0.3 ps within it in run 010).
      - moderate
-     - Open. The receive budget assumes that the top buffers ``phyN_rx_clk`` and the read data with the
-       same cell, but in runs 010 and 013 alike the clock reaches the partition's pin straight from its
-       port, and each data bit passes a BUFx2 or BUFx3 in SLVT. Why the margin moved between the runs is
-       not traced. A port buffer on each ``phyN_rx_clk`` to match the data's is the fix to try.
-     - run 013 (``make budget-check``)
+     - The first guess, that the top should buffer the clock with the data's cell, was wrong. Run 013's
+       flat times show the returned clock at the partition's first clock cells 31.9 ps after the port
+       edge at SS (late), and the read data at its first cells after 15.9 ps (early): the port's
+       driver (BUFx2 in the SDC) drives the partition's clock pin, its capture gate and two clock
+       buffers itself, while each data bit's driver sees one BUFx3. From run 015 the top puts a BUFx12f
+       beside each partition's ``phy_rx_clk`` pin, which takes that load off the port's driver.
+       In run 015 the clock still reaches those cells after 33.9 ps, and the inputs are 8.1 ps early:
+       the buffer's own delay takes what it saves. Open: the flow of commit 3d40d96 repairs the read
+       data for hold against a minimum input delay 15 ps below the budget (run 016).
+     - runs 013 and 015 (``make budget-check``)
+   * - P16
+     - The top leaves the partitions' boundary registers (the request crossbar's output registers, the
+       six-entry response buffers and the credit registers) to the placer. In run 013 the response
+       buffer slots lie up to 189 um from their pins, and the budget check finds the spine-side groups
+       up to 342 ps late at SS, against the floorplan's assumption of a band at most 10 um deep.
+     - serious
+     - From run 015 the top fences each partition's boundary registers, found by tracing its spine-side
+       pins through buffers (and two gates for the response control pins), into a band 10.26 um deep
+       along the partition's spine edge, cut into one fence per 64-bit slice (``flow/ssc_top/bands.tcl``,
+       7,656 registers). The fences hold through global placement and are released before
+       legalization, because this OpenROAD's placement check and improver stop on any fence at a top
+       whose rows the partitions cut. The budget check of run 015 finds the
+       spine-side inputs within 24.2 ps of their budget but for ``core_rst_n`` (one register that synthesis
+       merged from the spine's stage and the four partitions' reset registers, -214.7 ps) and
+       ``u_ch1/req_addr[6]`` (-94.5 ps), and ``rsp_data`` within 49.4 ps; ``rsp_valid``, which feeds the
+       write enables of six slots of 270 bits, misses by up to 281 ps. Open.
+     - runs 013 and 015 (``make budget-check``)
+   * - P17
+     - The ring's partition-to-partition nets have a 4 ns period and no setup pressure, so the top left
+       the 420 um net from ``u_ch1``'s ring outputs to ``u_ch2``'s ring inputs unbuffered, and 32 ring
+       outputs of ``u_ch1`` miss the 1,000 ps ring budget by up to 465.2 ps.
+     - moderate
+     - From run 015 the top's placement repair buffers every net longer than 150 um
+       (``repair_design -max_wire_length 150``), as the ring budget's derivation assumes. In run 015 the ring outputs of
+       ``u_ch1`` keep 308.6 ps. Fixed.
+     - runs 013 and 015 (``make budget-check``)
+   * - P18
+     - The partition's shift mode had 0 ps as every minimum port budget, counted from the mean arrival,
+       where the functional mode has -5 ps for inputs, -25 ps for spine-side outputs and -10 ps for the
+       receive inputs from the ``phy_rx_clk`` pin. A hold check does not depend on the period, so the
+       shift minimums asked less of the partition's outputs and more of its inputs than the same
+       wires allow in functional mode; the budget check of runs 012 and 013 found them up to 88.2 ps
+       off.
+     - moderate
+     - The shift minimums now repeat the functional ones (floorplan document, Port budgets). The
+       partition's sign-off run 014 passes hold in shift at +16.8 ps at SS with them.
+     - run 014 (sign-off ``slack``), ``make budget-check``
+   * - P19
+     - With the boundary registers in bands (P16), the response buffers' slot select nets run along the
+       bands' inner edges with up to 66 pins, and in run 015 45 pins exceed the 320 ps slew limit at SS
+       once routed (worst 439.4 ps at ``u_response_xbar/_16600_/B2``), where global routing's repair saw
+       19 and the ECO's threshold swaps mend none.
+     - moderate
+     - Open. The flow of commit 3d40d96 limits every net to 32 pins in the repairs and keeps 30% of the
+       slew limit in hand in place of 20% (run 016).
+     - run 015 (sign-off ``electrical``)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

@@ -332,6 +332,26 @@ partition.
 * The earliest output passes the multiplexer in 10 ps and must meet a hold time of 3 ps at a capture
   register clocked 30 ps late, so it must stay 23 ps past the mean edge. The budget is -25 ps.
 
+Up to run 013 the top left these registers to the placer, which spread the response buffer slots up to
+189 um from their pins (review item P16). From run 015 the top's floorplan stage fences them
+(``flow/ssc_top/bands.tcl``): each partition's spine-side pins are traced through buffers and inverters
+to the registers behind them, and the response control pins (valid, write, error and tag) through two
+gates more, to the slots' enables and tag bits. The band along each partition's spine edge is 10.26 um
+(38 rows) deep and cut into four fences, one per 64-bit slice of the partition's width, and each
+register goes to the fence of the slice that holds its pin. A register that pins of more than one
+partition reach is left out; there is one, the reset stage that synthesis merged with the four
+partitions' reset registers. In all, 7,656 registers are fenced, 1,914 per partition, filling 37% to
+49% of each fence's area.
+
+The fences hold through global placement, which puts every member inside its band, and are released
+before legalization: this OpenROAD's placement check indexes the rows as if they covered the whole core,
+which the partitions cut, and stops on any fence at the top (a vector range error in
+``check_placement``, and DPL-0400 in the placement improver).
+
+The earliest outputs of the partitions are held by the top's hold repair: at the tree, the partitions'
+arcs are derated early by 10% rather than the sign-off's 5% for that repair alone, which takes about
+20 ps at SS off each partition output's earliest arrival (review item P9).
+
 PHY side
 ~~~~~~~~
 
@@ -344,11 +364,17 @@ strip, so each top port reaches its partition pin through one buffer and a few m
   650 + 50 + 30 = 730 ps, which leaves 240 ps inside the partition against about 110 ps of clock to QN,
   port buffer and wire. The minimum stays at 0 ps, so the top's buffer delay is hold margin.
 * For the receive inputs, the PHY launches its read data up to 650 ps after the edge of the clock that it
-  returns with them, and the top times them against its ``phyN_rx_clk`` port. The top buffers
-  ``phyN_rx_clk`` and the data in the same strip with the same cell, and the partition counts from its
-  own ``phy_rx_clk`` pin. The latest data and earliest clock differ by 37 - 33 = 4 ps at the slow
-  corner, and the earliest data and latest clock by -2 ps at the fast corner. With margin for the
-  different loads of the two buffers, the budget is 670 ps and -10 ps.
+  returns with them, and the top times them against its ``phyN_rx_clk`` port. The derivation assumed
+  that the top buffers ``phyN_rx_clk`` and the data in the same strip with the same cell, and the
+  partition counts from its own ``phy_rx_clk`` pin. The latest data and earliest clock then differ by
+  37 - 33 = 4 ps at the slow corner, and the earliest data and latest clock by -2 ps at the fast
+  corner. With margin for the different loads of the two buffers, the budget is 670 ps and -10 ps.
+
+  The built tops do not meet that assumption (review item P15). Flat timing of run 015, with a BUFx12f
+  beside each partition's ``phy_rx_clk`` pin and the data through BUFx2 or BUFx3 port buffers, puts the
+  returned clock at the partition's first clock cells 27.4 to 33.9 ps after the port edge at SS, and
+  the read data at their first cells from 15.9 ps: the receive inputs are up to 8.1 ps earlier than
+  the -10 ps minimum. Run 013, with no clock buffer, had 6.2 ps.
 
   Inside the partition the returned clock reaches the capture registers through the receive capture
   tree (see Clock trees). In run 009's final database it arrives at 106.8 to 121.0 ps at SS and 60.3 to
@@ -373,7 +399,9 @@ Ring and scan
 The longest ring span runs from the east end of ``u_ch1`` to the west end of ``u_ch2``, across the
 spine, about 330 um along the die and 94 um across it. Buffered at about 1 ps per um at the slow corner,
 with clock to QN and register skew, that takes about 520 ps of the 4,000 ps ring period. The ring budget
-is 1,000 ps each way, with -5 ps and -25 ps as minimums as on the spine side.
+is 1,000 ps each way, with -5 ps and -25 ps as minimums as on the spine side. The top buffers every net
+longer than 150 um at placement; in run 013, before it did, the 420 um net from ``u_ch1`` to ``u_ch2``
+had no buffer, and ``u_ch1``'s ring outputs missed their budget by up to 465 ps (review item P17).
 
 The scan flops' scan input arcs carry no condition on the enable, so the scan ports are timed in
 functional mode too, on the clock of their chain. The top gives its scan ports 500 ps, and a core or

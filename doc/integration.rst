@@ -8,12 +8,11 @@ PHYs and its fabric edges facing the accelerator fabric. The ports and their beh
 interface description, and the position, layer, clock and budget of every pin are in the pin plan, which
 ``make pin-plan`` writes from the final databases.
 
-Figures below name the run that measured them. The partition of run 012 and the top of run 013, which
-was built from run 012's final views, are the last ones taken to GDS. Run 012 gave the partition's
-register files and ``capture_valid`` clock branches of their own, and run 013 gave the top a denser
-grid above M6 and a one-row halo at the partitions. The outline and the die are those of runs 009 and
-010. The tables give the figures of runs 009 and 010 beside those of runs 012 and 013, and the run
-records hold the older ones.
+Figures below name the run that measured them. The partition of run 014 and the top of run 015, which
+was built from run 014's final views, are the last ones signed off. Run 014 split the partition's wide
+clock leaves after the tree, and run 015 fenced the spine's boundary registers into bands along the
+partitions' spine edges. The outline and the die are those of runs 009 and 010. The tables give the
+figures of runs 012 and 013 beside those of runs 014 and 015, and the run records hold the older ones.
 
 Hand-off views
 --------------
@@ -44,7 +43,7 @@ the partition's views were not written from the same final database as its layou
      - the constraints of each mode, read against the final layout and written out with the reference
        register of every budget resolved, so that they need only the netlist.
 
-For runs 012 and 013, ``make handoff`` wrote every view of both levels, 24 files in all.
+For runs 014 and 015, ``make handoff`` wrote every view of both levels, 24 files in all.
 
 The register file's model is typical only and is derated by 10% at every corner, so every figure that
 passes through a register file is an estimate. On run 006 the top's SPEF named the nets and pins around
@@ -65,17 +64,17 @@ cannot route over it. Signals use M2 to M7 inside it, and power M8 and M9.
    :widths: 34 33 33
 
    * - Item
-     - Runs 009 and 010
      - Runs 012 and 013
+     - Runs 014 and 015
    * - Die of ``ssc_top``
-     - 334.368 um by 233.280 um (run 010)
      - 334.368 um by 233.280 um (run 013)
+     - 334.368 um by 233.280 um (run 015)
    * - Partition outline
-     - 163.296 um by 64.800 um (run 009)
      - 163.296 um by 64.800 um (run 012)
+     - 163.296 um by 64.800 um (run 014)
    * - Pins on the west and east edges
-     - 1,235 and 1,150 on M4, on a step of 0.096 um (0.048 um at the least) (run 010)
-     - unchanged (run 013, ``make pin-plan``)
+     - 1,235 and 1,150 on M4, on a step of 0.096 um (0.048 um at the least) (runs 010 and 013)
+     - unchanged (run 015, ``make pin-plan``)
 
 The fabric, ring, scan and test ports lie down the spine's height on M4, and your fabric wiring must
 arrive on M4 at their step or be fanned out before the edge. Every PHY port lies on M5 on the north or
@@ -127,6 +126,10 @@ Keep-outs and halos
 * From run 013 on, the top's rows stop one row (0.27 um) short of each partition's long edges. In run
   010 they ran up to the spine edge, and a VSS rail on M2 overlapped the abstract's obstruction by 5 nm
   at the middle of every copy's spine edge (four shorts, review item P10).
+* From run 015 on, a band 10.26 um deep along each partition's spine edge holds that partition's
+  boundary registers in the spine (the request crossbar's output registers, the response buffer slots
+  and the credit registers), fenced through global placement, one fence per 64-bit slice. The spine's
+  other cells stay out of the bands until legalization.
 * The partition's abstract obstructs M1 to M6 over its outline, so the top routes over a partition only
   on M7, and its power reaches the partition on M7 to M9.
 * A strip along the north and the south die edge holds the top's PHY port buffers. It is 12 rows deep
@@ -185,8 +188,9 @@ of its clock tree paths (214.1 ps in the view of run 009). From run 010 on, the 
 taken off the spine's tree, and the flow's script feeds each of them from the ``core_clk`` port through
 two BUFx16f, timed to reach the pin at the spine registers' mean arrival at SS less that delay. In run
 006 the pins were sinks of the spine's tree, and the balance was not met (review item P9). ``ring_clk``
-has a tree of its own to the ring hub and the four partitions. Each ``phyN_rx_clk`` drives its
-partition's pin through one port buffer, because no register at the top is on that clock. From run 009
+has a tree of its own to the ring hub and the four partitions. No register at the top is on a
+``phyN_rx_clk``. Up to run 013 each drove its partition's pin straight from the port; from run 015 a
+BUFx12f beside the partition's pin drives it (review item P15). From run 009
 on, the pin clocks the partition's receive capture registers through a tree of their own (a clock gate
 beside the pin, one BUFx16f and eight BUFx12f leaves), and the 16 other receive registers,
 ``capture_valid`` among them, sit on the receive register tree.
@@ -196,36 +200,35 @@ beside the pin, one BUFx16f and eight BUFx12f leaves), and the 16 other receive 
    :widths: 40 30 30
 
    * - Insertion delay at SS
-     - Runs 009 and 010
      - Runs 012 and 013
+     - Runs 014 and 015
    * - Partition, ``core_clk`` pin to registers
-     - 226.7 ps mean, 204.3 ps to 262.8 ps, in the clock report (run 009)
      - 227.3 ps mean, 203.1 ps to 267.6 ps, in the clock report (run 012)
+     - 229.8 ps mean, 205.8 ps to 266.1 ps, in the clock report (run 014)
    * - Partition, ``phy_rx_clk`` pin to capture registers
-     - 106.8 ps to 121.0 ps, 60.3 ps to 75.0 ps at FF, and 56 ps at SS for ``capture_valid`` (run 009, review
-       item P3)
      - 110.8 ps to 124.5 ps, 62.7 ps to 76.7 ps at FF; ``capture_valid`` on a branch of its own, 116.7 ps
        at the tree (run 012)
+     - 111.2 ps to 125.1 ps, 62.8 ps to 77.1 ps at FF; ``capture_valid`` as in run 012 (run 014)
    * - Top, ``core_clk`` port to the partitions' pins
-     - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, 18 ps to 40 ps past the feed target of 173.8 ps
-       (run 010)
      - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, against a feed target of 185.6 ps (run 013)
+     - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, against a feed target of 169.4 ps (run 015)
    * - Top, ``core_clk`` port to the spine's registers
-     - 411.9 ps mean, 346.4 ps to 487.7 ps, in flat timing (run 010)
      - 428.1 ps mean, 372.0 ps to 481.3 ps, in flat timing (run 013)
+     - 401.9 ps mean, 358.5 ps to 432.7 ps, in flat timing (run 015)
    * - Top, ``core_clk`` port to the partitions' registers
-     - 408.3 ps to 417.7 ps mean by copy, 386.0 ps to 453.7 ps, in flat timing (run 010)
      - 409.3 ps to 421.0 ps mean by copy, 385.3 ps to 461.2 ps, in flat timing (run 013)
+     - 407.2 ps to 427.0 ps mean by copy, 383.3 ps to 463.2 ps, in flat timing (run 015)
    * - Top, ``core_clk`` and ``ring_clk`` in the top's Liberty view
-     - ``core_clk`` 272.5 ps to 435.5 ps and ``ring_clk`` 158.2 ps to 267.6 ps as clock tree paths in
-       the slow view that ``make handoff`` wrote (run 010)
      - not recorded for run 013
+     - not recorded for run 015
 
 The top of run 006 was built against a clock-tree view of the partition that gave 197.7 ps, so the
 partitions' registers saw the edge at about 409 ps, in the middle of the spine's spread. In run 010 the
 mean arrival at each copy's registers lies within 5 ps of the mean of all ``core_clk`` registers,
 412.9 ps at SS. The feeds reach the pins late, but the view's midpoint is a little above the partitions'
-own mean, which makes up for it. Your chip's ``core_clk`` tree must reach the block's port early by the
+own mean, which makes up for it. In run 015 the spine's mean at SS moved 16 ps later between its
+placement estimate and the extracted database, and the spine sits 8.1 ps before the common mean of
+410.1 ps while the copies sit 2.9 ps before to 17.0 ps after it. Your chip's ``core_clk`` tree must reach the block's port early by the
 top's insertion delay, which its Liberty view gives, so that the block's registers and the PHY's capture
 registers see the same edge.
 
@@ -319,25 +322,25 @@ side has 150 ps each way, the PHY transmit outputs 730 ps (the top's 650 ps, its
 30 ps of clock skew), the receive inputs 670 ps and -10 ps from the ``phy_rx_clk`` pin, and the ring
 1,000 ps. The scan ports of the core and receive chains have 650 ps each way, because the top's 500 ps
 reaches them through a port buffer and up to 150 um of wire, and the ring chain's scan ports have the
-ring budget. In scan shift every partition port has 5,200 ps and 0 ps, the top's 5,000 ps and up to
-200 ps for its port buffers and wires. These scan budgets hold from run 009 on. Flat timing of runs 006
+ring budget. In scan shift every partition port has 5,200 ps as its maximum, the top's 5,000 ps and up to
+200 ps for its port buffers and wires, and the functional mode's minimums. These scan budgets hold from run 009 on. Flat timing of runs 006
 and 008 showed that the earlier ones, 150 ps at the scan ports and 5,000 ps in shift, missed by up to
 651 ps and 294 ps. The floorplan description derives each budget in its section on port budgets.
 
-``make budget-check`` on runs 012 and 013 measures, from flat timing, how far every partition pin lies
-inside its budget at SS and FF. In the functional mode the transmit and scan output groups are within
-their budgets at every copy, and the spine-side groups are not. The spine-side inputs arrive up to
-342.0 ps after their 150 ps budget at SS and the responses leave up to 306.7 ps late, because the top
-does not keep the spine's boundary registers within 10 um of each partition's edge. The responses also
-miss their -25 ps minimum by up to 63.2 ps. Of the ring outputs of ``u_ch1``, whose hop to ``u_ch2``
-crosses the spine, 32 of 48 miss their 1,000 ps budget by up to 465.2 ps. The receive inputs arrive up
-to 6.2 ps earlier than their -10 ps minimum at SS (0.3 ps within it in run 010, review item P15), and
-one or two scan inputs of each copy miss their 650 ps by up to 27.6 ps. In shift the response outputs
-miss their 0 ps minimum by up to 88.2 ps and the receive inputs theirs by up to 31.3 ps. The shift budgets
-count every port from the mean arrival, while the functional ones count the receive inputs from the
-``phy_rx_clk`` pin, so the shift minimums, not the layout, are wrong at the receive inputs. Flat timing
-of runs 012 and 013 misses hold on 23 paths from the partitions' responses into the spine at SS (see
-the status table), and passes on every other path between the levels.
+``make budget-check`` on runs 014 and 015 measures, from flat timing, how far every partition pin lies
+inside its budget at SS and FF. The transmit, scan output and ring groups are within their budgets at
+every copy. With the boundary registers in bands (review item P16), the spine-side inputs are within
+24.2 ps of their 150 ps budget, except ``core_rst_n`` (up to 214.7 ps late, because synthesis merged the
+four partitions' reset registers with the spine's own reset stage into one register, which cannot lie
+in every band) and ``u_ch1/req_addr[6]`` (94.5 ps). The response data leave up to 49.4 ps late, and
+``rsp_valid``, which drives the write enables of a response buffer's six slots of 270 bits, up to 281.0
+ps late. The responses miss their -25 ps minimum by up to 26.7 ps, and the spine-side inputs their -5 ps
+minimum by up to 32.0 ps at FF, because ``u_ch0``'s registers sit 17 ps after the common mean. The ring
+outputs of ``u_ch1``, which missed by 465.2 ps in run 013, keep 308.6 ps now that the top buffers nets
+over 150 um (review item P17). The receive inputs arrive up to 8.1 ps earlier than their -10 ps minimum
+at SS (review item P15), and two scan inputs miss their 650 ps by up to 9.2 ps. The shift minimums now
+repeat the functional ones (review item P18), and the shift mode shows the same misses. Runs 012 and 013
+had the spine-side inputs up to 342.0 ps late and the responses 306.7 ps late and 63.2 ps early.
 
 What the PHY must meet
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -392,31 +395,31 @@ with the bump feed points that ``make top-bumps`` wrote for run 010's die.
 
    * - Item
      - Budget
-     - Runs 009 and 010
      - Runs 012 and 013
+     - Runs 014 and 015
    * - Partition static drop
      - 0.6%
-     - 0.574% VDD, 0.541% VSS (run 009)
      - 0.574% VDD, 0.541% VSS (run 012)
+     - 0.574% VDD, 0.541% VSS (run 014)
    * - Top static drop
      - 1.4%
-     - 9.47% VDD, 6.62% VSS (run 010, over, review item P13)
      - 3.23% VDD, 2.71% VSS in sign-off, with each partition's current at its pins' centres; 0.775% VDD,
        0.750% VSS with it along the pins (run 013, review item P13)
+     - 3.25% VDD, 2.72% VSS in sign-off; 0.747% VDD, 0.781% VSS with the current along the pins (run 015)
    * - Partition power, workload
      -
-     - 68.45 mW (run 009)
      - 68.50 mW (run 012)
+     - 68.63 mW (run 014)
    * - Top power, workload
      -
-     - 313.86 mW at TT for the block, each partition counted at its 68.45 mW of run 009 (run 010)
      - 314.69 mW at TT for the block, each partition counted at its 68.50 mW of run 012 (run 013)
+     - 316.12 mW at TT for the block, each partition counted at its 68.63 mW of run 014 (run 015)
 
 The worst nodes of run 010 were each partition's supply node and the PHY strip cells at the north and
-south die edges, because the M8 straps of each rail lay 40 um apart. In run 013 the worst nodes are the
+south die edges, because the M8 straps of each rail lay 40 um apart. In runs 013 and 015 the worst nodes are the
 middles of the partitions' supply pins, where the sign-off command's analysis draws each partition's
 whole current. ``make top-ir-spread`` repeats the analysis with the current entering along the pins, as
-the partition's own grid draws it, and gives 0.775% and 0.750%; its worst nodes are the partition clock
+the partition's own grid draws it, and gives 0.747% and 0.781% in run 015; its worst nodes are the partition clock
 feed buffers at the centre of the spine. The drop along a partition pin between two of the top's M7
 straps (now 4.32 um apart) is counted in that analysis.
 
@@ -488,56 +491,65 @@ figures that matter most for integration are below, at SS for setup and at the c
    :widths: 40 35 25
 
    * - Result
-     - Runs 009 and 010
      - Runs 012 and 013
+     - Runs 014 and 015
    * - Partition setup, at its own level
-     - +5.7 ps, at the receive capture input ``phy_rd_data[139]`` (run 009)
      - +3.8 ps, at the receive capture input ``phy_rd_data[162]`` (run 012)
+     - +2.0 ps, at the same input (run 014)
    * - Partition hold at FF
-     - +8.0 ps (run 009)
      - +9.5 ps (run 012)
+     - +10.8 ps (run 014)
+   * - Partition clock slew at TT
+     - 61.8 ps on 6 of 5,350 pins (run 012, review item P8)
+     - 49.9 ps, none over (run 014)
    * - Partition cells, routed
-     - 28,522 (run 009)
      - 28,143 (run 012)
+     - 28,485 (run 014)
    * - Partition DRC, LVS and routing
-     - clean, with the DRC deck run on 36 of the die's 119 windows (run 009)
      - clean (run 012)
+     - clean (run 014)
    * - Top setup with the partition's views
-     - -20.4 ps, 3 of 33,588 endpoints, at a centre clock gate's enable in the response crossbar
-       (run 010)
      - +1.2 ps (run 013)
+     - +0.3 ps (run 015)
    * - Top hold with the partition's views
-     - -15.3 ps at FF on 40 fabric request inputs, and -7.4 ps at SS on 5 (run 010)
      - +3.4 ps at SS, +3.8 ps at FF (run 013)
+     - +28.0 ps at SS, +5.2 ps at FF (run 015)
    * - Top clock skew at port registers
-     - 52.6 ps from the mean at SS against 50 ps, 63 of 3,529 registers (run 010)
      - 53.4 ps from the mean at SS against 50 ps, 16 of 3,529 registers (run 013)
+     - 43.4 ps, none over (run 015)
+   * - Top clock slew at TT
+     - 76.4 ps on 2 of 15,563 pins (run 013)
+     - 57.8 ps, none over (run 015)
+   * - Top data slew
+     - 11 pins over 320 ps at FF, worst 323.9 ps (run 013)
+     - 45 pins over 320 ps at SS, worst 439.4 ps, on the response buffers' slot select nets (run 015,
+       review item P19)
    * - Top cells of its own, routed
-     - 51,713 (run 010)
      - 52,757 (run 013)
+     - 53,977 (run 015)
    * - Top DRC, LVS and routing
-     - DRC and LVS clean, with the DRC deck run on 164 of the die's 816 windows, and the same four VSS
-       rail shorts (run 010, review item P10)
      - clean, with the DRC deck run on 164 of the die's 816 windows (run 013)
+     - clean, with the DRC deck run on 164 of the die's 816 windows (run 015)
    * - Flat timing, setup
-     - -20.4 ps at SS on 3 endpoints, all inside the spine (``make flat-timing`` on runs 009 and 010)
      - +1.2 ps at SS, clean in every mode (``make flat-timing`` on runs 012 and 013)
+     - -2.1 ps at SS on one queue clock gate's enable behind ``fab0_rsp_ready`` (review item P14)
+       (``make flat-timing`` on runs 014 and 015)
    * - Flat timing, hold
-     - -6.7 ps at SS, -9.0 ps at FF, -4.0 ps and -2.4 ps in shift, all inside the spine (``make
-       flat-timing`` on runs 009 and 010)
      - -12.8 ps at SS on 23 endpoints and -1.0 ps at FF on 2, in func and shift alike, from the partitions'
        response registers into the spine (``make flat-timing`` on runs 012 and 013)
+     - +19.1 ps at SS; -4.0 ps at FF on 55 request inputs of ``u_ch0`` and ``u_ch3``, in func and shift
+       alike (``make flat-timing`` on runs 014 and 015)
    * - Partition scan chains, shifted
-     - 8 chains, 5,350 flops in all, each shifts (``make scan-shift`` on run 009's placement)
+     - not run again; the chains are those of run 009's placement
      - not run again; the chains are those of run 009's placement
    * - Spine scan chains, shifted
-     - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 010's placement)
      - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 013's placement)
+     - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 015's placement)
 
-The top of run 013 was built from the final views of run 012. It meets setup and hold with the
-partition's views, and still misses clock slew, 76.4 ps at TT against 60 ps on 2 of 15,563 spine clock
-pins, and data slew, 11 pins over 320 ps at FF with the worst at 323.9 ps. In flat timing the
-partitions' response registers reach the spine's response buffer slots too early at SS, by up to 12.8
-ps, because the spine's registers sit 7.0 ps after the common mean and the west copies' 8.8 to 11.8 ps
-before it. The partition of run 012 misses clock slew on 6 of 5,350 pins by 1.8 ps (review item P8).
+The top of run 015 was built from the final views of run 014. It meets setup and hold with the
+partition's views, and its clocks pass; it misses data slew on 45 pins of the response crossbar, at up
+to 439.4 ps against 320 ps. In flat timing the spine's request registers reach ``u_ch0`` and ``u_ch3``
+4.0 ps too early at FF, because those copies' registers sit 17.0 and 5.1 ps after the common mean at SS
+and the spine's 8.1 ps before it. The partition of run 014 is open only on its aspect ratio goal (review
+item F1).
 Until the items in ``signoff/pending`` are closed, treat the block's timing as preliminary.

@@ -602,22 +602,26 @@ fill and decap             0       0       0  132,918
 macros                     4       4       4        4
 =================  =========  ======  ======  =======
 
-Runs 012 and 013 changed the trees and the top's grid, not the logic. Their routed counts, from the same
-``make cell-accounting`` on their databases, differ from those above in the added cells alone:
+Runs 012 to 015 changed the trees, the top's grid and the top's placement of its boundary registers,
+not the logic. Their routed counts, from the same ``make cell-accounting`` on their databases, differ
+from those above in the added cells alone:
 
-==================  ===========  ===========  ===========  ===========
-Routed              ``ssc_channel``           ``ssc_top``
-------------------  ------------------------  ------------------------
-Kind                run 009      run 012      run 010      run 013
-==================  ===========  ===========  ===========  ===========
-port buffers        1,208        1,208        4,554        4,565
-repair buffers      909          905          5,816        6,140
-clock buffers       721          738          1,337        1,375
-hold cells          3,747        3,355        3,041        3,712
-cells               28,522       28,143       51,713       52,757
-==================  ===========  ===========  ===========  ===========
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+Routed              ``ssc_channel``                        ``ssc_top``
+------------------  -------------------------------------  -------------------------------------
+Kind                run 009      run 012      run 014      run 010      run 013      run 015
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+port buffers        1,208        1,208        1,208        4,554        4,565        4,586
+repair buffers      909          905          904          5,816        6,140        7,061
+clock buffers       721          738          746          1,337        1,375        1,509
+hold cells          3,747        3,355        3,690        3,041        3,712        3,856
+cells               28,522       28,143       28,485       51,713       52,757       53,977
+==================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The block of runs 012 and 013 has 165,329 cells, 17,132 of them hold cells and 4,327 clock buffers.
+The block of runs 012 and 013 has 165,329 cells, 17,132 of them hold cells and 4,327 clock buffers; the
+block of runs 014 and 015 has 167,917 cells, 18,616 of them hold cells and 4,493 clock buffers. Run
+015 has 921 more repair buffers than run 013, 216 of them on the nets longer than 150 um that its
+placement buffers; the rest was not traced.
 
 Against the plan
 ~~~~~~~~~~~~~~~~

@@ -161,3 +161,13 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 10,582
+   * - 015
+     - ``ssc_top``, views of run 014, boundary registers in bands, long nets buffered
+     - GDS, whole sign-off run
+     - 53,977
+     - 0.3
+     - 0.0
+     - 5.2
+     - 0
+     - 0
+     - 78,001
