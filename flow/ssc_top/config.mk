@@ -23,6 +23,8 @@ export ADDITIONAL_LIBS = $(TOP_VIEWS)/ssc_channel_slow.lib
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Each partition its own reset registers (budget check, core_rst_n)
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_keep.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -23,7 +23,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath
 # they are written, and views from elsewhere by their content.
 TOP_OWN_VIEWS := $(filter $(VIEWS_BUILD),$(TOP_VIEWS))
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,ssc_channel.lef ssc_channel_slow.lib ssc_channel_fast.lib)
-TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_CONFIG) constraints/ssc_top.func.sdc $(if $(TOP_OWN_VIEWS),,$(TOP_VIEW_FILES))
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_CONFIG) flow/ssc_top/synth_keep.tcl constraints/ssc_top.func.sdc $(if $(TOP_OWN_VIEWS),,$(TOP_VIEW_FILES))
 TOP_FLOORPLAN_INPUTS := flow/lib/floorplan.tcl flow/lib/scan.tcl \
 	$(addprefix flow/ssc_top/,setup.tcl floorplan.tcl pins.tcl scan_replace.tcl bands.tcl pdn.tcl)
 TOP_PLACE_INPUTS := flow/ssc_top/scan_stitch.tcl flow/ssc_top/scan.tcl flow/ssc_top/place_repair.tcl flow/ssc_top/bands_release.tcl
