@@ -297,6 +297,13 @@ and returns one ``rsp_credit`` pulse each time an entry leaves. One round-robin 
 among the channel buffers whose head carries that port's number, and registers the response at the
 centre of the spine. It grants only while it holds a credit for the port's response buffer.
 
+The free entry at each buffer's write pointer loads the partition's response pins on every cycle, and
+the pointer moves on when ``rsp_valid`` is high, so the entry holds that cycle's response. The entries'
+clock gates and load enables thus come from the pointer and occupancy registers alone, and
+``rsp_valid`` reaches only those registers. Up to run 017 each entry's gate was enabled by
+``rsp_valid`` itself, whose path to the six gates (each ahead of a 270-register tree, so clocked early)
+missed the spine-side output budget by up to 281.0 ps in the budget check of runs 014 and 015.
+
 Ring hub
 ~~~~~~~~
 

@@ -49,9 +49,15 @@ module ssc_response_xbar
     logic [RSP_BUFFER_DEPTH-1:0]                       slot_error;
     logic [RSP_BUFFER_DEPTH-1:0][CHANNEL_TAG_BITS-1:0] slot_tag;
     logic [LINE_BITS-1:0]                              slot_data [RSP_BUFFER_DEPTH];
+    logic [RSP_BUFFER_DEPTH-1:0]                       slot_open;
     logic                                              push;
 
     assign push = ch_rsp_valid[channel];
+
+    // The free slot at the write pointer loads the partition's response fields on every cycle, so
+    // that a response is held on the cycle that its valid arrives. Its enables come from registers
+    // alone, and the partition's valid pin reaches only the two pointers.
+    assign slot_open = write_slot & ~slot_valid;
 
     // advance the one-hot slot pointers
     always_ff @(posedge clk) begin
@@ -74,7 +80,7 @@ module ssc_response_xbar
     // store the response fields
     always_ff @(posedge clk) begin
       for (int slot = 0; slot < RSP_BUFFER_DEPTH; slot++) begin
-        if (push && write_slot[slot]) begin
+        if (slot_open[slot]) begin
           slot_write[slot] <= ch_rsp_write[channel];
           slot_error[slot] <= ch_rsp_error[channel];
           slot_tag[slot]   <= ch_rsp_tag[channel];
@@ -88,7 +94,7 @@ module ssc_response_xbar
 
       ssc_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push && write_slot[slot]),
+        .enable    (slot_open[slot]),
         .test_mode (test_mode),
         .gated_clk (slot_clk)
       );
