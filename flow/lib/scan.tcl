@@ -77,21 +77,47 @@ proc scan_replace {twins scan_enable} {
   return $replaced
 }
 
-# Registers whose data comes straight from another clock domain, an asynchronous port or a constant
+# Registers whose data comes from another clock domain or an asynchronous port through any logic, or
+# straight from a constant. The search goes through every combinational cell of the data input's cone,
+# up to eight levels: a synchronizer's first stage with a synchronous reset has an AND gate in front of
+# its data pin, which a search through buffers and inverters alone does not pass (run 019 ended the
+# spine's ring chain on u_ring_hub.u_core_ready_sync.meta_q, and sign-off's crossings check failed).
 proc is_synchronizer_first_stage {inst clock async_ports} {
-  set net [[$inst findITerm D] getNet]
-  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] in $async_ports} { return 1 }
+  set start [[$inst findITerm D] getNet]
+  if {$start eq "NULL"} { return 0 }
+  set frontier [list [list $start 1]]
+  set seen [dict create]
+  for {set level 0} {$level < 8 && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net direct
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in $async_ports} { return 1 }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[string match TIE* [$master getName]]} {
+        if {$direct} { return 1 }
+        continue
+      }
+      if {[is_flop $source]} {
+        if {[clock_port_of $source] ne $clock} { return 1 }
+        continue
+      }
+      # A hardened partition or a macro registers its outputs on its own clock pins
+      if {[$master isBlock] || [$master isSequential]} continue
+      set still_direct [expr {$direct && [is_buffer_or_inverter $master]}]
+      foreach iterm [$source getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set input_net [$iterm getNet]
+        if {$input_net ne "NULL"} { lappend next [list $input_net $still_direct] }
+      }
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 0 }
-    set source [$driver getInst]
-    set master [$source getMaster]
-    if {[string match TIE* [$master getName]]} { return 1 }
-    if {[is_flop $source]} { return [expr {[clock_port_of $source] ne $clock}] }
-    if {![is_buffer_or_inverter $master]} { return 0 }
-    set net [[$source getFirstInput] getNet]
+    set frontier $next
   }
   return 0
 }
