@@ -224,9 +224,11 @@ whose cover has not run yet says so.
        and the responses hold +19.1 ps at SS in flat timing. The spine's mean again moved 16 ps later
        than its estimate, the partitions' feeds were already at their least delay, and ``u_ch0``'s
        registers landed 17 ps after the common mean: 55 request inputs of ``u_ch0`` and ``u_ch3`` miss
-       hold at FF by 4.0 ps. Open: the flow of commit 3d40d96 also derates the partitions' hold checks
-       10% early in that repair (run 016).
-     - runs 006, 010, 013 and 015 (sign-off ``clocks``, ``make flat-timing``)
+       hold at FF by 4.0 ps. From run 019 that repair also derates the partitions' hold checks 10% early
+       (commit 3d40d96): flat timing of runs 018 and 019 is clean in every mode at SS and FF (hold
+       +4.9 ps at FF), with the spine 5.3 ps before the common mean at SS and the copies 0.4 ps before
+       to 7.3 ps after it. Fixed for flat timing; the spine-side budget misses remain under P16.
+     - runs 006, 010, 013, 015 and 019 (sign-off ``clocks``, ``make flat-timing``)
    * - P10
      - The top of run 006 was built against the partition's clock-tree views to start early, and
        sign-off's macro check finds the abstract's obstructions changed in the final views. Its
@@ -280,8 +282,9 @@ whose cover has not run yet says so.
        fabric input) or 95.8 ps (run 013, margin on the request inputs alone).
      - moderate
      - Global routing repair and the ECO's threshold swaps mend it in run 013 (setup +1.2 ps in
-       sign-off). Open: the delay belongs on the register's branch alone.
-     - runs 011 and 013 (tree stage log)
+       sign-off). Run 015's flat timing missed setup there by 2.1 ps; run 019's is clean (setup +0.3 ps
+       at SS, elsewhere). Open as a design weakness: the delay belongs on the register's branch alone.
+     - runs 011, 013 and 019 (tree stage log, ``make flat-timing``)
    * - P15
      - The receive data inputs reach the partitions up to 6.2 ps earlier than their -10 ps minimum at
        SS, counted from the ``phy_rx_clk`` pin (0.3 ps within it in run 010).
@@ -293,9 +296,11 @@ whose cover has not run yet says so.
        buffers itself, while each data bit's driver sees one BUFx3. From run 015 the top puts a BUFx12f
        beside each partition's ``phy_rx_clk`` pin, which takes that load off the port's driver.
        In run 015 the clock still reaches those cells after 33.9 ps, and the inputs are 8.1 ps early:
-       the buffer's own delay takes what it saves. Open: the flow of commit 3d40d96 repairs the read
-       data for hold against a minimum input delay 15 ps below the budget (run 016).
-     - runs 013 and 015 (``make budget-check``)
+       the buffer's own delay takes what it saves. Run 019 repairs the read data for hold against a
+       minimum input delay 15 ps below the budget (commit 3d40d96), and the inputs are still 8.1 ps
+       early at SS: the repair adds delay where the partition's hold arcs bind (FF), while the budget
+       binds at SS. Open: the data need about 10 ps more at SS, or the clock buffer less.
+     - runs 013, 015 and 019 (``make budget-check``)
    * - P16
      - The top leaves the partitions' boundary registers (the request crossbar's output registers, the
        six-entry response buffers and the credit registers) to the placer. In run 013 the response
@@ -311,8 +316,13 @@ whose cover has not run yet says so.
        spine-side inputs within 24.2 ps of their budget but for ``core_rst_n`` (one register that synthesis
        merged from the spine's stage and the four partitions' reset registers, -214.7 ps) and
        ``u_ch1/req_addr[6]`` (-94.5 ps), and ``rsp_data`` within 49.4 ps; ``rsp_valid``, which feeds the
-       write enables of six slots of 270 bits, misses by up to 281 ps. Open.
-     - runs 013 and 015 (``make budget-check``)
+       write enables of six slots of 270 bits, misses by up to 281 ps. From run 019 each partition has
+       its own reset register (commit f94ea62), and the response crossbar enables each entry from its
+       pointer and occupancy registers (commit 6c294b8; top bench, coverage and mutants pass): both
+       pins are within their budgets. Still outside in run 019: spine-side inputs up to 77.2 ps late at
+       SS on every copy and 6.7 ps early at FF on ``u_ch2``, response data up to 66.4 ps late and
+       21.0 ps early. Open.
+     - runs 013, 015 and 019 (``make budget-check``)
    * - P17
      - The ring's partition-to-partition nets have a 4 ns period and no setup pressure, so the top left
        the 420 um net from ``u_ch1``'s ring outputs to ``u_ch2``'s ring inputs unbuffered, and 32 ring
@@ -339,9 +349,31 @@ whose cover has not run yet says so.
        once routed (worst 439.4 ps at ``u_response_xbar/_16600_/B2``), where global routing's repair saw
        19 and the ECO's threshold swaps mend none.
      - moderate
-     - Open. The flow of commit 3d40d96 limits every net to 32 pins in the repairs and keeps 30% of the
-       slew limit in hand in place of 20% (run 016).
-     - run 015 (sign-off ``electrical``)
+     - Open. Run 019 limits every net to 32 pins in the repairs and keeps 30% of the slew limit in hand
+       in place of 20% (commit 3d40d96): 35 pins over at SS, worst 419.7 ps at
+       ``u_response_xbar/_22039_/A1``, after the ECO's threshold swaps took 100 to 35.
+     - runs 015 and 019 (sign-off ``electrical``)
+   * - P20
+     - The top's scan stitch keeps a synchronizer's first stage off the end of a chain, but finds first
+       stages only through buffers and inverters. The ``core_ready`` synchronizer's first stage has a
+       synchronous reset, so an AND gate stands in front of its data pin, and run 019 ended the spine's
+       ring chain on it: sign-off's ``crossings`` check fails (the stage feeds ``scan_out[39]``).
+     - moderate
+     - The search now passes any logic of the data cone up to eight levels and stops at partitions
+       and macros (commit f67f4f4). On run 019's database it marks exactly the top's three first
+       stages. Open until a top run is built with it.
+     - run 019 (sign-off ``crossings``)
+   * - P21
+     - With each partition's reset registers kept apart (commit f94ea62), the four ring reset registers
+       sit beside their partitions' ring pins, up to 100 um from the ring tree's leaves. Their clock
+       nets were buffered by the wire length repair rather than built by the tree, and sign-off finds
+       102.7 ps of clock slew at TT on those 4 pins against 60 ps.
+     - moderate
+     - Open: the next top run must give these registers tree leaves of their own. The leaf split
+       after the tree measures the spread of a leaf's registers, not their distance from its buffer
+       (``channel_ring_rst_n[2]`` is 50 um from its leaf buffer), and the other three clock nets were
+       made by the wire length repair after the tree.
+     - run 019 (sign-off ``clocks``)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

@@ -444,6 +444,45 @@ every port in ``shift``                        its clock    as above      5,200 
 
 The constraints are in ``constraints/ssc_channel.func.sdc`` and ``constraints/ssc_channel.shift.sdc``.
 
+Budget check of runs 018 and 019
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make budget-check`` on the flat timing of channel run 018 and top run 019 (both final netlists and
+extracted parasitics, func and shift at SS and FF) gives, for the func mode, the worst margin of each
+pin group on each copy in ps, late then early, with the corner where it occurs. A negative margin is
+outside the budget. The table is typed from the check's output of that run.
+
+==============================================  ======================  ======================  ======================  ======================
+Group (func), worst late / early margin         u_ch0 (MX)              u_ch1 (MX)              u_ch2 (R0)              u_ch3 (R0)
+==============================================  ======================  ======================  ======================  ======================
+spine-side inputs (``req_*`` and others)      -77.2 SS / 2.7 FF       -62.0 SS / 7.1 FF       -16.7 SS / -6.7 FF      -75.1 SS / 8.0 FF
+scan_in[5:0] (in)                               16.4 SS / 22.1 FF       6.1 SS / 13.6 FF        9.5 SS / 13.9 FF        26.5 SS / 17.0 FF
+phy_cmd_*, phy_sb_*, phy_wr_data (out)          79.8 SS / 35.4 FF       74.9 SS / 39.4 FF       71.9 SS / 41.6 FF       73.5 SS / 40.4 FF
+req_credit, rsp_* (out)                         -48.9 SS / -19.6 SS     -47.3 SS / -21.0 SS     -66.4 SS / -18.8 SS     -61.7 SS / -13.6 SS
+scan_out[5:0] (out)                             45.8 SS / 86.9 FF       50.5 SS / 83.7 FF       56.3 SS / 97.1 FF       48.9 SS / 86.6 FF
+phy_rd_valid, phy_rd_data (in)                  19.3 SS / -8.1 SS       18.7 SS / -7.4 SS       19.1 SS / -8.1 SS       19.0 SS / -7.8 SS
+scan_in[6] (in)                                 34.2 SS / 44.9 FF       57.5 SS / 35.5 FF       36.9 SS / 47.2 FF       40.2 SS / 41.2 FF
+scan_out[6] (out)                               44.8 SS / 99.5 FF       58.4 SS / 96.6 FF       61.6 SS / 88.1 FF       52.2 SS / 100.8 FF
+ring_in_*, ring_rst_n, scan_in[7] (in)          364.1 SS / 31.5 FF      374.1 SS / 50.1 FF      389.2 SS / 19.9 FF      389.5 SS / 42.3 FF
+ring_out_*, scan_out[7] (out)                   411.7 SS / 91.7 FF      358.8 SS / 67.8 FF      425.3 SS / 86.8 FF      464.1 SS / 62.7 FF
+==============================================  ======================  ======================  ======================  ======================
+
+Outside their budget in run 019:
+
+* Spine-side inputs late at SS on every copy, up to 77.2 ps (``u_ch0/req_tag[7]``), on 9, 8, 91 and 22
+  pins, and 6.7 ps early at FF on ``u_ch2``. Run 015 had ``core_rst_n`` 214.7 ps late from one merged
+  register; each partition now has its own reset register (commit f94ea62), and ``core_rst_n`` is
+  within its budget on every copy.
+* Response outputs late at SS by up to 66.4 ps (``rsp_data`` into the response buffer entries) and up
+  to 21.0 ps early. ``rsp_valid``, 281.0 ps late in run 015, is within its budget: it no longer
+  enables the entries' clock gates (response crossbar change of commit 6c294b8).
+* Receive inputs early at SS by up to 8.1 ps against the -10 ps minimum, on every pin of every copy,
+  as in run 015 (review item P15): the repair of the read data against a minimum 15 ps below the budget
+  adds delay at FF, where the partition's own hold arcs bind, and none at SS, where the budget binds.
+
+The shift mode repeats these minimums and passes every maximum. The check fails on run 019 (17
+failures, 2,721 pin margins outside), and the item stands in ``signoff/pending``.
+
 Building the partition
 ----------------------
 

@@ -8,11 +8,13 @@ PHYs and its fabric edges facing the accelerator fabric. The ports and their beh
 interface description, and the position, layer, clock and budget of every pin are in the pin plan, which
 ``make pin-plan`` writes from the final databases.
 
-Figures below name the run that measured them. The partition of run 014 and the top of run 015, which
-was built from run 014's final views, are the last ones signed off. Run 014 split the partition's wide
-clock leaves after the tree, and run 015 fenced the spine's boundary registers into bands along the
-partitions' spine edges. The outline and the die are those of runs 009 and 010. The tables give the
-figures of runs 012 and 013 beside those of runs 014 and 015, and the run records hold the older ones.
+Figures below name the run that measured them. The partition of run 018 and the top of run 019, which
+was built from run 018's final views, are the last ones through the sign-off command; neither is
+signed off (see the README). Run 018 repeats the flow of run 014 on a new machine, and run 019 adds
+the response crossbar whose buffer entries are enabled from registers, a reset register per partition
+and the hold repair derated at the partitions' pins. The outline and the die are those of runs 009 and
+010. The tables give the figures of runs 014 and 015 beside those of runs 018 and 019, and the run
+records hold the older ones.
 
 Hand-off views
 --------------
@@ -64,17 +66,17 @@ cannot route over it. Signals use M2 to M7 inside it, and power M8 and M9.
    :widths: 34 33 33
 
    * - Item
-     - Runs 012 and 013
      - Runs 014 and 015
+     - Runs 018 and 019
    * - Die of ``ssc_top``
-     - 334.368 um by 233.280 um (run 013)
      - 334.368 um by 233.280 um (run 015)
+     - 334.368 um by 233.280 um (run 019)
    * - Partition outline
-     - 163.296 um by 64.800 um (run 012)
      - 163.296 um by 64.800 um (run 014)
+     - 163.296 um by 64.800 um (run 018)
    * - Pins on the west and east edges
-     - 1,235 and 1,150 on M4, on a step of 0.096 um (0.048 um at the least) (runs 010 and 013)
-     - unchanged (run 015, ``make pin-plan``)
+     - 1,235 and 1,150 on M4, on a step of 0.096 um (0.048 um at the least) (runs 010 to 015)
+     - unchanged (run 019, ``make pin-plan``)
 
 The fabric, ring, scan and test ports lie down the spine's height on M4, and your fabric wiring must
 arrive on M4 at their step or be fanned out before the edge. Every PHY port lies on M5 on the north or
@@ -200,27 +202,26 @@ beside the pin, one BUFx16f and eight BUFx12f leaves), and the 16 other receive 
    :widths: 40 30 30
 
    * - Insertion delay at SS
-     - Runs 012 and 013
      - Runs 014 and 015
+     - Runs 018 and 019
    * - Partition, ``core_clk`` pin to registers
-     - 227.3 ps mean, 203.1 ps to 267.6 ps, in the clock report (run 012)
      - 229.8 ps mean, 205.8 ps to 266.1 ps, in the clock report (run 014)
+     - 231.1 ps mean, 206.8 ps to 280.8 ps, in the clock report (run 018)
    * - Partition, ``phy_rx_clk`` pin to capture registers
-     - 110.8 ps to 124.5 ps, 62.7 ps to 76.7 ps at FF; ``capture_valid`` on a branch of its own, 116.7 ps
-       at the tree (run 012)
-     - 111.2 ps to 125.1 ps, 62.8 ps to 77.1 ps at FF; ``capture_valid`` as in run 012 (run 014)
+     - 111.2 ps to 125.1 ps, 62.8 ps to 77.1 ps at FF; ``capture_valid`` on a branch of its own (run 014)
+     - 112.7 ps to 123.6 ps, 63.6 ps to 75.5 ps at FF; ``capture_valid`` as in run 014 (run 018)
    * - Top, ``core_clk`` port to the partitions' pins
-     - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, against a feed target of 185.6 ps (run 013)
      - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, against a feed target of 169.4 ps (run 015)
+     - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, against a feed target of 159.9 ps (run 019)
    * - Top, ``core_clk`` port to the spine's registers
-     - 428.1 ps mean, 372.0 ps to 481.3 ps, in flat timing (run 013)
      - 401.9 ps mean, 358.5 ps to 432.7 ps, in flat timing (run 015)
+     - 396.9 ps mean, 369.6 ps to 432.1 ps, in flat timing (run 019)
    * - Top, ``core_clk`` port to the partitions' registers
-     - 409.3 ps to 421.0 ps mean by copy, 385.3 ps to 461.2 ps, in flat timing (run 013)
      - 407.2 ps to 427.0 ps mean by copy, 383.3 ps to 463.2 ps, in flat timing (run 015)
+     - 401.7 ps to 409.4 ps mean by copy, 377.6 ps to 459.1 ps, in flat timing (run 019)
    * - Top, ``core_clk`` and ``ring_clk`` in the top's Liberty view
-     - not recorded for run 013
      - not recorded for run 015
+     - not recorded for run 019
 
 The top of run 006 was built against a clock-tree view of the partition that gave 197.7 ps, so the
 partitions' registers saw the edge at about 409 ps, in the middle of the spine's spread. In run 010 the
@@ -228,7 +229,8 @@ mean arrival at each copy's registers lies within 5 ps of the mean of all ``core
 412.9 ps at SS. The feeds reach the pins late, but the view's midpoint is a little above the partitions'
 own mean, which makes up for it. In run 015 the spine's mean at SS moved 16 ps later between its
 placement estimate and the extracted database, and the spine sits 8.1 ps before the common mean of
-410.1 ps while the copies sit 2.9 ps before to 17.0 ps after it. Your chip's ``core_clk`` tree must reach the block's port early by the
+410.1 ps while the copies sit 2.9 ps before to 17.0 ps after it. In run 019 the spine sits 5.3 ps
+before the common mean of 402.1 ps and the copies 0.4 ps before to 7.3 ps after it. Your chip's ``core_clk`` tree must reach the block's port early by the
 top's insertion delay, which its Liberty view gives, so that the block's registers and the PHY's capture
 registers see the same edge.
 
@@ -327,20 +329,18 @@ ring budget. In scan shift every partition port has 5,200 ps as its maximum, the
 and 008 showed that the earlier ones, 150 ps at the scan ports and 5,000 ps in shift, missed by up to
 651 ps and 294 ps. The floorplan description derives each budget in its section on port budgets.
 
-``make budget-check`` on runs 014 and 015 measures, from flat timing, how far every partition pin lies
-inside its budget at SS and FF. The transmit, scan output and ring groups are within their budgets at
-every copy. With the boundary registers in bands (review item P16), the spine-side inputs are within
-24.2 ps of their 150 ps budget, except ``core_rst_n`` (up to 214.7 ps late, because synthesis merged the
-four partitions' reset registers with the spine's own reset stage into one register, which cannot lie
-in every band) and ``u_ch1/req_addr[6]`` (94.5 ps). The response data leave up to 49.4 ps late, and
-``rsp_valid``, which drives the write enables of a response buffer's six slots of 270 bits, up to 281.0
-ps late. The responses miss their -25 ps minimum by up to 26.7 ps, and the spine-side inputs their -5 ps
-minimum by up to 32.0 ps at FF, because ``u_ch0``'s registers sit 17 ps after the common mean. The ring
-outputs of ``u_ch1``, which missed by 465.2 ps in run 013, keep 308.6 ps now that the top buffers nets
-over 150 um (review item P17). The receive inputs arrive up to 8.1 ps earlier than their -10 ps minimum
-at SS (review item P15), and two scan inputs miss their 650 ps by up to 9.2 ps. The shift minimums now
-repeat the functional ones (review item P18), and the shift mode shows the same misses. Runs 012 and 013
-had the spine-side inputs up to 342.0 ps late and the responses 306.7 ps late and 63.2 ps early.
+``make budget-check`` on runs 018 and 019 measures, from flat timing, how far every partition pin lies
+inside its budget at SS and FF; the floorplan description tables it by pin group and copy. The transmit,
+scan and ring groups are within their budgets at every copy. ``core_rst_n`` (214.7 ps late in run 015,
+from one merged register) and ``rsp_valid`` (281.0 ps late, from the entries' clock gate enables) are
+within their budgets. Still outside: the spine-side inputs, up to 77.2 ps late at SS on every copy and
+6.7 ps early at FF on ``u_ch2``; the response data, up to 66.4 ps late at SS and 21.0 ps earlier than
+their -25 ps minimum; and the receive inputs, up to 8.1 ps earlier than their -10 ps minimum at SS on
+every pin (review items P15 and P16). Flat timing of the same runs is clean: these are misses against
+the partition's contract, which a partition built to its budgets alone could fail in this top, and
+they stand in ``signoff/pending``. Run 015 had the spine-side inputs within 24.2 ps but for
+``core_rst_n`` and ``u_ch1/req_addr[6]`` (94.5 ps) and 32.0 ps early at FF, and the response data 49.4
+ps late.
 
 What the PHY must meet
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -395,31 +395,31 @@ with the bump feed points that ``make top-bumps`` wrote for run 010's die.
 
    * - Item
      - Budget
-     - Runs 012 and 013
      - Runs 014 and 015
+     - Runs 018 and 019
    * - Partition static drop
      - 0.6%
-     - 0.574% VDD, 0.541% VSS (run 012)
      - 0.574% VDD, 0.541% VSS (run 014)
+     - 0.574% VDD, 0.541% VSS (run 018)
    * - Top static drop
      - 1.4%
-     - 3.23% VDD, 2.71% VSS in sign-off, with each partition's current at its pins' centres; 0.775% VDD,
-       0.750% VSS with it along the pins (run 013, review item P13)
-     - 3.25% VDD, 2.72% VSS in sign-off; 0.747% VDD, 0.781% VSS with the current along the pins (run 015)
+     - 3.25% VDD, 2.72% VSS in sign-off, with each partition's current at its pins' centres; 0.747% VDD,
+       0.781% VSS with it along the pins (run 015, review item P13)
+     - 3.25% VDD, 2.72% VSS in sign-off; 0.744% VDD, 0.605% VSS with the current along the pins (run 019)
    * - Partition power, workload
      -
-     - 68.50 mW (run 012)
      - 68.63 mW (run 014)
+     - 68.64 mW (run 018)
    * - Top power, workload
      -
-     - 314.69 mW at TT for the block, each partition counted at its 68.50 mW of run 012 (run 013)
      - 316.12 mW at TT for the block, each partition counted at its 68.63 mW of run 014 (run 015)
+     - 316.54 mW at TT for the block, each partition counted at its 68.64 mW of run 018 (run 019)
 
 The worst nodes of run 010 were each partition's supply node and the PHY strip cells at the north and
 south die edges, because the M8 straps of each rail lay 40 um apart. In runs 013 and 015 the worst nodes are the
 middles of the partitions' supply pins, where the sign-off command's analysis draws each partition's
 whole current. ``make top-ir-spread`` repeats the analysis with the current entering along the pins, as
-the partition's own grid draws it, and gives 0.747% and 0.781% in run 015; its worst nodes are the partition clock
+the partition's own grid draws it, and gives 0.744% and 0.605% in run 019; its worst nodes are the partition clock
 feed buffers at the centre of the spine. The drop along a partition pin between two of the top's M7
 straps (now 4.32 um apart) is counted in that analysis.
 
@@ -491,65 +491,66 @@ figures that matter most for integration are below, at SS for setup and at the c
    :widths: 40 35 25
 
    * - Result
-     - Runs 012 and 013
      - Runs 014 and 015
+     - Runs 018 and 019
    * - Partition setup, at its own level
-     - +3.8 ps, at the receive capture input ``phy_rd_data[162]`` (run 012)
-     - +2.0 ps, at the same input (run 014)
+     - +2.0 ps, at the receive capture input ``phy_rd_data[162]`` (run 014)
+     - +1.3 ps (run 018)
    * - Partition hold at FF
-     - +9.5 ps (run 012)
      - +10.8 ps (run 014)
+     - +9.3 ps (run 018)
    * - Partition clock slew at TT
-     - 61.8 ps on 6 of 5,350 pins (run 012, review item P8)
      - 49.9 ps, none over (run 014)
+     - 44.6 ps, none over (run 018)
    * - Partition cells, routed
-     - 28,143 (run 012)
      - 28,485 (run 014)
+     - 28,374 (run 018)
    * - Partition DRC, LVS and routing
-     - clean (run 012)
      - clean (run 014)
+     - clean (run 018)
    * - Top setup with the partition's views
-     - +1.2 ps (run 013)
      - +0.3 ps (run 015)
+     - +0.3 ps (run 019)
    * - Top hold with the partition's views
-     - +3.4 ps at SS, +3.8 ps at FF (run 013)
      - +28.0 ps at SS, +5.2 ps at FF (run 015)
+     - +17.8 ps at SS, +5.4 ps at FF (run 019)
    * - Top clock skew at port registers
-     - 53.4 ps from the mean at SS against 50 ps, 16 of 3,529 registers (run 013)
      - 43.4 ps, none over (run 015)
+     - 30.9 ps at SS, none over (run 019)
    * - Top clock slew at TT
-     - 76.4 ps on 2 of 15,563 pins (run 013)
      - 57.8 ps, none over (run 015)
+     - 102.7 ps on the 4 ring reset registers beside the partitions (run 019, review item P21)
    * - Top data slew
-     - 11 pins over 320 ps at FF, worst 323.9 ps (run 013)
      - 45 pins over 320 ps at SS, worst 439.4 ps, on the response buffers' slot select nets (run 015,
        review item P19)
+     - 35 pins over 320 ps at SS, worst 419.7 ps, on the same nets (run 019, review item P19)
+   * - Top clock-domain crossings
+     - pass (run 015)
+     - the ring scan chain ends on a synchronizer's first stage (run 019, review item P20)
    * - Top cells of its own, routed
-     - 52,757 (run 013)
      - 53,977 (run 015)
+     - 55,935 (run 019)
    * - Top DRC, LVS and routing
-     - clean, with the DRC deck run on 164 of the die's 816 windows (run 013)
      - clean, with the DRC deck run on 164 of the die's 816 windows (run 015)
+     - clean (run 019)
    * - Flat timing, setup
-     - +1.2 ps at SS, clean in every mode (``make flat-timing`` on runs 012 and 013)
      - -2.1 ps at SS on one queue clock gate's enable behind ``fab0_rsp_ready`` (review item P14)
        (``make flat-timing`` on runs 014 and 015)
+     - +0.3 ps at SS, clean in every mode (``make flat-timing`` on runs 018 and 019)
    * - Flat timing, hold
-     - -12.8 ps at SS on 23 endpoints and -1.0 ps at FF on 2, in func and shift alike, from the partitions'
-       response registers into the spine (``make flat-timing`` on runs 012 and 013)
      - +19.1 ps at SS; -4.0 ps at FF on 55 request inputs of ``u_ch0`` and ``u_ch3``, in func and shift
        alike (``make flat-timing`` on runs 014 and 015)
+     - +17.8 ps at SS, +4.9 ps at FF, clean in every mode (``make flat-timing`` on runs 018 and 019)
    * - Partition scan chains, shifted
      - not run again; the chains are those of run 009's placement
-     - not run again; the chains are those of run 009's placement
+     - in CI on the placed partition (``make scan-shift``)
    * - Spine scan chains, shifted
-     - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 013's placement)
      - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 015's placement)
+     - 8 chains, 15,571 flops, each shifts (``make scan-shift-top`` on run 019's placement)
 
-The top of run 015 was built from the final views of run 014. It meets setup and hold with the
-partition's views, and its clocks pass; it misses data slew on 45 pins of the response crossbar, at up
-to 439.4 ps against 320 ps. In flat timing the spine's request registers reach ``u_ch0`` and ``u_ch3``
-4.0 ps too early at FF, because those copies' registers sit 17.0 and 5.1 ps after the common mean at SS
-and the spine's 8.1 ps before it. The partition of run 014 is open only on its aspect ratio goal (review
-item F1).
+The top of run 019 was built from the final views of run 018. It meets setup and hold with the
+partition's views, and flat timing of both levels is clean in every mode at SS and FF. Its sign-off
+run fails on two new items, the ring scan chain's end (P20, fixed in the flow, not yet in a run) and
+the clock slew of the four ring reset registers (P21), and stays open on data slew in the response
+crossbar (P19), the drop analysis's ``tool:`` row (P13) and the partition's aspect ratio goal (F1).
 Until the items in ``signoff/pending`` are closed, treat the block's timing as preliminary.

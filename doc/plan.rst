@@ -630,6 +630,23 @@ block of runs 014 and 015 has 167,917 cells, 18,616 of them hold cells and 4,493
 015 has 921 more repair buffers than run 013, 216 of them on the nets longer than 150 um that its
 placement buffers; the rest was not traced.
 
+Runs 018 and 019 (``make cell-accounting`` on their databases). Run 019's spine has the response
+crossbar of commit 6c294b8 and one reset register per partition, so its synthesis differs from run
+015's as well: 40,226 cells, 15,571 of them registers and 21,677 logic.
+
+==================  =================  =================
+Routed              ``ssc_channel``    ``ssc_top``
+Kind                run 018            run 019
+==================  =================  =================
+port buffers        1,208              4,586
+repair buffers      899                7,934
+clock buffers       747                1,522
+hold cells          3,583              4,585
+cells               28,374             55,935
+==================  =================  =================
+
+The block of runs 018 and 019 has 169,431 cells, 18,917 of them hold cells and 4,510 clock buffers.
+
 Against the plan
 ~~~~~~~~~~~~~~~~
 

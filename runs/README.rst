@@ -171,3 +171,36 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 78,001
+   * - 016
+     - ``ssc_channel``, flow of run 014 rebuilt from an empty build folder
+     - GDS, whole sign-off run
+     - 28,265
+     - 0.7
+     - 0.0
+     - 3.7
+     - 0
+     - 0
+     - 10,582
+   * - 018
+     - ``ssc_channel``, flow of run 014 rebuilt on a new machine
+     - GDS, whole sign-off run
+     - 28,374
+     - 1.3
+     - 0.0
+     - 9.3
+     - 0
+     - 0
+     - 10,582
+   * - 019
+     - ``ssc_top``, views of run 018, response buffer enables from registers, reset registers apart
+     - GDS, whole sign-off run
+     - 55,935
+     - 0.3
+     - 0.0
+     - 5.4
+     - 0
+     - 0
+     - 78,001
+
+Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
+lost before its sign-off run; it has no record and no figure.
