@@ -365,14 +365,14 @@ whose cover has not run yet says so.
      - run 019 (sign-off ``crossings``)
    * - P21
      - With each partition's reset registers kept apart (commit f94ea62), the four ring reset registers
-       sit beside their partitions' ring pins, up to 100 um from the ring tree's leaves. Their clock
-       nets were buffered by the wire length repair rather than built by the tree, and sign-off finds
-       102.7 ps of clock slew at TT on those 4 pins against 60 ps.
+       sit beside their partitions' ring pins, up to 100 um from the ring tree's other sinks. The
+       placement stage's wire length repair (``repair_design -max_wire_length 150``, before the tree)
+       buffered the ring clock's net to three of them, so the tree builder took those buffers as their
+       drivers; the fourth shares a leaf with a dummy load cell, which the leaf split after the tree
+       skips. Sign-off finds 102.7 ps of clock slew at TT on those 4 pins against 60 ps.
      - moderate
-     - Open: the next top run must give these registers tree leaves of their own. The leaf split
-       after the tree measures the spread of a leaf's registers, not their distance from its buffer
-       (``channel_ring_rst_n[2]`` is 50 um from its leaf buffer), and the other three clock nets were
-       made by the wire length repair after the tree.
+     - Open: the placement repair must leave clock nets alone, and these registers need tree leaves of
+       their own. Not yet changed in the flow.
      - run 019 (sign-off ``clocks``)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
