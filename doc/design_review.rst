@@ -361,7 +361,8 @@ whose cover has not run yet says so.
      - moderate
      - The search now passes any logic of the data cone up to eight levels and stops at partitions
        and macros (commit f67f4f4). On run 019's database it marks exactly the top's three first
-       stages. Open until a top run is built with it.
+       stages. In run 020's placement the ring chain ends on ``u_ring_hub/ring_out_valid``. Open until run
+       020 is routed and signed off.
      - run 019 (sign-off ``crossings``)
    * - P21
      - With each partition's reset registers kept apart (commit f94ea62), the four ring reset registers
@@ -371,8 +372,10 @@ whose cover has not run yet says so.
        drivers; the fourth shares a leaf with a dummy load cell, which the leaf split after the tree
        skips. Sign-off finds 102.7 ps of clock slew at TT on those 4 pins against 60 ps.
      - moderate
-     - Open: the placement repair must leave clock nets alone, and these registers need tree leaves of
-       their own. Not yet changed in the flow.
+     - The placement repair now leaves every net that reaches a register clock pin to the tree builder
+       (``flow/ssc_top/place_repair.tcl``). In run 020's placement the four registers hang on the
+       ``ring_clk`` port net with no buffer ahead of the tree. Open until run 020 is routed and signed
+       off.
      - run 019 (sign-off ``clocks``)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command

@@ -7,9 +7,16 @@
 # No net drives more than 32 pins. In run 015 the slot select nets of the response buffers, up to 66 pins
 # along the band's inner edge, left 46 pins over the 320 ps slew limit once routed (up to 439 ps at SS),
 # where global routing's repair had seen 19. The limit reaches the later stages through the stage's SDC.
+#
+# The nets that reach register clock pins are left to the tree builder. In run 019 this repair buffered the
+# ring clock's net to the ring reset registers beside the partitions, the tree builder then took those
+# buffers as the registers' drivers, and sign-off found 102.7 ps of clock slew at TT on them.
 set_max_fanout 32 [current_design]
+set register_clock_nets [get_nets -of_objects [all_registers -clock_pins]]
+set_dont_touch $register_clock_nets
 estimate_parasitics -placement
 repair_design -max_wire_length 150 -slew_margin 30 -cap_margin 10
+unset_dont_touch $register_clock_nets
 
 # Repair setup at both corners with the derates of the SDC, then legalize the changes
 estimate_parasitics -placement
