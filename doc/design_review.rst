@@ -366,16 +366,18 @@ whose cover has not run yet says so.
      - run 019 (sign-off ``crossings``)
    * - P21
      - With each partition's reset registers kept apart (commit f94ea62), the four ring reset registers
-       sit beside their partitions' ring pins, up to 100 um from the ring tree's other sinks. The
-       placement stage's wire length repair (``repair_design -max_wire_length 150``, before the tree)
-       buffered the ring clock's net to three of them, so the tree builder took those buffers as their
-       drivers; the fourth shares a leaf with a dummy load cell, which the leaf split after the tree
-       skips. Sign-off finds 102.7 ps of clock slew at TT on those 4 pins against 60 ps.
+       sit beside their partitions' ring pins, up to 100 um from the ring tree's other sinks. The tree
+       builder left them on long ring tree nets, which the tree stage's later ``repair_design`` (run
+       for the scan enable and test mode over the whole design) buffered as long wires, and the leaf
+       split skips nets that hold such buffers or a dummy load cell. Sign-off finds 102.7 ps of clock
+       slew at TT on those 4 pins against 60 ps.
      - moderate
-     - The placement repair now leaves every net that reaches a register clock pin to the tree builder
-       (``flow/ssc_top/place_repair.tcl``). In run 020's placement the four registers hang on the
-       ``ring_clk`` port net with no buffer ahead of the tree. Open until run 020 is routed and signed
-       off.
+     - First guess, that the placement repair had buffered the clock net: the placement repair now
+       leaves every net that reaches a register clock pin to the tree builder
+       (``flow/ssc_top/place_repair.tcl``), and in run 020's placement the four registers hang on the
+       ``ring_clk`` port net unbuffered, but its tree stage database again has them behind wire
+       buffers 40 to 95 um away. Open: they need leaves of their own after the tree, placed beside
+       them.
      - run 019 (sign-off ``clocks``)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command

@@ -65,10 +65,10 @@ equivalence, gatesim, bench, coverage, mutants (28 of 30, the listed survivors o
   search (through buffers and inverters) did not pass. Fixed in the scan stitch at commit f67f4f4,
   not yet in a run.
 * ``clocks``: the four ring reset registers that commit f94ea62 keeps apart sit beside their
-  partitions' ring pins, up to 100 um from the ring tree's other sinks. The placement stage's wire
-  length repair buffered the ring clock's net to three of them before the tree (``max_length20059``,
-  ``wire20058`` and ``wire20060`` are in the tree stage's database), and the fourth shares a leaf with
-  a dummy load cell, which the leaf split skips: 102.7 ps of clock slew at TT on 4 pins. Open.
+  partitions' ring pins, up to 100 um from the ring tree's other sinks, on long tree nets that the
+  tree stage's later repair buffered as wires (``max_length20059``, ``wire20058`` and ``wire20060``
+  are in the tree stage's database); the fourth shares a leaf with a dummy load cell, which the leaf
+  split skips: 102.7 ps of clock slew at TT on 4 pins. Open (review item P21).
 
 The top's drop with the partitions' current along their pins (``make top-ir-spread``): 0.744% on VDD
 and 0.605% on VSS against 1.4%, pass.
