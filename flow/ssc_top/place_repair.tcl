@@ -8,9 +8,9 @@
 # along the band's inner edge, left 46 pins over the 320 ps slew limit once routed (up to 439 ps at SS),
 # where global routing's repair had seen 19. The limit reaches the later stages through the stage's SDC.
 #
-# The nets that reach register clock pins are left to the tree builder. In run 019 this repair buffered the
-# ring clock's net to the ring reset registers beside the partitions, the tree builder then took those
-# buffers as the registers' drivers, and sign-off found 102.7 ps of clock slew at TT on them.
+# The nets that reach register clock pins are left to the tree builder, so that no data repair buffer
+# stands in a clock net before the tree. (This was tried for the 102.7 ps of clock slew on run 019's ring
+# reset registers; run 020's tree stage showed that those buffers come from the repair after the tree.)
 set_max_fanout 32 [current_design]
 set register_clock_nets [get_nets -of_objects [all_registers -clock_pins]]
 set_dont_touch $register_clock_nets
