@@ -2,6 +2,12 @@
 
 source $::env(PROJECT_FLOW_LIB)/floorplan.tcl
 
+# No net drives more than 32 pins, as in the placement repair. The stage reads the placement's SDC, which
+# does not carry the limit: in run 020 the tree stage's timing repair left 14 nets with 40 to 63 pins and
+# global routing's repair 20, among them the response slot select net that run 019 routed with 69 pins
+# and 419.7 ps of slew at SS.
+set_max_fanout 32 [current_design]
+
 # Estimate clock wires on M5, where the tree is routed, instead of the platform's average
 set_wire_rc -clock -layer M5
 

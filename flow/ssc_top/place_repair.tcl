@@ -6,7 +6,8 @@
 #
 # No net drives more than 32 pins. In run 015 the slot select nets of the response buffers, up to 66 pins
 # along the band's inner edge, left 46 pins over the 320 ps slew limit once routed (up to 439 ps at SS),
-# where global routing's repair had seen 19. The limit reaches the later stages through the stage's SDC.
+# where global routing's repair had seen 19. The SDC that the stage writes does not carry the limit, so
+# the tree stage (clock.tcl) and global routing (route_limits.tcl) set it again.
 #
 # The nets that reach register clock pins are left to the tree builder, so that no data repair buffer
 # stands in a clock net before the tree. (This was tried for the 102.7 ps of clock slew on run 019's ring

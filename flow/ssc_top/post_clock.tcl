@@ -5,9 +5,18 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+source $::env(PROJECT_FLOW_LIB)/clock_leaves.tcl
+
+# Give a leaf of its own to each register that the tree builder hung on a leaf more than 60 um away, or on
+# a leaf net that runs on through a buffer more than 60 um away. In runs 019 and 020 the four ring reset
+# registers beside the partitions' ring pins hung on one ring clock leaf near x = 40 um, up to 210 um from
+# them, whose long wire the tree builder's own wire repair (clock_tree_synthesis -repair_clock_nets)
+# buffered: sign-off found 102.7 ps of clock slew at TT on all four against 60 ps. The response slots'
+# registers lie up to 53 um from their leaves with clock slew inside the limit, so 60 um leaves them be.
+give_far_sinks_own_leaves 60 40 BUFx12f_ASAP7_75t_L
+
 # Split the leaf nets whose registers the tree builder spread over more than 40 um. Run 010 had 25 of
 # them, up to 118 um wide, and the clock edge reached 173 ps at TT on 27 response crossbar registers.
-source $::env(PROJECT_FLOW_LIB)/clock_leaves.tcl
 split_wide_leaves 40
 estimate_parasitics -placement
 
@@ -107,6 +116,41 @@ foreach channel {0 1 2 3} {
 }
 estimate_parasitics -placement
 puts "Clock: each phyN_rx_clk buffered beside its partition pin"
+
+# Give each read data and valid bit a buffer beside its partition pin too, as the receive budget assumes
+# (floorplan document, Port budgets: the top buffers the returned clock and the data in the same strip
+# alike). With the clock buffer alone, run 019's flat timing put the read data 18.1 ps ahead of the clock
+# at the partition pins at SS, 8.1 ps outside the -10 ps minimum, where the partition's own hold arcs
+# leave the top's hold repair nothing to add. At run 020's tree stage a BUFx6f beside the pin adds 15.7 ps
+# at SS and 9.1 ps at FF to the read data, against 17.2 and 9.3 ps for the BUFx12f of the clock, whose
+# larger input slows the port buffer; the read data keep 19.3 ps of the budget's 670 ps maximum at SS in
+# run 019, which this leaves at about 4 ps.
+set added 0
+foreach channel {0 1 2 3} {
+  set partition [$block findInst u_ch$channel]
+  set part_box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match phy_rd_* $name] || [$iterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "post_clock.tcl: u_ch$channel/$name is not connected" }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {[$pin_box yMin] > ([$part_box yMin] + [$part_box yMax]) / 2 ? [$part_box yMax] + [ord::microns_to_dbu 1.5] : [$part_box yMin] - [ord::microns_to_dbu 1.77]}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] phy${channel}_rd_buffer_$added]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block phy${channel}_rd_buffer_${added}_out]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $iterm connect $out
+    incr added
+  }
+}
+if {$added != 4 * 257} { error "post_clock.tcl: $added read data buffers, expected [expr {4 * 257}]" }
+estimate_parasitics -placement
+puts "Clock: $added read data and valid bits buffered beside their partition pins"
 
 # Buffer the scan enable and the test mode, which the functional mode holds at 0, so that placement
 # left them unbuffered

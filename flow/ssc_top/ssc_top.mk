@@ -108,10 +108,12 @@ top-clean:
 # The partition's GDS for the merge. Its register files have no layout in the kit.
 TOP_PARTITION_GDS ?= $(CHANNEL_RESULTS)/6_final.gds
 TOP_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_leaves.tcl flow/lib/scan.tcl \
-	$(addprefix flow/ssc_top/,clock.tcl post_clock.tcl final_rc.tcl)
+	$(addprefix flow/ssc_top/,clock.tcl post_clock.tcl route_limits.tcl final_rc.tcl)
 # Repairs keep 30% of the slew limit and 10% of the load limit in hand. Run 010 left 32 pins over the slew
 # limit at SS with no margin, and run 015 46 pins with 20%.
-TOP_BACKEND_SETTINGS := CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 SLEW_MARGIN=30 CAP_MARGIN=10 \
+# Setup repair removes no buffers: removal is the move that joins nets, and in run 020 it took nets of the
+# placement's fanout limit to 40 to 63 pins.
+TOP_BACKEND_SETTINGS := CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 SLEW_MARGIN=30 CAP_MARGIN=10 SKIP_BUFFER_REMOVAL=1 \
 	ADDITIONAL_GDS=$(abspath $(TOP_PARTITION_GDS)) GDS_ALLOW_EMPTY=fakeregfile.*
 TOP_BACKEND_ORFS := $(TOP_ORFS) $(TOP_BACKEND_SETTINGS)
 
