@@ -6,6 +6,7 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 source $::env(PROJECT_FLOW_LIB)/clock_leaves.tcl
+source $::env(TOP_FLOW)/own_leaves.tcl
 
 # Give a leaf of its own to each register that the tree builder hung on a leaf more than 60 um away, or on
 # a leaf net that runs on through a buffer more than 60 um away. In runs 019 and 020 the four ring reset

@@ -1,0 +1,142 @@
+# Top level clock leaf edits after the tree, beside flow/lib/clock_leaves.tcl
+
+# Give every register that the tree builder left more than max_um (Manhattan) from its leaf buffer, or on
+# a leaf net that also feeds a buffer more than max_um away, a leaf of its own. For each such register the buffer of the leaf's path from the root that lies nearest
+# to it is taken as the feed, and a chain of buffers of the given master runs from the feed to the
+# register, one buffer every step_um at most, the last one beside the register. The chain follows one
+# of the two L-shaped paths between feed and register, the first whose buffers all lie outside the blocks;
+# detailed placement then legalizes them. A register within 15 um of the end of a chain already built from
+# the same feed shares that chain's last buffer.
+# Returns the number of registers moved.
+proc give_far_sinks_own_leaves {max_um step_um master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "give_far_sinks_own_leaves: no master $master_name" }
+  set max_dist [ord::microns_to_dbu $max_um]
+  set step [ord::microns_to_dbu $step_um]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
+  }
+  proc ::far_sink_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    lassign [::far_sink_centre $buffer] bx by
+    # A buffer far out on the net continues a wire that the tree builder's wire repair buffered; the
+    # registers near the net's driver share that wire's slew and move too
+    set wire_repaired 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      lassign [::far_sink_centre $inst] sx sy
+      if {abs($sx - $bx) + abs($sy - $by) > $max_dist} { set wire_repaired 1 }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ![regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} continue
+      lassign [::far_sink_centre $inst] sx sy
+      if {$wire_repaired || abs($sx - $bx) + abs($sy - $by) > $max_dist} { lappend far [list $iterm $buffer] }
+    }
+  }
+  set moved 0
+  set chains {}
+  foreach entry $far {
+    lassign $entry iterm leaf
+    set inst [$iterm getInst]
+    lassign [::far_sink_centre $inst] sx sy
+    # The nearest buffer on the path from the root
+    set feed $leaf
+    set best -1
+    set node $leaf
+    while {1} {
+      lassign [::far_sink_centre $node] nx ny
+      set dist [expr {abs($sx - $nx) + abs($sy - $ny)}]
+      if {$best < 0 || $dist < $best} {
+        set best $dist
+        set feed $node
+      }
+      set input [$node findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set upstream [[$input getNet] getFirstOutput]
+      if {$upstream eq "NULL"} break
+      set node [$upstream getInst]
+      # The root's delay buffers balance the whole tree and are never skipped
+      if {![string match BUF* [[$node getMaster] getName]] || [string match delaybuf* [$node getName]]} break
+    }
+    # Share the last buffer of a chain from the same feed that ends within 15 um, up to 16 registers
+    set shared 0
+    foreach chain $chains {
+      lassign $chain chain_feed cx cy chain_net
+      if {$chain_feed eq $feed && abs($sx - $cx) + abs($sy - $cy) <= [ord::microns_to_dbu 15] &&
+          [llength [$chain_net getITerms]] <= 16} {
+        $iterm disconnect
+        $iterm connect $chain_net
+        set shared 1
+        break
+      }
+    }
+    if {$shared} {
+      puts "Clock: [$inst getName] moved from [$leaf getName] to the leaf of a chain from [$feed getName] beside it"
+      incr moved
+      continue
+    }
+    lassign [::far_sink_centre $feed] fx fy
+    set count [expr {max(1, int(ceil(double(abs($sx - $fx) + abs($sy - $fy)) / $step)))}]
+    set sites {}
+    foreach order {xy yx} {
+      set sites {}
+      set clear 1
+      for {set k 1} {$k <= $count} {incr k} {
+        # Walk the L-shaped path to k/count of its length
+        set along [expr {double(abs($sx - $fx) + abs($sy - $fy)) * $k / $count}]
+        set first [expr {$order eq "xy" ? abs($sx - $fx) : abs($sy - $fy)}]
+        if {$order eq "xy"} {
+          set px [expr {$fx + ($sx >= $fx ? 1 : -1) * min($along, $first)}]
+          set py [expr {$fy + ($sy >= $fy ? 1 : -1) * max(0, $along - $first)}]
+        } else {
+          set py [expr {$fy + ($sy >= $fy ? 1 : -1) * min($along, $first)}]
+          set px [expr {$fx + ($sx >= $fx ? 1 : -1) * max(0, $along - $first)}]
+        }
+        set px [expr {int($px)}]
+        set py [expr {int($py)}]
+        foreach box $blocks {
+          if {$px > [$box xMin] && $px < [$box xMax] && $py > [$box yMin] && $py < [$box yMax]} { set clear 0 }
+        }
+        lappend sites [list $px $py]
+      }
+      if {$clear} break
+    }
+    if {!$clear} { error "give_far_sinks_own_leaves: no path clear of the blocks to [$inst getName]" }
+    set net [[$feed findITerm Y] getNet]
+    foreach site $sites {
+      lassign $site px py
+      set index [incr ::clock_split_count]
+      set new [odb::dbInst_create $block $master clkbuf_own_$index]
+      $new setLocation [expr {$px - [$master getWidth] / 2}] $py
+      $new setPlacementStatus PLACED
+      [$new findITerm A] connect $net
+      set net [odb::dbNet_create $block clknet_own_$index]
+      $net setSigType CLOCK
+      [$new findITerm Y] connect $net
+    }
+    $iterm disconnect
+    $iterm connect $net
+    lappend chains [list $feed $sx $sy $net]
+    puts [format "Clock: %s moved from %s, %.1f um away, to %d buffers from %s" [$inst getName] [$leaf getName] \
+      [expr {[ord::dbu_to_microns [expr {abs($sx - [lindex [::far_sink_centre $leaf] 0]) + abs($sy - [lindex [::far_sink_centre $leaf] 1])}]]}] \
+      $count [$feed getName]]
+    incr moved
+  }
+  puts "Clock: [llength $far] registers far from their leaf buffer or on a long wire given leaves of their own"
+  return $moved
+}
