@@ -201,6 +201,20 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 78,001
+   * - 022
+     - ``ssc_channel``, scan stitch of commit f67f4f4
+     - GDS, whole sign-off run
+     - 28,231
+     - 7.7
+     - 0.0
+     - 8.8
+     - 0
+     - 0
+     - 10,582
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.
+
+Runs 020 and 021 have no record: run 020, the top at commit e8f3a9b, was stopped in detailed routing
+when its session ended, and its placement and tree stage databases served as the probe for the tree
+stage changes of run 023 (their figures are in that run's record); the number 021 was not used.
