@@ -49,3 +49,8 @@ mutants (the two listed survivors of P12) among them. ``goals`` stays open on it
 aspect ratio that the lock misstates (review item F1). Setup is +7.7 ps at SS and hold +8.8 ps at FF;
 the final database has 28,231 cells (run 018: 28,374). The partition's views for the top of run 023
 were written from this database by ``make views-final``.
+
+.. figure:: images/channel_r022.png
+
+   Run 022's final database (``scripts/layout_picture.sh``): the eight register files in the middle
+   rows, the PHY strip along the south edge and the spine-side pins along the north edge.
