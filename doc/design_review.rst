@@ -299,8 +299,15 @@ whose cover has not run yet says so.
        the buffer's own delay takes what it saves. Run 019 repairs the read data for hold against a
        minimum input delay 15 ps below the budget (commit 3d40d96), and the inputs are still 8.1 ps
        early at SS: the repair adds delay where the partition's hold arcs bind (FF), while the budget
-       binds at SS. Open: the data need about 10 ps more at SS, or the clock buffer less.
-     - runs 013, 015 and 019 (``make budget-check``)
+       binds at SS. From run 023 the top gives each read data and valid bit a BUFx6f beside its
+       partition pin as well, which is what the budget's derivation assumed (the same buffering on
+       clock and data). On run 020's tree stage database a BUFx6f there adds 15.7 ps at SS and 9.1 ps
+       at FF to the read data (a BUFx12f 17.2 and 9.3 ps); with it the read data stand 10.4 ps ahead of
+       the clock pin at SS and 9.2 ps at FF, on placement estimates, which ran about 6 ps pessimistic
+       against run 019's routed figures. Run 023's flat timing puts every receive input within its budget on all four copies: 0.3 ps of
+       the late margin left at SS at worst, and 5.8 ps of the early one (``make budget-check``). Fixed;
+       the late margin is thin.
+     - runs 013, 015, 019 and 023 (``make budget-check``)
    * - P16
      - The top leaves the partitions' boundary registers (the request crossbar's output registers, the
        six-entry response buffers and the credit registers) to the placer. In run 013 the response
@@ -351,8 +358,17 @@ whose cover has not run yet says so.
      - moderate
      - Open. Run 019 limits every net to 32 pins in the repairs and keeps 30% of the slew limit in hand
        in place of 20% (commit 3d40d96): 35 pins over at SS, worst 419.7 ps at
-       ``u_response_xbar/_22039_/A1``, after the ECO's threshold swaps took 100 to 35.
-     - runs 015 and 019 (sign-off ``electrical``)
+       ``u_response_xbar/_22039_/A1``, after the ECO's threshold swaps took 100 to 35. Cause, from
+       run 019's routed database: all 35 pins hang on one net of 69 pins, driven by a BUFx6f that the
+       placement repair had given at most 32. The limit was set in the placement repair only and is
+       not in the SDC that the stage writes, so the tree stage and global routing repaired with no
+       fanout limit, and their setup repair's buffer removal joined nets: run 020 had 14 nets of 40
+       to 63 pins after the tree stage and 20 after global routing, against none after placement.
+       From run 023 the tree stage and global routing set the limit again
+       (``flow/ssc_top/clock.tcl``, ``flow/ssc_top/route_limits.tcl``) and the setup repair removes no
+       buffers; run 020's tree stage then left no net over 32 pins. Run 023: no slew or load miss before the ECO, and sign-off's ``electrical`` passes at every
+       corner (worst slew 288.1 ps at SS against 320 ps). Fixed.
+     - runs 015, 019 and 023 (sign-off ``electrical``)
    * - P20
      - The top's scan stitch keeps a synchronizer's first stage off the end of a chain, but finds first
        stages only through buffers and inverters. The ``core_ready`` synchronizer's first stage has a
@@ -361,14 +377,13 @@ whose cover has not run yet says so.
      - moderate
      - The search now passes any logic of the data cone up to eight levels and stops at partitions
        and macros (commit f67f4f4). On run 019's database it marks exactly the top's three first
-       stages. In run 020's placement the ring chain ends on ``u_ring_hub/ring_out_valid``. Open until run
-       020 is routed and signed off.
-     - run 019 (sign-off ``crossings``)
+       stages. In run 020's placement the ring chain ends on ``u_ring_hub/ring_out_valid``, and run
+       023's sign-off passes ``crossings``. Fixed.
+     - runs 019 and 023 (sign-off ``crossings``)
    * - P21
      - With each partition's reset registers kept apart (commit f94ea62), the four ring reset registers
        sit beside their partitions' ring pins, up to 100 um from the ring tree's other sinks. The tree
-       builder left them on long ring tree nets, which the tree stage's later ``repair_design`` (run
-       for the scan enable and test mode over the whole design) buffered as long wires, and the leaf
+       builder left them on long ring tree nets, which it buffered as long wires itself, and the leaf
        split skips nets that hold such buffers or a dummy load cell. Sign-off finds 102.7 ps of clock
        slew at TT on those 4 pins against 60 ps.
      - moderate
@@ -376,9 +391,18 @@ whose cover has not run yet says so.
        leaves every net that reaches a register clock pin to the tree builder
        (``flow/ssc_top/place_repair.tcl``), and in run 020's placement the four registers hang on the
        ``ring_clk`` port net unbuffered, but its tree stage database again has them behind wire
-       buffers 40 to 95 um away. Open: they need leaves of their own after the tree, placed beside
-       them.
-     - run 019 (sign-off ``clocks``)
+       buffers 40 to 95 um away. Those buffers come from the tree builder itself
+       (``clock_tree_synthesis -repair_clock_nets``, named ``wire`` and ``max_length``), which hung the
+       four registers on one ring clock leaf near x = 40 um, up to 210 um from them, and buffered that
+       leaf's wire. From run 023 the tree stage gives each register more than 60 um from its leaf
+       buffer, or on a leaf net that runs on through a buffer more than 60 um away, a leaf of its own:
+       a chain of BUFx12f, one every 40 um at most, from the nearest buffer of its path from the root,
+       the last beside it (``flow/ssc_top/own_leaves.tcl``). In run 023 it moved 13 registers, the
+       four ring reset registers among them. Sign-off's ``clocks`` passes on run 023: worst clock slew
+       37.7 ps at TT, no pin over 60 ps. Fixed. The chains leave the spine's ring clock registers spread
+       over 198.9 to 413.5 ps at SS in flat timing, and the ring reset register of ``u_ch0``, on a
+       one-buffer chain, 17.0 ps before its ring budget's minimum at FF (budget check of run 023).
+     - runs 019 and 023 (sign-off ``clocks``)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

@@ -374,7 +374,9 @@ strip, so each top port reaches its partition pin through one buffer and a few m
   beside each partition's ``phy_rx_clk`` pin and the data through BUFx2 or BUFx3 port buffers, puts the
   returned clock at the partition's first clock cells 27.4 to 33.9 ps after the port edge at SS, and
   the read data at their first cells from 15.9 ps: the receive inputs are up to 8.1 ps earlier than
-  the -10 ps minimum. Run 013, with no clock buffer, had 6.2 ps.
+  the -10 ps minimum. Run 013, with no clock buffer, had 6.2 ps. From run 023 the top also puts a
+  BUFx6f beside each read data and valid pin (``flow/ssc_top/post_clock.tcl``), which meets the
+  assumption, and the receive inputs are within their budget (Budget check of runs 022 and 023).
 
   Inside the partition the returned clock reaches the capture registers through the receive capture
   tree (see Clock trees). In run 009's final database it arrives at 106.8 to 121.0 ps at SS and 60.3 to
@@ -444,10 +446,10 @@ every port in ``shift``                        its clock    as above      5,200 
 
 The constraints are in ``constraints/ssc_channel.func.sdc`` and ``constraints/ssc_channel.shift.sdc``.
 
-Budget check of runs 018 and 019
+Budget check of runs 022 and 023
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make budget-check`` on the flat timing of channel run 018 and top run 019 (both final netlists and
+``make budget-check`` on the flat timing of channel run 022 and top run 023 (both final netlists and
 extracted parasitics, func and shift at SS and FF) gives, for the func mode, the worst margin of each
 pin group on each copy in ps, late then early, with the corner where it occurs. A negative margin is
 outside the budget. The table is typed from the check's output of that run.
@@ -455,33 +457,42 @@ outside the budget. The table is typed from the check's output of that run.
 ==============================================  ======================  ======================  ======================  ======================
 Group (func), worst late / early margin         u_ch0 (MX)              u_ch1 (MX)              u_ch2 (R0)              u_ch3 (R0)
 ==============================================  ======================  ======================  ======================  ======================
-spine-side inputs (``req_*`` and others)      -77.2 SS / 2.7 FF       -62.0 SS / 7.1 FF       -16.7 SS / -6.7 FF      -75.1 SS / 8.0 FF
-scan_in[5:0] (in)                               16.4 SS / 22.1 FF       6.1 SS / 13.6 FF        9.5 SS / 13.9 FF        26.5 SS / 17.0 FF
-phy_cmd_*, phy_sb_*, phy_wr_data (out)          79.8 SS / 35.4 FF       74.9 SS / 39.4 FF       71.9 SS / 41.6 FF       73.5 SS / 40.4 FF
-req_credit, rsp_* (out)                         -48.9 SS / -19.6 SS     -47.3 SS / -21.0 SS     -66.4 SS / -18.8 SS     -61.7 SS / -13.6 SS
-scan_out[5:0] (out)                             45.8 SS / 86.9 FF       50.5 SS / 83.7 FF       56.3 SS / 97.1 FF       48.9 SS / 86.6 FF
-phy_rd_valid, phy_rd_data (in)                  19.3 SS / -8.1 SS       18.7 SS / -7.4 SS       19.1 SS / -8.1 SS       19.0 SS / -7.8 SS
-scan_in[6] (in)                                 34.2 SS / 44.9 FF       57.5 SS / 35.5 FF       36.9 SS / 47.2 FF       40.2 SS / 41.2 FF
-scan_out[6] (out)                               44.8 SS / 99.5 FF       58.4 SS / 96.6 FF       61.6 SS / 88.1 FF       52.2 SS / 100.8 FF
-ring_in_*, ring_rst_n, scan_in[7] (in)          364.1 SS / 31.5 FF      374.1 SS / 50.1 FF      389.2 SS / 19.9 FF      389.5 SS / 42.3 FF
-ring_out_*, scan_out[7] (out)                   411.7 SS / 91.7 FF      358.8 SS / 67.8 FF      425.3 SS / 86.8 FF      464.1 SS / 62.7 FF
+spine-side inputs (``req_*`` and others)        -62.8 SS / -11.3 FF     -33.3 SS / 6.3 FF       -40.8 SS / 8.8 FF       -72.7 SS / 4.2 FF
+scan_in[5:0] (in)                               19.5 SS / 15.5 FF       -4.9 SS / 7.7 FF        12.9 SS / 22.6 FF       21.5 SS / 15.4 FF
+phy_cmd_*, phy_sb_*, phy_wr_data (out)          70.6 SS / 43.1 FF       69.0 SS / 43.8 FF       80.2 SS / 34.0 FF       70.3 SS / 42.7 FF
+req_credit, rsp_* (out)                         -46.7 SS / -20.7 SS     -47.4 SS / -15.6 SS     -38.3 SS / -24.8 SS     -44.9 SS / -20.8 SS
+scan_out[5:0] (out)                             53.2 SS / 89.4 FF       43.6 SS / 84.5 FF       69.0 SS / 79.9 FF       59.8 SS / 82.9 FF
+phy_rd_valid, phy_rd_data (in)                  0.8 SS / 6.3 SS         0.3 SS / 6.8 SS         1.2 SS / 5.8 SS         0.6 SS / 6.6 SS
+scan_in[6] (in)                                 29.1 SS / 49.7 FF       58.6 SS / 35.0 FF       29.0 SS / 48.6 FF       64.6 SS / 32.7 FF
+scan_out[6] (out)                               54.8 SS / 92.4 FF       62.1 SS / 94.2 FF       51.0 SS / 89.9 FF       61.8 SS / 94.7 FF
+ring_in_*, ring_rst_n, scan_in[7] (in)          389.1 SS / -17.0 FF     394.1 SS / 41.8 FF      401.1 SS / 12.6 FF      392.8 SS / 38.5 FF
+ring_out_*, scan_out[7] (out)                   411.1 SS / 91.2 FF      332.2 SS / 75.7 FF      412.7 SS / 89.6 FF      452.7 SS / 70.9 FF
 ==============================================  ======================  ======================  ======================  ======================
 
-Outside their budget in run 019:
+Outside their budget in run 023:
 
-* Spine-side inputs late at SS on every copy, up to 77.2 ps (``u_ch0/req_tag[7]``), on 9, 8, 91 and 22
-  pins, and 6.7 ps early at FF on ``u_ch2``. Run 015 had ``core_rst_n`` 214.7 ps late from one merged
-  register; each partition now has its own reset register (commit f94ea62), and ``core_rst_n`` is
-  within its budget on every copy.
-* Response outputs late at SS by up to 66.4 ps (``rsp_data`` into the response buffer entries) and up
-  to 21.0 ps early. ``rsp_valid``, 281.0 ps late in run 015, is within its budget: it no longer
-  enables the entries' clock gates (response crossbar change of commit 6c294b8).
-* Receive inputs early at SS by up to 8.1 ps against the -10 ps minimum, on every pin of every copy,
-  as in run 015 (review item P15): the repair of the read data against a minimum 15 ps below the budget
-  adds delay at FF, where the partition's own hold arcs bind, and none at SS, where the budget binds.
+* Spine-side inputs, outside on 113, 9, 15 and 6 pins: late at SS on every copy, up to 72.7 ps
+  (``u_ch3/req_data[228]``), and 11.3 ps early at FF on ``u_ch0`` (``req_data[231]``). Cause, read on run 020's tree
+  stage database: the top's repairs time these inputs against the partition's timing view, whose setup
+  arcs at the pins leave more than 500 ps of slack, so nothing holds the spine to the budget's 150 ps.
+  The boundary registers sit at the spine's mean edge, but each drives its pin through its QN, a long
+  wire and an INVx1 beside the pin: 178 to 203 ps from clock to pin at SS on placement estimates,
+  where the derivation counted about 110 ps. Open; the repairs need the budget as a constraint at the
+  pins, which the view does not carry (a data check from the partition's clock pin was tried on run
+  020's tree stage database and times against the wrong edge).
+* Response outputs late at SS by up to 47.4 ps (``rsp_data`` into the response buffer entries) and
+  up to 24.8 ps early (run 019: 66.4 and 21.0 ps).
+* ``u_ch1/scan_in[0]`` 4.9 ps late at SS, and ``u_ch0/ring_rst_n`` 17.0 ps early at FF: the ring reset
+  register of ``u_ch0`` hangs, since run 023's own leaf edit (review item P21), on a one-buffer chain
+  that reaches it earlier than the ring tree's other leaves.
+* The receive inputs are within their budget on every pin of every copy, by 0.3 ps late and 5.8 ps
+  early at worst (run 019: 8.1 ps early): the top now buffers the read data beside the partition pins
+  as it buffers the returned clock, which is what the derivation above assumed (review item P15). The
+  late margin is thin.
 
-The shift mode repeats these minimums and passes every maximum. The check fails on run 019 (17
-failures, 2,721 pin margins outside), and the item stands in ``signoff/pending``.
+The shift mode repeats these minimums and passes every maximum. The check fails on run 023 (16
+failures, 1,866 pin margins outside; run 019: 17 and 2,721), and the item stands in
+``signoff/pending``.
 
 Building the partition
 ----------------------

@@ -8,13 +8,13 @@ PHYs and its fabric edges facing the accelerator fabric. The ports and their beh
 interface description, and the position, layer, clock and budget of every pin are in the pin plan, which
 ``make pin-plan`` writes from the final databases.
 
-Figures below name the run that measured them. The partition of run 018 and the top of run 019, which
-was built from run 018's final views, are the last ones through the sign-off command; neither is
-signed off (see the README). Run 018 repeats the flow of run 014 on a new machine, and run 019 adds
-the response crossbar whose buffer entries are enabled from registers, a reset register per partition
-and the hold repair derated at the partitions' pins. The outline and the die are those of runs 009 and
-010. The tables give the figures of runs 014 and 015 beside those of runs 018 and 019, and the run
-records hold the older ones.
+Figures below name the run that measured them. The partition of run 022 and the top of run 023, which
+was built from run 022's final views, are the last ones through the sign-off command; neither is
+signed off (see the README). Run 022 repeats the partition's flow with the scan stitch of commit
+f67f4f4, and run 023 adds own clock leaves for far registers, the fanout limit kept through the tree
+stage and global routing, and a buffer beside each read data partition pin. The outline and the die are
+those of runs 009 and 010. The tables give the figures of runs 014 and 015 beside those of runs 022 and
+023, and the run records hold the others.
 
 Hand-off views
 --------------
@@ -67,16 +67,16 @@ cannot route over it. Signals use M2 to M7 inside it, and power M8 and M9.
 
    * - Item
      - Runs 014 and 015
-     - Runs 018 and 019
+     - Runs 022 and 023
    * - Die of ``ssc_top``
      - 334.368 um by 233.280 um (run 015)
-     - 334.368 um by 233.280 um (run 019)
+     - 334.368 um by 233.280 um (run 023)
    * - Partition outline
      - 163.296 um by 64.800 um (run 014)
-     - 163.296 um by 64.800 um (run 018)
+     - 163.296 um by 64.800 um (run 022)
    * - Pins on the west and east edges
      - 1,235 and 1,150 on M4, on a step of 0.096 um (0.048 um at the least) (runs 010 to 015)
-     - unchanged (run 019, ``make pin-plan``)
+     - unchanged (run 023, ``make pin-plan``)
 
 The fabric, ring, scan and test ports lie down the spine's height on M4, and your fabric wiring must
 arrive on M4 at their step or be fanned out before the edge. Every PHY port lies on M5 on the north or
@@ -203,25 +203,25 @@ beside the pin, one BUFx16f and eight BUFx12f leaves), and the 16 other receive 
 
    * - Insertion delay at SS
      - Runs 014 and 015
-     - Runs 018 and 019
+     - Runs 022 and 023
    * - Partition, ``core_clk`` pin to registers
      - 229.8 ps mean, 205.8 ps to 266.1 ps, in the clock report (run 014)
-     - 231.1 ps mean, 206.8 ps to 280.8 ps, in the clock report (run 018)
+     - 229.2 ps mean, 206.8 ps to 269.8 ps, in the clock report (run 022)
    * - Partition, ``phy_rx_clk`` pin to capture registers
      - 111.2 ps to 125.1 ps, 62.8 ps to 77.1 ps at FF; ``capture_valid`` on a branch of its own (run 014)
-     - 112.7 ps to 123.6 ps, 63.6 ps to 75.5 ps at FF; ``capture_valid`` as in run 014 (run 018)
+     - 115.1 ps to 127.6 ps, 65.7 ps to 78.7 ps at FF; ``capture_valid`` as in run 014 (run 022)
    * - Top, ``core_clk`` port to the partitions' pins
      - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, against a feed target of 169.4 ps (run 015)
-     - 191.5 ps at ``u_ch0`` to 213.5 ps at ``u_ch3``, against a feed target of 159.9 ps (run 019)
+     - 191.8 ps at ``u_ch0`` to 213.6 ps at ``u_ch3``, against a feed target of 164.7 ps (run 023)
    * - Top, ``core_clk`` port to the spine's registers
      - 401.9 ps mean, 358.5 ps to 432.7 ps, in flat timing (run 015)
-     - 396.9 ps mean, 369.6 ps to 432.1 ps, in flat timing (run 019)
+     - 397.8 ps mean, 362.9 ps to 432.3 ps, in flat timing (run 023)
    * - Top, ``core_clk`` port to the partitions' registers
      - 407.2 ps to 427.0 ps mean by copy, 383.3 ps to 463.2 ps, in flat timing (run 015)
-     - 401.7 ps to 409.4 ps mean by copy, 377.6 ps to 459.1 ps, in flat timing (run 019)
+     - 398.8 ps to 410.0 ps mean by copy, 376.5 ps to 450.5 ps, in flat timing (run 023)
    * - Top, ``core_clk`` and ``ring_clk`` in the top's Liberty view
      - not recorded for run 015
-     - not recorded for run 019
+     - not recorded for run 023
 
 The top of run 006 was built against a clock-tree view of the partition that gave 197.7 ps, so the
 partitions' registers saw the edge at about 409 ps, in the middle of the spine's spread. In run 010 the
@@ -230,7 +230,8 @@ mean arrival at each copy's registers lies within 5 ps of the mean of all ``core
 own mean, which makes up for it. In run 015 the spine's mean at SS moved 16 ps later between its
 placement estimate and the extracted database, and the spine sits 8.1 ps before the common mean of
 410.1 ps while the copies sit 2.9 ps before to 17.0 ps after it. In run 019 the spine sits 5.3 ps
-before the common mean of 402.1 ps and the copies 0.4 ps before to 7.3 ps after it. Your chip's ``core_clk`` tree must reach the block's port early by the
+before the common mean of 402.1 ps and the copies 0.4 ps before to 7.3 ps after it; in run 023 the spine
+sits 4.9 ps before the common mean of 402.7 ps and the copies 3.9 ps before to 7.3 ps after it. Your chip's ``core_clk`` tree must reach the block's port early by the
 top's insertion delay, which its Liberty view gives, so that the block's registers and the PHY's capture
 registers see the same edge.
 
@@ -329,18 +330,17 @@ ring budget. In scan shift every partition port has 5,200 ps as its maximum, the
 and 008 showed that the earlier ones, 150 ps at the scan ports and 5,000 ps in shift, missed by up to
 651 ps and 294 ps. The floorplan description derives each budget in its section on port budgets.
 
-``make budget-check`` on runs 018 and 019 measures, from flat timing, how far every partition pin lies
-inside its budget at SS and FF; the floorplan description tables it by pin group and copy. The transmit,
-scan and ring groups are within their budgets at every copy. ``core_rst_n`` (214.7 ps late in run 015,
-from one merged register) and ``rsp_valid`` (281.0 ps late, from the entries' clock gate enables) are
-within their budgets. Still outside: the spine-side inputs, up to 77.2 ps late at SS on every copy and
-6.7 ps early at FF on ``u_ch2``; the response data, up to 66.4 ps late at SS and 21.0 ps earlier than
-their -25 ps minimum; and the receive inputs, up to 8.1 ps earlier than their -10 ps minimum at SS on
-every pin (review items P15 and P16). Flat timing of the same runs is clean: these are misses against
-the partition's contract, which a partition built to its budgets alone could fail in this top, and
-they stand in ``signoff/pending``. Run 015 had the spine-side inputs within 24.2 ps but for
-``core_rst_n`` and ``u_ch1/req_addr[6]`` (94.5 ps) and 32.0 ps early at FF, and the response data 49.4
-ps late.
+``make budget-check`` on runs 022 and 023 measures, from flat timing, how far every partition pin lies
+inside its budget at SS and FF; the floorplan description tables it by pin group and copy. The transmit
+and scan output groups are within their budgets at every copy, and so, from run 023, are the receive
+inputs, by 0.3 ps late and 5.8 ps early at worst, since the top buffers the read data beside the
+partition pins as it buffers the returned clock (review item P15). Still outside: the spine-side inputs,
+up to 72.7 ps late at SS on every copy and 11.3 ps early at FF on ``u_ch0``; the response data, up to
+47.4 ps late at SS and 24.8 ps earlier than their -25 ps minimum; ``u_ch1/scan_in[0]``, 4.9 ps late at
+SS; and ``u_ch0/ring_rst_n``, 17.0 ps early at FF (review items P16 and P21). Flat timing of the same
+runs is clean: these are misses against the partition's contract, which a partition built to its budgets
+alone could fail in this top, and they stand in ``signoff/pending``. Run 019 had the spine-side inputs
+up to 77.2 ps late, the response data 66.4 ps late and the receive inputs 8.1 ps early.
 
 What the PHY must meet
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -396,30 +396,30 @@ with the bump feed points that ``make top-bumps`` wrote for run 010's die.
    * - Item
      - Budget
      - Runs 014 and 015
-     - Runs 018 and 019
+     - Runs 022 and 023
    * - Partition static drop
      - 0.6%
      - 0.574% VDD, 0.541% VSS (run 014)
-     - 0.574% VDD, 0.541% VSS (run 018)
+     - 0.574% VDD, 0.541% VSS (run 022)
    * - Top static drop
      - 1.4%
      - 3.25% VDD, 2.72% VSS in sign-off, with each partition's current at its pins' centres; 0.747% VDD,
        0.781% VSS with it along the pins (run 015, review item P13)
-     - 3.25% VDD, 2.72% VSS in sign-off; 0.744% VDD, 0.605% VSS with the current along the pins (run 019)
+     - 3.25% VDD, 2.72% VSS in sign-off; 0.799% VDD, 0.599% VSS with the current along the pins (run 023)
    * - Partition power, workload
      -
      - 68.63 mW (run 014)
-     - 68.64 mW (run 018)
+     - 68.63 mW (run 022)
    * - Top power, workload
      -
      - 316.12 mW at TT for the block, each partition counted at its 68.63 mW of run 014 (run 015)
-     - 316.54 mW at TT for the block, each partition counted at its 68.64 mW of run 018 (run 019)
+     - 316.90 mW at TT for the block, each partition counted at its 68.63 mW of run 022 (run 023)
 
 The worst nodes of run 010 were each partition's supply node and the PHY strip cells at the north and
 south die edges, because the M8 straps of each rail lay 40 um apart. In runs 013 and 015 the worst nodes are the
 middles of the partitions' supply pins, where the sign-off command's analysis draws each partition's
 whole current. ``make top-ir-spread`` repeats the analysis with the current entering along the pins, as
-the partition's own grid draws it, and gives 0.744% and 0.605% in run 019; its worst nodes are the partition clock
+the partition's own grid draws it, and gives 0.799% and 0.599% in run 023; its worst nodes are the partition clock
 feed buffers at the centre of the spine. The drop along a partition pin between two of the top's M7
 straps (now 4.32 um apart) is counted in that analysis.
 
@@ -492,65 +492,66 @@ figures that matter most for integration are below, at SS for setup and at the c
 
    * - Result
      - Runs 014 and 015
-     - Runs 018 and 019
+     - Runs 022 and 023
    * - Partition setup, at its own level
      - +2.0 ps, at the receive capture input ``phy_rd_data[162]`` (run 014)
-     - +1.3 ps (run 018)
+     - +7.7 ps (run 022)
    * - Partition hold at FF
      - +10.8 ps (run 014)
-     - +9.3 ps (run 018)
+     - +8.8 ps (run 022)
    * - Partition clock slew at TT
      - 49.9 ps, none over (run 014)
-     - 44.6 ps, none over (run 018)
+     - 52.9 ps, none over (run 022)
    * - Partition cells, routed
      - 28,485 (run 014)
-     - 28,374 (run 018)
+     - 28,231 (run 022)
    * - Partition DRC, LVS and routing
      - clean (run 014)
-     - clean (run 018)
+     - clean (run 022)
    * - Top setup with the partition's views
      - +0.3 ps (run 015)
-     - +0.3 ps (run 019)
+     - +0.03 ps (run 023)
    * - Top hold with the partition's views
      - +28.0 ps at SS, +5.2 ps at FF (run 015)
-     - +17.8 ps at SS, +5.4 ps at FF (run 019)
+     - +16.1 ps at SS, +6.0 ps at FF (run 023)
    * - Top clock skew at port registers
      - 43.4 ps, none over (run 015)
-     - 30.9 ps at SS, none over (run 019)
+     - 34.9 ps at SS, none over (run 023)
    * - Top clock slew at TT
      - 57.8 ps, none over (run 015)
-     - 102.7 ps on the 4 ring reset registers beside the partitions (run 019, review item P21)
+     - 37.7 ps, none over (run 023; 102.7 ps on the 4 ring reset registers in run 019, review item P21)
    * - Top data slew
      - 45 pins over 320 ps at SS, worst 439.4 ps, on the response buffers' slot select nets (run 015,
        review item P19)
-     - 35 pins over 320 ps at SS, worst 419.7 ps, on the same nets (run 019, review item P19)
+     - none over 320 ps, worst 288.1 ps at SS (run 023; 35 pins up to 419.7 ps in run 019, review item P19)
    * - Top clock-domain crossings
      - pass (run 015)
-     - the ring scan chain ends on a synchronizer's first stage (run 019, review item P20)
+     - pass (run 023; in run 019 the ring scan chain ended on a synchronizer's first stage, review item P20)
    * - Top cells of its own, routed
      - 53,977 (run 015)
-     - 55,935 (run 019)
+     - 56,777 (run 023)
    * - Top DRC, LVS and routing
      - clean, with the DRC deck run on 164 of the die's 816 windows (run 015)
-     - clean (run 019)
+     - clean (run 023)
    * - Flat timing, setup
      - -2.1 ps at SS on one queue clock gate's enable behind ``fab0_rsp_ready`` (review item P14)
        (``make flat-timing`` on runs 014 and 015)
-     - +0.3 ps at SS, clean in every mode (``make flat-timing`` on runs 018 and 019)
+     - 0.0 ps at SS, no endpoint failing, clean in every mode (``make flat-timing`` on runs 022 and 023)
    * - Flat timing, hold
      - +19.1 ps at SS; -4.0 ps at FF on 55 request inputs of ``u_ch0`` and ``u_ch3``, in func and shift
        alike (``make flat-timing`` on runs 014 and 015)
-     - +17.8 ps at SS, +4.9 ps at FF, clean in every mode (``make flat-timing`` on runs 018 and 019)
+     - +17.4 ps at SS, +5.6 ps at FF, clean in every mode (``make flat-timing`` on runs 022 and 023)
    * - Partition scan chains, shifted
      - not run again; the chains are those of run 009's placement
      - in CI on the placed partition (``make scan-shift``)
    * - Spine scan chains, shifted
      - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 015's placement)
-     - 8 chains, 15,571 flops, each shifts (``make scan-shift-top`` on run 019's placement)
+     - 8 chains, 15,571 flops, each shifts (``make scan-shift-top`` on run 023's placement)
 
-The top of run 019 was built from the final views of run 018. It meets setup and hold with the
-partition's views, and flat timing of both levels is clean in every mode at SS and FF. Its sign-off
-run fails on two new items, the ring scan chain's end (P20, fixed in the flow, not yet in a run) and
-the clock slew of the four ring reset registers (P21), and stays open on data slew in the response
-crossbar (P19), the drop analysis's ``tool:`` row (P13) and the partition's aspect ratio goal (F1).
-Until the items in ``signoff/pending`` are closed, treat the block's timing as preliminary.
+The top of run 023 was built from the final views of run 022. It meets setup (by 0.03 ps at SS) and
+hold with the partition's views, and flat timing of both levels is clean in every mode at SS and FF.
+Its sign-off run is open on the drop analysis's ``tool:`` row (P13) and on the levels check, which
+follows the partition's aspect ratio goal (F1); the ring scan chain's end (P20), the ring reset
+registers' clock slew (P21) and the data slew in the response crossbar (P19) pass. The port budget
+check still fails (see above). Until the items in ``signoff/pending`` are closed, treat the block's
+timing as preliminary.

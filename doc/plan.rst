@@ -647,6 +647,24 @@ cells               28,374             55,935
 
 The block of runs 018 and 019 has 169,431 cells, 18,917 of them hold cells and 4,510 clock buffers.
 
+Runs 022 and 023 (``make cell-accounting`` on their databases), with the same synthesis as runs 018 and
+019. Run 023's port buffers include the 1,028 read data buffers beside the partition pins, and its
+clock buffers the 12 of the own leaves of far registers; the partition's tree column of this run comes
+from a stopped rerun of its tree stage (see run 022's record).
+
+==================  =================  =================
+Routed              ``ssc_channel``    ``ssc_top``
+Kind                run 022            run 023
+==================  =================  =================
+port buffers        1,208              5,614
+repair buffers      903                7,992
+clock buffers       750                1,538
+hold cells          3,433              4,325
+cells               28,231             56,777
+==================  =================  =================
+
+The block of runs 022 and 023 has 169,701 cells, 18,057 of them hold cells and 4,538 clock buffers.
+
 Against the plan
 ~~~~~~~~~~~~~~~~
 
