@@ -7,6 +7,7 @@ TOP_CONFIG := flow/ssc_top/config.mk
 TOP_WORK := $(abspath $(TOP_BUILD))
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ssc_top/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_BUDGET_VIEWS := $(TOP_BUILD)/budget_views
 
 # The views stage can be pointed elsewhere, for example at an early partition database
 TOP_VIEWS ?= $(VIEWS_BUILD)
@@ -117,9 +118,49 @@ TOP_BACKEND_SETTINGS := CTS_BUF_LIST=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 SL
 	ADDITIONAL_GDS=$(abspath $(TOP_PARTITION_GDS)) GDS_ALLOW_EMPTY=fakeregfile.*
 TOP_BACKEND_ORFS := $(TOP_ORFS) $(TOP_BACKEND_SETTINGS)
 
+# Budget views of the partition for the top's backend stages: the views with every pin budgeted from the
+# mean arrival set to its budget, counted from the partition's mean register arrival at each corner
+# (flow/ssc_top/budget_views.tcl). Sign-off, flat timing and the hand-off read the real views.
+TOP_BUDGET_MARGINS := BUDGET_LATE_MARGIN=5 BUDGET_EARLY_MARGIN=5
+TOP_BUDGET_INPUTS := flow/ssc_top/budget_views.tcl flow/flat/channel_budgets.tcl constraints/ssc_channel.func.sdc \
+	$(if $(TOP_OWN_VIEWS),,$(TOP_VIEW_FILES) $(wildcard $(VIEWS_ODB) $(VIEWS_SPEF)))
+TOP_BUDGET_HASH := $(call content_hash,$(TOP_BUDGET_INPUTS),$(TOP_BUDGET_MARGINS) $(if $(TOP_OWN_VIEWS),$(VIEWS_HASH)))
+TOP_BUDGET_STAMP := $(TOP_BUDGET_VIEWS)/stamps/budget-$(TOP_BUDGET_HASH)
+
+# One corner's budget view in a session of its own
+define top_budget_view
+	@echo "== partition budget view $(1)"
+	BUDGET_ODB=$(abspath $(VIEWS_ODB)) BUDGET_SPEF=$(abspath $(VIEWS_SPEF)) BUDGET_LIBERTY="$(call views_liberty,$(2))" \
+	BUDGET_SDC=$(abspath $(TOP_BUDGET_VIEWS))/ssc_channel.views.sdc BUDGET_CHANNEL_SDC=$(abspath constraints/ssc_channel.func.sdc) \
+	BUDGET_LAYER_RC=$(VIEWS_PLATFORM)/setRC.tcl BUDGET_VIEW=$(abspath $(TOP_VIEWS))/ssc_channel_$(1).lib \
+	BUDGET_OUTPUT=$(abspath $(TOP_BUDGET_VIEWS))/ssc_channel_$(1).lib BUDGET_CORNER=$(1) BUDGET_FLAT_LIB=$(abspath flow/flat) \
+	BUDGET_EXCEPTIONS=$(3) $(TOP_BUDGET_MARGINS) \
+	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/ssc_top/budget_views.tcl > $(TOP_BUDGET_VIEWS)/logs/$(1).log 2>&1
+	@grep "^Budget views:" $(TOP_BUDGET_VIEWS)/logs/$(1).log
+	@grep -q "^Budget views: wrote" $(TOP_BUDGET_VIEWS)/logs/$(1).log
+endef
+
+.PHONY: top-budget-views
+top-budget-views: $(TOP_BUDGET_STAMP)
+
+$(TOP_BUDGET_STAMP): | $(if $(TOP_OWN_VIEWS),$(VIEWS_STAMP))
+	@test -f $(VIEWS_ODB) -a -f $(VIEWS_SPEF) || { echo "Top: no partition database and parasitics for the budget views"; exit 1; }
+	@mkdir -p $(TOP_BUDGET_VIEWS)/logs $(TOP_BUDGET_VIEWS)/stamps
+	cp $(TOP_VIEWS)/ssc_channel.lef $(TOP_BUDGET_VIEWS)/ssc_channel.lef
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/ssc_channel.func.sdc > $(TOP_BUDGET_VIEWS)/ssc_channel.views.sdc
+	$(call top_budget_view,slow,SS,$(abspath $(TOP_BUDGET_VIEWS))/budget_exceptions.tcl)
+	$(call top_budget_view,fast,FF,)
+	@rm -f $(TOP_BUDGET_VIEWS)/stamps/budget-*
+	@sha256sum $(sort $(TOP_BUDGET_INPUTS)) > $@
+
 TOP_CTS_HASH := $(call content_hash,$(TOP_BACKEND_SCRIPTS),$(TOP_PLACE_HASH) $(TOP_BACKEND_SETTINGS))
 TOP_ROUTE_HASH := $(call content_hash,flow/lib/eco.tcl flow/lib/eco_apply.tcl,$(TOP_CTS_HASH))
-TOP_FINAL_HASH := $(call content_hash,,$(TOP_ROUTE_HASH))
+# The routed ECO against the port budgets reads the budget views (flow/ssc_top/budget_eco.tcl)
+TOP_BUDGET_ECO_HASH := $(call content_hash,flow/ssc_top/budget_eco.tcl,$(TOP_ROUTE_HASH) $(TOP_BUDGET_HASH))
+TOP_BUDGET_ECO_ORFS := $(subst TOP_VIEWS=$(abspath $(TOP_VIEWS)),TOP_VIEWS=$(abspath $(TOP_BUDGET_VIEWS)),$(TOP_ORFS)) \
+	$(TOP_BACKEND_SETTINGS) TOP_BUDGET_EXCEPTIONS=$(abspath $(TOP_BUDGET_VIEWS))/budget_exceptions.tcl ECO_HOLD_MARGIN=5
+TOP_FINAL_HASH := $(call content_hash,,$(TOP_BUDGET_ECO_HASH))
+TOP_BUDGET_ECO_STAMP := $(TOP_STAMPS)/budget-eco-$(TOP_BUDGET_ECO_HASH)
 TOP_CTS_STAMP := $(TOP_STAMPS)/cts-$(TOP_CTS_HASH)
 TOP_ROUTE_STAMP := $(TOP_STAMPS)/route-$(TOP_ROUTE_HASH)
 TOP_FINAL_STAMP := $(TOP_STAMPS)/final-$(TOP_FINAL_HASH)
@@ -149,9 +190,22 @@ $(TOP_ROUTE_STAMP): | $(TOP_CTS_STAMP)
 	$(call top_timed,$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
 		> /dev/null,ECO applied)
 	@grep -q "^ECO: applied" $(TOP_LOGS)/5_5_eco_apply.log
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_eco.odb
 	$(call top_stamp,route,$(TOP_BACKEND_SCRIPTS))
 
-$(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
+# The budget ECO starts from the routed ECO's database each time, and writes 5_route.odb
+.PHONY: top-budget-eco
+top-budget-eco: $(TOP_BUDGET_ECO_STAMP)
+$(TOP_BUDGET_ECO_STAMP): | $(TOP_ROUTE_STAMP) $(TOP_BUDGET_STAMP)
+	@echo "== top ECO against the port budgets"
+	@test -f $(TOP_RESULTS)/5_5_eco.odb -a -f $(TOP_RESULTS)/5_4_eco.spef || { echo "Top: no routed ECO database"; exit 1; }
+	$(call top_timed,$(TOP_BUDGET_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/ssc_top/budget_eco.tcl) RUN_LOG_NAME_STEM=5_6_budget_eco \
+		> /dev/null,budget ECO)
+	@grep -h "^Budget ECO" $(TOP_LOGS)/5_6_budget_eco.log
+	@grep -q "^Budget ECO: done" $(TOP_LOGS)/5_6_budget_eco.log
+	$(call top_stamp,budget-eco,flow/ssc_top/budget_eco.tcl)
+
+$(TOP_FINAL_STAMP): | $(TOP_BUDGET_ECO_STAMP)
 	@echo "== top final database and GDS"
 	@test -s $(TOP_PARTITION_GDS) || { echo "Top: no partition GDS $(TOP_PARTITION_GDS)"; exit 1; }
 	$(call top_timed,$(TOP_BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,final report)

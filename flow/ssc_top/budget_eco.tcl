@@ -1,0 +1,143 @@
+# Routed top ECO against the partitions' port budgets
+#
+# The top's repairs time the partition pins against the real timing views, whose arcs leave the spine-side
+# inputs more than 500 ps of setup slack, so nothing holds the spine to the port budgets. Run 024 repaired
+# against the budget views at the tree stage, and the placement estimate of that stage spread the spine's
+# registers over 265 ps of clock arrival, where the routed and extracted run 023 spreads them over 70 ps:
+# the repair then chased misses that routing does not have (hold WNS -72.4 ps, 2,641 hold buffers). This
+# stage works on the routed database with the routed ECO's extracted parasitics instead. It loads the
+# budget views (the flow reads them from the budget views' folder here), holds each partition output
+# group to its latest time by the maximum delays written beside the views, and swaps threshold voltage on
+# the paths that miss: a path that arrives late gets one cell a round to SLVT, the one with the most
+# early slack; a path that arrives early gets one cell a round to the next slower Vt (SLVT to LVT, LVT to
+# RVT), the one with the most late slack. Every Vt of a cell has the same footprint and pins, so the
+# routing stays as it is. The changes are made with the timer's replace_cell, and the database is written
+# from this session, whose parasitics come from a SPEF file and leave the router's wires in place.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_eco.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+if {![file exists $spef]} { error "budget_eco.tcl: $spef is missing" }
+foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+
+# Each partition output group's latest time, through its pins to the spine's registers. OpenSTA counts
+# the partitions' input pins among the register data pins, and paths into another partition's inputs are
+# left to that partition's input budget, so those pins are taken out.
+set capture_pins {}
+foreach pin [all_registers -data_pins] {
+  if {![regexp {^u_ch[0-3]/} [get_full_name $pin]]} { lappend capture_pins $pin }
+}
+set file [open $::env(TOP_BUDGET_EXCEPTIONS)]
+set groups 0
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string match #* $line]} continue
+  lassign $line key names
+  lassign $key clock limit
+  set pins {}
+  foreach instance {u_ch0 u_ch1 u_ch2 u_ch3} {
+    foreach name $names { lappend pins [get_pins $instance/$name] }
+  }
+  set_max_delay $limit -through $pins -to $capture_pins
+  puts "Budget ECO: [llength $pins] partition outputs on $clock held to $limit ps through the pin"
+  incr groups
+}
+close $file
+if {!$groups} { error "budget_eco.tcl: no output budgets in $::env(TOP_BUDGET_EXCEPTIONS)" }
+
+proc budget_misses {label} {
+  puts [format "Budget ECO %s: late WNS %.1f ps on %d endpoints, early WNS %.1f ps on %d endpoints" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
+}
+
+proc is_fixed_cell {cell} {
+  set name [get_property $cell ref_name]
+  if {$name eq "ssc_channel"} { return 1 }
+  # Registers keep theirs: replace_cell on a flop stopped this OpenSTA in the next path search
+  if {[regexp {^(S?DFF|SDF|DHL|DLL|ICG|fakeregfile|TAPCELL|FILLER|DECAP)} $name]} { return 1 }
+  # Clock tree cells keep their Vt, so that the tree stays as built
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+set changes [open $::env(RESULTS_DIR)/5_6_budget_eco_changes.tcl w]
+puts $changes "# Threshold swaps of the budget ECO, written by flow/ssc_top/budget_eco.tcl"
+
+# Swap to the Vt named by the suffix; returns 1 when the cell changed
+proc swap_to {cell suffix} {
+  set name [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt] || $vt eq $suffix} { return 0 }
+  if {[get_lib_cells -quiet */$stem$suffix] eq ""} { return 0 }
+  puts $::changes [list [get_full_name $cell] $name $stem$suffix]
+  replace_cell $cell $stem$suffix
+  return 1
+}
+
+# One round: for each missing path on a side, the cell whose slack on the other side is largest, if it
+# keeps more than the guard there
+proc budget_round {side guard} {
+  set other [expr {$side eq "max" ? "slack_min" : "slack_max"}]
+  # Take every path's output pins before asking any slack: a slack query runs the search again and
+  # leaves the found paths behind (this OpenSTA stopped on them)
+  set paths {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} { lappend outputs $pin }
+    }
+    lappend paths $outputs
+  }
+  set chosen {}
+  foreach outputs $paths {
+    set best ""
+    set best_slack $guard
+    foreach pin $outputs {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [is_fixed_cell $cell]} continue
+      if {[dict exists $chosen [get_full_name $cell]]} { set best ""; break }
+      set name [get_property $cell ref_name]
+      if {$side eq "max" && [string match *_SL $name]} continue
+      if {$side eq "min" && [string match *_R $name]} continue
+      set slack [sta::time_sta_ui [get_property $pin $other]]
+      if {$slack > $best_slack} {
+        set best $cell
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} { dict set chosen [get_full_name $best] $best }
+  }
+  set count 0
+  foreach cell [dict values $chosen] {
+    set name [get_property $cell ref_name]
+    if {$side eq "max"} {
+      incr count [swap_to $cell SL]
+    } else {
+      incr count [swap_to $cell [expr {[string match *_SL $name] ? "L" : "R"}]]
+    }
+  }
+  return $count
+}
+
+budget_misses before
+set guard [expr {4 * $::env(ECO_HOLD_MARGIN)}]
+foreach side {max min max} {
+  set swapped 0
+  for {set round 0} {$round < 8 && [sta::worst_slack_cmd $side] < 0} {incr round} {
+    set count [budget_round $side $guard]
+    incr swapped $count
+    if {$count == 0} break
+  }
+  puts "Budget ECO: $swapped cells swapped on [expr {$side eq "max" ? "late" : "early"}] paths"
+  budget_misses "after the [expr {$side eq "max" ? "late" : "early"}] swaps"
+}
+close $changes
+
+# The slew and load limits still hold
+puts [format "Budget ECO: %d slew and %d load misses" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "Budget ECO: done"
