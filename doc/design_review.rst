@@ -403,6 +403,39 @@ whose cover has not run yet says so.
        over 198.9 to 413.5 ps at SS in flat timing, and the ring reset register of ``u_ch0``, on a
        one-buffer chain, 17.0 ps before its ring budget's minimum at FF (budget check of run 023).
      - runs 019 and 023 (sign-off ``clocks``)
+   * - P22
+     - The top's repairs time the partition pins against the partition's real timing views, whose
+       setup arcs at the spine-side inputs leave more than 500 ps of slack, so no repair holds the spine
+       to the port budgets. In run 023 the spine-side inputs are up to 72.7 ps late at SS: the request
+       crossbar's boundary flops are SDFHx1 and SDFHx2 in LVT and RVT, and ``u_ch3/req_data[228]``
+       takes 141.7 ps from clock to QN on an RVT flop and 53.4 ps through an RVT INVx1 (routed,
+       extracted), where the derivation counts 56 ps for an LVT flop and 52 ps for a buffer. The
+       inverters sit within 5 um of their flops (537 of 572 spine-side inverters of ``u_ch0`` and
+       ``u_ch3``), so the wire is not the cause. The responses miss on both sides (47.4 ps late and
+       24.8 ps early), and ``u_ch0``'s requests are 11.3 ps early at FF: the response buffer slots and
+       the request registers hang on clock-gated subtrees, whose arrival against the partition's mean
+       differs from slot to slot and between SS and FF, and the budget check counts the derated
+       clock and data paths against the mean of the midpoints.
+     - serious
+     - The top now writes budget views of the partition (``flow/ssc_top/budget_views.tcl``): the real
+       views with every pin budgeted from the mean arrival set to its budget, counted from the
+       partition's mean register arrival on its final database (core_clk 209.7 ps at SS, 131.4 ps at
+       FF), and each output group's late budget as a maximum delay through its pins. Three uses were
+       tried. (1) The tree stage's repairs on all budget views, on run 023's placement: setup repair
+       stopped at -36.0 ps, and hold repair found 10,773 endpoints early, inserted 2,641 hold buffers
+       and stopped at -72.4 ps, held back by the outputs' late budgets; stopped before routing.
+       (2) The tree stage on views with only the inputs budgeted (run 025): setup repair stopped at
+       -24.2 ps, and hold repair, which added an HB4xp67 of 87 to 109 ps at SS to inputs of ``u_ch0``
+       whose launch flops are early at FF, took the tree stage's setup to -86.3 ps against the budget;
+       stopped in global routing. (3) A routed ECO that swaps Vt on the budget views with the extracted
+       parasitics and changes no wire (``flow/ssc_top/budget_eco.tcl``, run 024): 1,397 swaps on 1,343 cells, 1,305 to SLVT on late paths and 92 to a slower Vt on early ones;
+       spine-side inputs late from -72.7 to -54.0 ps, responses late from -47.4 to -34.1 ps,
+       ``u_ch1/scan_in[0]`` within its budget, the early misses unchanged; 15 failures and 1,698 pin
+       margins outside, from 16 and 1,866. Kept. Open: the inputs of ``u_ch0`` miss on both sides
+       (late -38.9 ps, early -11.3 ps), which no repair of the data paths alone can close; it needs the
+       boundary registers' clocks to follow the partition's mean at both corners, for example leaves
+       for the band's registers taken from the partition's own clock feed.
+     - runs 023, 024 and 025 (``make budget-check``, tree stage logs)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

@@ -221,6 +221,16 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 78,001
+   * - 024
+     - ``ssc_top``, run 023 with the routed ECO against the port budgets (Vt swaps only)
+     - GDS, whole sign-off run
+     - 56,777
+     - 0.03
+     - 0.0
+     - 6.0
+     - 0
+     - 0
+     - 78,001
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.

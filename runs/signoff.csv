@@ -34,7 +34,7 @@ ssc_top,exceptions,11
 ssc_top,hold_slack_ns,0.005997
 ssc_top,max_delays_ns,1
 ssc_top,period_ns,1
-ssc_top,power_mw,316.905
+ssc_top,power_mw,316.93
 ssc_top,setup_slack_ns,3.2e-05
 ssc_top,synth_cells,40226
 ssc_top,timed_endpoints,71840

@@ -1,12 +1,13 @@
 # Routed top ECO against the partitions' port budgets
 #
 # The top's repairs time the partition pins against the real timing views, whose arcs leave the spine-side
-# inputs more than 500 ps of setup slack, so nothing holds the spine to the port budgets. Run 024 repaired
-# against the budget views at the tree stage, and the placement estimate of that stage spread the spine's
-# registers over 265 ps of clock arrival, where the routed and extracted run 023 spreads them over 70 ps:
-# the repair then chased misses that routing does not have (hold WNS -72.4 ps, 2,641 hold buffers). This
-# stage works on the routed database with the routed ECO's extracted parasitics instead. It loads the
-# budget views (the flow reads them from the budget views' folder here), holds each partition output
+# inputs more than 500 ps of setup slack, so nothing holds the spine to the port budgets. A trial on run
+# 023's placement that gave the tree stage's repairs the budget views ended at setup -86.3 ps and hold
+# -72.4 ps against the budgets: its setup repair stopped at -36.0 ps (the spine-side inputs' paths need
+# more than resizing), and its hold repair found 10,773 endpoints early, inserted 2,641 hold buffers and
+# stopped, held back by the outputs' late budgets. This stage works on the routed database with the
+# routed ECO's extracted parasitics instead, and changes no wire. It loads the budget views (the flow
+# reads them from the budget views' folder here), holds each partition output
 # group to its latest time by the maximum delays written beside the views, and swaps threshold voltage on
 # the paths that miss: a path that arrives late gets one cell a round to SLVT, the one with the most
 # early slack; a path that arrives early gets one cell a round to the next slower Vt (SLVT to LVT, LVT to
