@@ -153,6 +153,21 @@ $(TOP_BUDGET_STAMP): | $(if $(TOP_OWN_VIEWS),$(VIEWS_STAMP))
 	@rm -f $(TOP_BUDGET_VIEWS)/stamps/budget-*
 	@sha256sum $(sort $(TOP_BUDGET_INPUTS)) > $@
 
+# A port whose two budgets name two clocks must stop the budget views
+.PHONY: top-budget-views-bad
+top-budget-views-bad: | $(TOP_BUDGET_STAMP)
+	@mkdir -p build/h_budget_views
+	! BUDGET_ODB=$(abspath $(VIEWS_ODB)) BUDGET_SPEF=$(abspath $(VIEWS_SPEF)) BUDGET_LIBERTY="$(call views_liberty,SS)" \
+	BUDGET_SDC=$(abspath $(TOP_BUDGET_VIEWS))/ssc_channel.views.sdc \
+	BUDGET_CHANNEL_SDC=$(abspath tests/cases/budget_view_two_clocks.sdc) BUDGET_LAYER_RC=$(VIEWS_PLATFORM)/setRC.tcl \
+	BUDGET_VIEW=$(abspath $(TOP_VIEWS))/ssc_channel_slow.lib BUDGET_OUTPUT=$(abspath build/h_budget_views)/ssc_channel_slow.lib \
+	BUDGET_CORNER=slow BUDGET_FLAT_LIB=$(abspath flow/flat) BUDGET_EXCEPTIONS= $(TOP_BUDGET_MARGINS) \
+	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/ssc_top/budget_views.tcl > build/h_budget_views/bad.log 2>&1
+	@grep -q "req_valid is budgeted on two clocks" build/h_budget_views/bad.log \
+		|| { echo "budget views missed a port budgeted on two clocks"; exit 1; }
+	@test ! -f build/h_budget_views/ssc_channel_slow.lib || { echo "budget views wrote a view from a bad input"; exit 1; }
+	@echo "Budget views: the bad input was refused"
+
 TOP_CTS_HASH := $(call content_hash,$(TOP_BACKEND_SCRIPTS),$(TOP_PLACE_HASH) $(TOP_BACKEND_SETTINGS))
 TOP_ROUTE_HASH := $(call content_hash,flow/lib/eco.tcl flow/lib/eco_apply.tcl,$(TOP_CTS_HASH))
 # The routed ECO against the port budgets reads the budget views (flow/ssc_top/budget_eco.tcl)
