@@ -431,11 +431,15 @@ whose cover has not run yet says so.
        parasitics and changes no wire (``flow/ssc_top/budget_eco.tcl``, run 024): 1,397 swaps on 1,343 cells, 1,305 to SLVT on late paths and 92 to a slower Vt on early ones;
        spine-side inputs late from -72.7 to -54.0 ps, responses late from -47.4 to -34.1 ps,
        ``u_ch1/scan_in[0]`` within its budget, the early misses unchanged; 15 failures and 1,698 pin
-       margins outside, from 16 and 1,866. Kept. Open: the inputs of ``u_ch0`` miss on both sides
+       margins outside, from 16 and 1,866. Kept. (4) The spine's own clock leaf chains padded with
+       BUFx12f buffers towards their target arrival (run 026, on run 023's placement): 6 buffers, the
+       ring reset leaf 255.9 ps against 253.0 ps; the first ECO left hold at -1.0 ps, and the budget ECO
+       ended at -87.4 ps late and -67.9 ps early against the budget views, where run 024 ended at -79.2
+       and -64.8 ps; dropped, and its build folder was lost before its final stage. Open: the inputs of ``u_ch0`` miss on both sides
        (late -38.9 ps, early -11.3 ps), which no repair of the data paths alone can close; it needs the
        boundary registers' clocks to follow the partition's mean at both corners, for example leaves
        for the band's registers taken from the partition's own clock feed.
-     - runs 023, 024 and 025 (``make budget-check``, tree stage logs)
+     - runs 023, 024, 025 and 026 (``make budget-check``, tree stage and ECO logs)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

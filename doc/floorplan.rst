@@ -352,6 +352,22 @@ The earliest outputs of the partitions are held by the top's hold repair: at the
 arcs are derated early by 10% rather than the sign-off's 5% for that repair alone, which takes about
 20 ps at SS off each partition output's earliest arrival (review item P9).
 
+The partition's real timing views do not carry these budgets: their setup arcs at the spine-side inputs
+leave more than 500 ps of slack, so no repair at the top sees a late input. From run 024 the top writes
+budget views of the partition (``make top-budget-views``, ``flow/ssc_top/budget_views.tcl``): the real
+views with every pin budgeted from the mean arrival set to its budget, counted from the partition's
+mean register arrival at that corner, measured on the partition's final database as the views were
+written (core_clk 209.7 ps at SS and 131.4 ps at FF from the pin, for channel run 022), with 5 ps of
+margin on each side. An input's setup arc becomes period - 30 ps uncertainty - mean - budget + margin,
+and its hold arc mean + minimum - 8 ps + margin; an output's clock to output becomes mean - minimum, the
+earliest time the budget allows, and its latest time is a maximum delay through the pin to the spine's
+registers of late budget - minimum + 30 ps - margin (200 ps for the responses). A routed ECO reads
+these views with the extracted parasitics and swaps Vt on the paths that miss, changing no wire
+(``make top-budget-eco``). Giving the tree stage's repairs the same views was tried twice and dropped
+(review item P22): the request and response registers hang on clock-gated subtrees whose arrival against
+the partition's mean differs between SS and FF, and hold repair then needed more delay at FF than the
+late budget leaves at SS.
+
 PHY side
 ~~~~~~~~
 

@@ -238,3 +238,10 @@ lost before its sign-off run; it has no record and no figure.
 Runs 020 and 021 have no record: run 020, the top at commit e8f3a9b, was stopped in detailed routing
 when its session ended, and its placement and tree stage databases served as the probe for the tree
 stage changes of run 023 (their figures are in that run's record); the number 021 was not used.
+
+Runs 025 and 026 have no record. Run 025, the tree stage on budget views of the inputs alone, was
+stopped in global routing (review item P22, trial 2). Run 026, run 023's placement with the spine's own
+clock leaf chains padded towards their target arrival, reached the routed budget ECO, which ended at
+-87.4 ps late and -67.9 ps early against the budget views (run 024: -79.2 and -64.8 ps), with hold at
+-1.0 ps after the first ECO; its build folder was lost with its machine before its final stage, and the
+padding was dropped (review item P22, trial 4).
