@@ -510,6 +510,13 @@ The shift mode repeats these minimums and passes every maximum. The check fails 
 failures, 1,866 pin margins outside; run 019: 17 and 2,721), and the item stands in
 ``signoff/pending``.
 
+Run 024 adds the routed ECO against the budgets to run 023 and changes no wire. Its check fails with 15
+failures and 1,698 pin margins outside. The rows it moves, from its record: the spine-side inputs
+-38.9, -11.0, -21.3 and -54.0 ps late at SS on ``u_ch0`` to ``u_ch3`` (109, 3, 3 and 2 pins outside),
+``u_ch0`` still 11.3 ps early at FF; ``scan_in[5:0]`` 9.1 ps at worst, so ``u_ch1/scan_in[0]`` is within
+its budget; the responses -27.3, -28.1, -18.1 and -34.1 ps late, their early margins unchanged; and
+``u_ch0/ring_rst_n`` 13.3 ps early at FF. The receive inputs keep their 0.3 ps late margin at worst.
+
 Building the partition
 ----------------------
 

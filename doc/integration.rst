@@ -12,8 +12,10 @@ Figures below name the run that measured them. The partition of run 022 and the 
 was built from run 022's final views, are the last ones through the sign-off command; neither is
 signed off (see the README). Run 022 repeats the partition's flow with the scan stitch of commit
 f67f4f4, and run 023 adds own clock leaves for far registers, the fanout limit kept through the tree
-stage and global routing, and a buffer beside each read data partition pin. The outline and the die are
-those of runs 009 and 010. The tables give the figures of runs 014 and 015 beside those of runs 022 and
+stage and global routing, and a buffer beside each read data partition pin. Run 024 is run 023 with a
+routed ECO against the port budgets that swaps the threshold voltage of 1,343 cells and changes no
+wire; where a figure below names run 023, it was not measured again on run 024 unless said. The outline
+and the die are those of runs 009 and 010. The tables give the figures of runs 014 and 015 beside those of runs 022 and
 023, and the run records hold the others.
 
 Hand-off views
@@ -330,15 +332,15 @@ ring budget. In scan shift every partition port has 5,200 ps as its maximum, the
 and 008 showed that the earlier ones, 150 ps at the scan ports and 5,000 ps in shift, missed by up to
 651 ps and 294 ps. The floorplan description derives each budget in its section on port budgets.
 
-``make budget-check`` on runs 022 and 023 measures, from flat timing, how far every partition pin lies
+``make budget-check`` on runs 022 and 024 measures, from flat timing, how far every partition pin lies
 inside its budget at SS and FF; the floorplan description tables it by pin group and copy. The transmit
 and scan output groups are within their budgets at every copy, and so, from run 023, are the receive
 inputs, by 0.3 ps late and 5.8 ps early at worst, since the top buffers the read data beside the
-partition pins as it buffers the returned clock (review item P15). Still outside: the spine-side inputs,
-up to 72.7 ps late at SS on every copy and 11.3 ps early at FF on ``u_ch0``; the response data, up to
-47.4 ps late at SS and 24.8 ps earlier than their -25 ps minimum; ``u_ch1/scan_in[0]``, 4.9 ps late at
-SS; and ``u_ch0/ring_rst_n``, 17.0 ps early at FF (review items P16 and P21). Flat timing of the same
-runs is clean: these are misses against the partition's contract, which a partition built to its budgets
+partition pins as it buffers the returned clock (review item P15), and from run 024 the scan inputs.
+Still outside in run 024: the spine-side inputs, up to 54.0 ps late at SS on every copy (72.7 ps in run
+023) and 11.3 ps early at FF on ``u_ch0``; the response data, up to 34.1 ps late at SS (47.4 ps in run
+023) and 24.8 ps earlier than their -25 ps minimum; and ``u_ch0/ring_rst_n``, 13.3 ps early at FF
+(review items P16, P21 and P22). Flat timing of the same runs is clean: these are misses against the partition's contract, which a partition built to its budgets
 alone could fail in this top, and they stand in ``signoff/pending``. Run 019 had the spine-side inputs
 up to 77.2 ps late, the response data 66.4 ps late and the receive inputs 8.1 ps early.
 
@@ -405,7 +407,8 @@ with the bump feed points that ``make top-bumps`` wrote for run 010's die.
      - 1.4%
      - 3.25% VDD, 2.72% VSS in sign-off, with each partition's current at its pins' centres; 0.747% VDD,
        0.781% VSS with it along the pins (run 015, review item P13)
-     - 3.25% VDD, 2.72% VSS in sign-off; 0.799% VDD, 0.599% VSS with the current along the pins (run 023)
+     - 3.25% VDD, 2.72% VSS in sign-off (runs 023 and 024); 0.799% VDD, 0.599% VSS with the current
+       along the pins (run 023)
    * - Partition power, workload
      -
      - 68.63 mW (run 014)
@@ -413,7 +416,8 @@ with the bump feed points that ``make top-bumps`` wrote for run 010's die.
    * - Top power, workload
      -
      - 316.12 mW at TT for the block, each partition counted at its 68.63 mW of run 014 (run 015)
-     - 316.90 mW at TT for the block, each partition counted at its 68.63 mW of run 022 (run 023)
+     - 316.93 mW at TT for the block, each partition counted at its 68.63 mW of run 022 (run 024;
+       316.90 mW in run 023)
 
 The worst nodes of run 010 were each partition's supply node and the PHY strip cells at the north and
 south die edges, because the M8 straps of each rail lay 40 um apart. In runs 013 and 015 the worst nodes are the
@@ -510,10 +514,10 @@ figures that matter most for integration are below, at SS for setup and at the c
      - clean (run 022)
    * - Top setup with the partition's views
      - +0.3 ps (run 015)
-     - +0.03 ps (run 023)
+     - +0.03 ps (runs 023 and 024)
    * - Top hold with the partition's views
      - +28.0 ps at SS, +5.2 ps at FF (run 015)
-     - +16.1 ps at SS, +6.0 ps at FF (run 023)
+     - +16.1 ps at SS, +6.0 ps at FF (runs 023 and 024)
    * - Top clock skew at port registers
      - 43.4 ps, none over (run 015)
      - 34.9 ps at SS, none over (run 023)
@@ -536,11 +540,13 @@ figures that matter most for integration are below, at SS for setup and at the c
    * - Flat timing, setup
      - -2.1 ps at SS on one queue clock gate's enable behind ``fab0_rsp_ready`` (review item P14)
        (``make flat-timing`` on runs 014 and 015)
-     - 0.0 ps at SS, no endpoint failing, clean in every mode (``make flat-timing`` on runs 022 and 023)
+     - 0.0 ps at SS, no endpoint failing, clean in every mode (``make flat-timing`` on runs 022 and 024,
+       as on 022 and 023)
    * - Flat timing, hold
      - +19.1 ps at SS; -4.0 ps at FF on 55 request inputs of ``u_ch0`` and ``u_ch3``, in func and shift
        alike (``make flat-timing`` on runs 014 and 015)
-     - +17.4 ps at SS, +5.6 ps at FF, clean in every mode (``make flat-timing`` on runs 022 and 023)
+     - +17.4 ps at SS, +5.7 ps at FF, clean in every mode (``make flat-timing`` on runs 022 and 024;
+       +5.6 ps at FF on 022 and 023)
    * - Partition scan chains, shifted
      - not run again; the chains are those of run 009's placement
      - in CI on the placed partition (``make scan-shift``)
@@ -548,9 +554,9 @@ figures that matter most for integration are below, at SS for setup and at the c
      - 8 chains, 15,563 flops, each shifts (``make scan-shift-top`` on run 015's placement)
      - 8 chains, 15,571 flops, each shifts (``make scan-shift-top`` on run 023's placement)
 
-The top of run 023 was built from the final views of run 022. It meets setup (by 0.03 ps at SS) and
-hold with the partition's views, and flat timing of both levels is clean in every mode at SS and FF.
-Its sign-off run is open on the drop analysis's ``tool:`` row (P13) and on the levels check, which
+The top of run 023 was built from the final views of run 022, and run 024 adds the routed budget ECO.
+Both meet setup (by 0.03 ps at SS) and hold with the partition's views, and flat timing of both levels is clean in every mode at SS and FF.
+Their sign-off runs are open on the drop analysis's ``tool:`` row (P13) and on the levels check, which
 follows the partition's aspect ratio goal (F1); the ring scan chain's end (P20), the ring reset
 registers' clock slew (P21) and the data slew in the response crossbar (P19) pass. The port budget
 check still fails (see above). Until the items in ``signoff/pending`` are closed, treat the block's
