@@ -231,6 +231,16 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 78,001
+   * - 027
+     - ``ssc_channel``, run 022's flow from an empty build folder on a new machine
+     - GDS, whole sign-off run
+     - 28,231
+     - 0.85
+     - 0.0
+     - 9.3
+     - 0
+     - 0
+     - 10,582
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.
