@@ -26,6 +26,7 @@ help:
 	@echo "Top level (ssc_top): make top-synth, top-floorplan, top-place, top-check, top-report, top-bumps"
 	@echo "  make top-cts top-route top-final   top clock tree, routing and GDS (needs the channel's GDS)"
 	@echo "  make top-budget-views top-budget-eco   the partition's budget views and the routed ECO against them (and top-budget-views-bad)"
+	@echo "  make top-budget-registers-probe   the budget ECO's register pass on the partition's routed database (and -bad)"
 	@echo "Flat timing, func and shift at SS and FF: make flat-timing (FLAT_REQUIRE_CLEAN=1 fails on violations),"
 	@echo "  budget-check (port budgets of all four partitions), budget-check-bad, flat-summary-bad"
 	@echo "Protocol models (outside CI): make model"

@@ -435,11 +435,21 @@ whose cover has not run yet says so.
        BUFx12f buffers towards their target arrival (run 026, on run 023's placement): 6 buffers, the
        ring reset leaf 255.9 ps against 253.0 ps; the first ECO left hold at -1.0 ps, and the budget ECO
        ended at -87.4 ps late and -67.9 ps early against the budget views, where run 024 ended at -79.2
-       and -64.8 ps; dropped, and its build folder was lost before its final stage. Open: the inputs of ``u_ch0`` miss on both sides
+       and -64.8 ps; dropped, and its build folder was lost before its final stage. (5) A register
+       pass in the budget ECO (commit after run 027): the spine registers at either end of the paths
+       that miss, swapped to SLVT on late paths or to a slower Vt on early ones where every data pin
+       keeps 20 ps on the other side, made with odb's swapMaster before the parasitics are read. On the
+       partition's routed database with core_clk tightened to 800 ps (``make
+       top-budget-registers-probe``, run 027) it swapped 656 registers and took the worst late path from
+       -385.7 to -361.7 ps; it has not yet run on a routed top. A fault found on the way: run 024's ECO
+       converted the pins' slack, already in ps, as if it were in seconds, so its 20 ps guard on the
+       other side never applied and any cell with positive slack there could be taken; run 024's
+       sign-off hold stayed +16.1 ps at SS and +6.0 ps at FF. Fixed in the same commit. Open: the inputs of ``u_ch0`` miss on both sides
        (late -38.9 ps, early -11.3 ps), which no repair of the data paths alone can close; it needs the
        boundary registers' clocks to follow the partition's mean at both corners, for example leaves
        for the band's registers taken from the partition's own clock feed.
-     - runs 023, 024, 025 and 026 (``make budget-check``, tree stage and ECO logs)
+     - runs 023, 024, 025, 026 and 027 (``make budget-check``, tree stage and ECO logs, the register
+       pass probe)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

@@ -363,7 +363,9 @@ and its hold arc mean + minimum - 8 ps + margin; an output's clock to output bec
 earliest time the budget allows, and its latest time is a maximum delay through the pin to the spine's
 registers of late budget - minimum + 30 ps - margin (200 ps for the responses). A routed ECO reads
 these views with the extracted parasitics and swaps Vt on the paths that miss, changing no wire
-(``make top-budget-eco``). Giving the tree stage's repairs the same views was tried twice and dropped
+(``make top-budget-eco``); from the commit after run 027 a first pass of that ECO also swaps the spine
+registers at either end of the missing paths, since the boundary flops' clock to output is most of
+the spine-side inputs' late miss. Giving the tree stage's repairs the same views was tried twice and dropped
 (review item P22): the request and response registers hang on clock-gated subtrees whose arrival against
 the partition's mean differs between SS and FF, and hold repair then needed more delay at FF than the
 late budget leaves at SS.

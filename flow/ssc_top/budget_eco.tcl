@@ -14,10 +14,42 @@
 # RVT), the one with the most late slack. Every Vt of a cell has the same footprint and pins, so the
 # routing stays as it is. The changes are made with the timer's replace_cell, and the database is written
 # from this session, whose parasitics come from a SPEF file and leave the router's wires in place.
+#
+# Registers are swapped in a pass of their own (BUDGET_ECO_PASS=registers), since replace_cell on a flop
+# stopped this OpenSTA in its next path search with the parasitics loaded. That pass reads the same views
+# and parasitics, takes the spine registers that launch or capture the paths that miss (the boundary
+# flops' clock to output is most of a spine-side input's late miss, review item P22), and writes their
+# swaps: a register on late paths alone goes to SLVT when every one of its pins keeps more than the guard
+# of early slack, and one on early paths alone goes to the next slower Vt when every pin keeps more than
+# the guard of late slack. The cells pass then makes these swaps with odb's swapMaster before it reads
+# the parasitics, as the routed ECO's apply stage does, and goes on as above.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+set pass [expr {[info exists ::env(BUDGET_ECO_PASS)] ? $::env(BUDGET_ECO_PASS) : "cells"}]
+if {$pass ni {registers cells}} { error "budget_eco.tcl: unknown pass $pass" }
+set register_swaps $::env(RESULTS_DIR)/5_6_budget_registers.tcl
+
+# The cells pass first makes the register pass's swaps, before any parasitics are read
+set registers_swapped {}
+if {$pass eq "cells"} {
+  if {![file exists $register_swaps]} { error "budget_eco.tcl: $register_swaps is missing" }
+  set file [open $register_swaps]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign $line name from to
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster $to]
+    if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      error "budget_eco.tcl: cannot make $name a $to"
+    }
+    $inst swapMaster $master
+    lappend registers_swapped $line
+  }
+  close $file
+  puts "Budget ECO: [llength $registers_swapped] registers swapped before the parasitics were read"
+}
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 if {![file exists $spef]} { error "budget_eco.tcl: $spef is missing" }
 foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
@@ -65,8 +97,73 @@ proc is_fixed_cell {cell} {
   return 0
 }
 
+# The register pass: the spine registers at either end of the paths that miss, and their swaps
+proc spine_register {pin} {
+  # A path that starts or ends at a port has no register there
+  if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} { return "" }
+  if {[regexp {^u_ch[0-3]$} [get_full_name $cell]]} { return "" }
+  if {![regexp {^(S?DFF|SDF)} [get_property $cell ref_name]]} { return "" }
+  return $cell
+}
+
+proc path_registers {side} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    foreach end {startpoint endpoint} {
+      set cell [spine_register [get_property $path $end]]
+      if {$cell ne ""} { dict set cells [get_full_name $cell] $cell }
+    }
+  }
+  return $cells
+}
+
+# Every data pin of the register keeps more than the guard on the named side
+proc register_keeps {cell property guard} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} continue
+    # In ps; a pin on no constrained path has no finite slack
+    set slack [get_property $pin $property]
+    if {$slack eq "" || $slack eq "INF" || $slack > 1e6} continue
+    if {$slack <= $guard} { return 0 }
+  }
+  return 1
+}
+
+if {$pass eq "registers"} {
+  budget_misses "before the register swaps"
+  set guard [expr {4 * $::env(ECO_HOLD_MARGIN)}]
+  set late [path_registers max]
+  set early [path_registers min]
+  set file [open $register_swaps w]
+  puts $file "# Register swaps of the budget ECO's register pass, written by flow/ssc_top/budget_eco.tcl"
+  set counts {late 0 early 0 kept 0}
+  # Each swap names the database instance, as the routed ECO's changes do
+  dict for {name cell} $late {
+    if {[dict exists $early $name]} { dict incr counts kept; continue }
+    set ref [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $ref -> stem vt]} continue
+    if {![register_keeps $cell slack_min $guard]} { dict incr counts kept; continue }
+    puts $file [list [[sta::sta_to_db_inst $cell] getName] $ref ${stem}SL]
+    dict incr counts late
+  }
+  dict for {name cell} $early {
+    if {[dict exists $late $name]} continue
+    set ref [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $ref -> stem vt]} continue
+    if {![register_keeps $cell slack_max $guard]} { dict incr counts kept; continue }
+    puts $file [list [[sta::sta_to_db_inst $cell] getName] $ref $stem[expr {$vt eq "SL" ? "L" : "R"}]]
+    dict incr counts early
+  }
+  close $file
+  puts [format "Budget ECO: %d registers on late paths, %d on early paths; %d to SLVT, %d to a slower Vt, %d kept" \
+    [dict size $late] [dict size $early] [dict get $counts late] [dict get $counts early] [dict get $counts kept]]
+  puts "Budget ECO: register pass done"
+  exit
+}
+
 set changes [open $::env(RESULTS_DIR)/5_6_budget_eco_changes.tcl w]
 puts $changes "# Threshold swaps of the budget ECO, written by flow/ssc_top/budget_eco.tcl"
+foreach line $registers_swapped { puts $changes $line }
 
 # Swap to the Vt named by the suffix; returns 1 when the cell changed
 proc swap_to {cell suffix} {
@@ -104,7 +201,8 @@ proc budget_round {side guard} {
       set name [get_property $cell ref_name]
       if {$side eq "max" && [string match *_SL $name]} continue
       if {$side eq "min" && [string match *_R $name]} continue
-      set slack [sta::time_sta_ui [get_property $pin $other]]
+      # The pin's slack property is in the user's time unit (ps) already
+      set slack [get_property $pin $other]
       if {$slack > $best_slack} {
         set best $cell
         set best_slack $slack

@@ -214,8 +214,13 @@ top-budget-eco: $(TOP_BUDGET_ECO_STAMP)
 $(TOP_BUDGET_ECO_STAMP): | $(TOP_ROUTE_STAMP) $(TOP_BUDGET_STAMP)
 	@echo "== top ECO against the port budgets"
 	@test -f $(TOP_RESULTS)/5_5_eco.odb -a -f $(TOP_RESULTS)/5_4_eco.spef || { echo "Top: no routed ECO database"; exit 1; }
+	rm -f $(TOP_RESULTS)/5_6_budget_registers.tcl
+	$(call top_timed,$(TOP_BUDGET_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/ssc_top/budget_eco.tcl) RUN_LOG_NAME_STEM=5_6_budget_registers \
+		BUDGET_ECO_PASS=registers > /dev/null,budget ECO register pass)
+	@grep -h "^Budget ECO" $(TOP_LOGS)/5_6_budget_registers.log
+	@grep -q "^Budget ECO: register pass done" $(TOP_LOGS)/5_6_budget_registers.log
 	$(call top_timed,$(TOP_BUDGET_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/ssc_top/budget_eco.tcl) RUN_LOG_NAME_STEM=5_6_budget_eco \
-		> /dev/null,budget ECO)
+		BUDGET_ECO_PASS=cells > /dev/null,budget ECO)
 	@grep -h "^Budget ECO" $(TOP_LOGS)/5_6_budget_eco.log
 	@grep -q "^Budget ECO: done" $(TOP_LOGS)/5_6_budget_eco.log
 	$(call top_stamp,budget-eco,flow/ssc_top/budget_eco.tcl)
@@ -259,3 +264,36 @@ top-ir-spread-bad: | $(TOP_FINAL_STAMP)
 	@grep "^IR spread" build/h_ir/ir_spread.log
 	@grep -q "^IR spread: FAIL" build/h_ir/ir_spread.log || { echo "the check did not fail on one bump"; exit 1; }
 	@echo "the spread drop check failed on one bump a rail, as it should"
+
+# The budget ECO's register pass, probed on the partition's routed database with core_clk tightened so
+# that paths miss: it must find registers to swap, and its swaps, made before the parasitics are read,
+# must leave the worst late path less late (tests/cases/budget_register_pass.tcl)
+PROBE_BUILD ?= build/h_budget_registers
+PROBE_PERIOD ?= 800
+PROBE_STAGE_SCRIPT ?= flow/ssc_top/budget_eco.tcl
+budget_probe = PROBE_ODB=$(CHANNEL_RESULTS)/6_final.odb PROBE_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
+	PROBE_SDC=$(abspath $(CHANNEL_FUNC_SDC)) PROBE_LIBERTY="$(call channel_liberty,SS)" \
+	PROBE_SCRIPT=$(abspath $(PROBE_STAGE_SCRIPT)) PROBE_SWAPS=$(abspath $(PROBE_BUILD))/swaps.tcl PROBE_STEP=$(1) \
+	PROBE_PERIOD=$(PROBE_PERIOD) \
+	$(OPENROAD) -no_init -no_splash -threads 2 -exit tests/cases/budget_register_pass.tcl > $(PROBE_BUILD)/$(1).log 2>&1
+.PHONY: top-budget-registers-probe top-budget-registers-probe-bad
+top-budget-registers-probe: | $(CHANNEL_FINAL_STAMP)
+	@mkdir -p $(PROBE_BUILD)
+	@rm -f $(PROBE_BUILD)/swaps.tcl
+	$(call budget_probe,find)
+	$(call budget_probe,apply)
+	@grep -h "^Budget ECO" $(PROBE_BUILD)/find.log $(PROBE_BUILD)/apply.log
+	@before=$$(sed -n 's/^Budget ECO before the register swaps: late WNS \(-*[0-9.]*\) ps.*/\1/p' $(PROBE_BUILD)/find.log); \
+	after=$$(sed -n 's/^Budget ECO after the register swaps: late WNS \(-*[0-9.]*\) ps.*/\1/p' $(PROBE_BUILD)/apply.log); \
+	swapped=$$(sed -n 's/^Budget ECO: \([0-9]*\) registers swapped before.*/\1/p' $(PROBE_BUILD)/apply.log); \
+	test -n "$$before" -a -n "$$after" -a -n "$$swapped" || { echo "probe: a figure is missing"; exit 1; }; \
+	test "$$swapped" -gt 0 || { echo "probe: no register swapped"; exit 1; }; \
+	python3 -c "import sys; sys.exit(0 if $$after > $$before else 1)" || { echo "probe: late WNS $$before -> $$after ps, no gain"; exit 1; }; \
+	echo "probe: $$swapped registers swapped, late WNS $$before -> $$after ps"
+
+# A stage script without the register pass (the probe itself) must fail the probe
+top-budget-registers-probe-bad: | $(CHANNEL_FINAL_STAMP)
+	! $(MAKE) --no-print-directory top-budget-registers-probe PROBE_STAGE_SCRIPT=tests/cases/budget_register_pass.tcl \
+		PROBE_BUILD=build/h_budget_registers_bad > build/h_budget_registers_bad.log 2>&1
+	@grep -h "budget_register_pass.tcl:" build/h_budget_registers_bad/find.log
+	@grep -q "block not found in the stage script" build/h_budget_registers_bad/find.log || { echo "the probe did not fail on a script without the pass"; exit 1; }
