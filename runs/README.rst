@@ -255,3 +255,11 @@ clock leaf chains padded towards their target arrival, reached the routed budget
 -87.4 ps late and -67.9 ps early against the budget views (run 024: -79.2 and -64.8 ps), with hold at
 -1.0 ps after the first ECO; its build folder was lost with its machine before its final stage, and the
 padding was dropped (review item P22, trial 4).
+
+Run 028, the top built by ``make top-final`` from run 027's views on the new machine (synthesis to
+placement at 11 threads, from the tree stage on at 14, with the budget ECO of commit f93f8b1), has no
+record yet: it was in detailed routing when the last records were written. Its tree stage ended at
+setup -41.2 ps (TNS -400.0 ps) with 3,877 hold buffers on 8,887 endpoints (run 023: -34.9 ps, 3,545 and
+6,423), global routing's repair added 508 hold buffers, and global routing had no overflow
+(M2 54.5%, M4 58.0%). Global placement took 656 s and global routing 1,275 s on this machine (run 023:
+271 s and 498 s).
