@@ -21,7 +21,7 @@
 # flops' clock to output is most of a spine-side input's late miss, review item P22), and writes their
 # swaps: a register on late paths alone goes to SLVT when every one of its pins keeps more than the guard
 # of early slack, and one on early paths alone goes to the next slower Vt when every pin keeps more than
-# the guard of late slack. The cells pass then makes these swaps with odb's swapMaster before it reads
+# the guard of late slack; its output pins keep the guard plus the swap's own clock-to-output step. The cells pass then makes these swaps with odb's swapMaster before it reads
 # the parasitics, as the routed ECO's apply stage does, and goes on as above.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -97,6 +97,13 @@ proc is_fixed_cell {cell} {
   return 0
 }
 
+# One path for each failing endpoint. Run 028 had 6,097 late endpoints failing, more than the 5,000 paths
+# that an earlier version searched, so the least failing of them (a top path at -1.4 ps among them) were
+# never treated.
+proc failing_count {side} {
+  return [expr {max(1, [sta::endpoint_violation_count $side])}]
+}
+
 # The register pass: the spine registers at either end of the paths that miss, and their swaps
 proc spine_register {pin} {
   # A path that starts or ends at a port has no register there
@@ -108,7 +115,7 @@ proc spine_register {pin} {
 
 proc path_registers {side} {
   set cells {}
-  foreach path [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay $side -group_path_count [failing_count $side] -endpoint_path_count 1 -slack_max 0] {
     foreach end {startpoint endpoint} {
       set cell [spine_register [get_property $path $end]]
       if {$cell ne ""} { dict set cells [get_full_name $cell] $cell }
@@ -117,14 +124,45 @@ proc path_registers {side} {
   return $cells
 }
 
-# Every data pin of the register keeps more than the guard on the named side
+# A register's clock-to-output delay at its slowest (max) or fastest (min) output edge, in ps
+proc clock_to_output {cell side} {
+  set clock [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {$clock eq ""} { return 0 }
+  set start [get_property $clock arrival_${side}_rise]
+  set delay 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_${side}_$edge]
+      if {$arrival eq "" || abs($arrival) > 1e6 || abs($start) > 1e6} continue
+      set delay [expr {max($delay, $arrival - $start)}]
+    }
+  }
+  return $delay
+}
+
+# The swap changes the register's own clock-to-output delay, which the guard alone did not cover: in
+# run 028 a register moved from LVT to RVT on an early path kept 20.8 ps of late slack at its output
+# and then missed by 9.0 ps at sign-off, a step of 29.8 ps. Across the kit's slow and fast Liberty of
+# the DFFH and SDFH registers, one Vt step slower multiplies the clock-to-output delay by at most 1.55
+# (LVT to RVT 1.548 at SS and 1.495 at FF, SLVT to LVT 1.425 and 1.306). So an output pin keeps the
+# guard plus that step: 0.55 of its present delay going slower, and 1 - 1/1.55 of it going faster.
+set ::register_vt_ratio 1.55
+
+# Every pin of the register keeps more than the guard on the named side, its output pins more than the
+# guard and the swap's own step
 proc register_keeps {cell property guard} {
+  if {$property eq "slack_max"} {
+    set step [expr {[clock_to_output $cell max] * ($::register_vt_ratio - 1)}]
+  } else {
+    set step [expr {[clock_to_output $cell min] * (1 - 1 / $::register_vt_ratio)}]
+  }
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] eq "CLK"} continue
     # In ps; a pin on no constrained path has no finite slack
     set slack [get_property $pin $property]
     if {$slack eq "" || $slack eq "INF" || $slack > 1e6} continue
-    if {$slack <= $guard} { return 0 }
+    set needed [expr {[get_property $pin direction] eq "output" ? $guard + $step : $guard}]
+    if {$slack <= $needed} { return 0 }
   }
   return 1
 }
@@ -182,7 +220,7 @@ proc budget_round {side guard} {
   # Take every path's output pins before asking any slack: a slack query runs the search again and
   # leaves the found paths behind (this OpenSTA stopped on them)
   set paths {}
-  foreach path [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay $side -group_path_count [failing_count $side] -endpoint_path_count 1 -slack_max 0] {
     set outputs {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]

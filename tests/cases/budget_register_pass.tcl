@@ -24,9 +24,10 @@ proc take {src start} {
   }
   return [string range $src $start $end]
 }
-foreach name {spine_register path_registers register_keeps budget_misses} {
+foreach name {failing_count spine_register path_registers clock_to_output register_keeps budget_misses} {
   eval [take $src [string first "proc $name " $src]]
 }
+eval [take $src [string first "set ::register_vt_ratio " $src]]
 set register_swaps $::env(PROBE_SWAPS)
 set pass $::env(PROBE_STEP)
 if {$pass eq "apply"} {
