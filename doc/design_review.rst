@@ -441,15 +441,24 @@ whose cover has not run yet says so.
        keeps 20 ps on the other side, made with odb's swapMaster before the parasitics are read. On the
        partition's routed database with core_clk tightened to 800 ps (``make
        top-budget-registers-probe``, run 027) it swapped 656 registers and took the worst late path from
-       -385.7 to -361.7 ps; it has not yet run on a routed top. A fault found on the way: run 024's ECO
+       -385.7 to -361.7 ps. On run 028's routed top it swapped 1,188 registers to SLVT and 778 to a
+       slower Vt, and the budget ECO ended at -79.8 ps late and -56.2 ps early (run 024: -79.2 and
+       -64.8 ps), but one swap broke the top's own setup: ``g_buffer[1].slot_tag[19]``, LVT to RVT, kept
+       20.8 ps of late slack at its output and gained 29.8 ps of clock to output (sign-off setup
+       -9.0 ps). The guard now adds the swap's own step at the register's outputs, 0.55 of its clock to
+       output going slower and 0.35 going faster (the largest one-step ratio of the kit's DFFH and SDFH
+       tables at SS and FF is 1.548), and the pass searches one path for every failing endpoint, where
+       it took 5,000 of 6,097 (run 029). With the step, the probe swaps 637 registers and takes the worst
+       late path only from -385.7 to -385.2 ps, since the registers of the worst paths keep too little
+       hold slack at their outputs. A fault found on the way: run 024's ECO
        converted the pins' slack, already in ps, as if it were in seconds, so its 20 ps guard on the
        other side never applied and any cell with positive slack there could be taken; run 024's
        sign-off hold stayed +16.1 ps at SS and +6.0 ps at FF. Fixed in the same commit. Open: the inputs of ``u_ch0`` miss on both sides
        (late -38.9 ps, early -11.3 ps), which no repair of the data paths alone can close; it needs the
        boundary registers' clocks to follow the partition's mean at both corners, for example leaves
        for the band's registers taken from the partition's own clock feed.
-     - runs 023, 024, 025, 026 and 027 (``make budget-check``, tree stage and ECO logs, the register
-       pass probe)
+     - runs 023, 024, 025, 026, 027, 028 and 029 (``make budget-check``, tree stage and ECO logs, the
+       register pass probe)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

@@ -519,6 +519,39 @@ failures and 1,698 pin margins outside. The rows it moves, from its record: the 
 its budget; the responses -27.3, -28.1, -18.1 and -34.1 ps late, their early margins unchanged; and
 ``u_ch0/ring_rst_n`` 13.3 ps early at FF. The receive inputs keep their 0.3 ps late margin at worst.
 
+Budget check of runs 027 and 029
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 029 is the top built from channel run 027's views (run 028) with the budget ECO's register pass,
+corrected for its own clock-to-output step (review item P22, trial 5). ``make budget-check`` on the
+flat timing of runs 027 and 029 fails with 16 failures and 1,492 pin margins outside. Worst margins of
+the func mode in ps, late then early, typed from the check's output:
+
+==============================================  ======================  ======================  ======================  ======================
+Group (func), worst late / early margin         u_ch0 (MX)              u_ch1 (MX)              u_ch2 (R0)              u_ch3 (R0)
+==============================================  ======================  ======================  ======================  ======================
+spine-side inputs (``req_*`` and others)        -15.6 SS / -16.4 FF     -13.2 SS / -1.1 FF      -0.7 SS / 11.9 FF       -18.5 SS / 15.9 FF
+pins outside                                    207                     4                       2                       8
+scan_in[5:0] (in)                               25.1 SS / 11.0 FF       -7.3 SS / 12.0 FF       16.1 SS / 24.1 FF       18.7 SS / 21.5 FF
+phy_cmd_*, phy_sb_*, phy_wr_data (out)          63.5 SS / 49.9 FF       70.1 SS / 44.5 FF       80.5 SS / 35.1 FF       81.4 SS / 34.3 FF
+req_credit, rsp_* (out)                         -45.8 SS / -1.7 SS      -52.8 SS / -8.1 SS      -42.4 SS / -15.2 SS     -48.0 SS / -12.8 SS
+scan_out[5:0] (out)                             36.4 SS / 101.5 FF      56.9 SS / 83.3 FF       77.6 SS / 81.2 FF       69.6 SS / 81.8 FF
+phy_rd_valid, phy_rd_data (in)                  0.0 SS / 6.8 SS         0.2 SS / 7.1 SS         0.1 SS / 6.6 SS         -0.3 SS / 7.0 SS
+scan_in[6] (in)                                 1.9 SS / 56.4 FF        29.7 SS / 42.9 FF       16.6 SS / 52.8 FF       36.9 SS / 40.4 FF
+scan_out[6] (out)                               49.1 SS / 98.4 FF       39.4 SS / 110.3 FF      52.5 SS / 94.5 FF       51.2 SS / 101.8 FF
+ring_in_*, ring_rst_n, scan_in[7] (in)          365.4 SS / 34.5 FF      381.3 SS / 44.3 FF      374.9 SS / 29.8 FF      383.6 SS / 40.6 FF
+ring_out_*, scan_out[7] (out)                   422.5 SS / 85.5 FF      323.6 SS / 71.8 FF      429.4 SS / 83.4 FF      440.1 SS / 80.5 FF
+==============================================  ======================  ======================  ======================  ======================
+
+Against run 024, the spine-side inputs are much nearer their late budget (-18.5 ps at worst, from
+-54.0 ps), since the register pass moved the boundary flops that launch them to SLVT, and
+``u_ch0/ring_rst_n`` is within its budget (34.5 ps early margin, from -13.3 ps). Worse: ``u_ch0``'s
+inputs are 16.4 ps early at FF (11.3 ps in run 024) on 207 pins, and ``u_ch1``'s 1.1 ps; the responses
+are up to 52.8 ps late (34.1 ps), while their early margins improved (-15.2 ps at worst, from -24.8 ps);
+``u_ch1/scan_in[0]`` is 7.3 ps late again; and ``u_ch3/phy_rd_data[230]`` is 0.3 ps late, the receive
+margin being thinner in partition run 027 (+0.85 ps of setup at its read capture, against +7.7 ps in
+run 022). The item stands in ``signoff/pending``.
+
 Building the partition
 ----------------------
 

@@ -18,6 +18,13 @@ wire; where a figure below names run 023, it was not measured again on run 024 u
 and the die are those of runs 009 and 010. The tables give the figures of runs 014 and 015 beside those of runs 022 and
 023, and the run records hold the others.
 
+Runs 027 to 029 are the newest: run 027 rebuilt the partition by the same flow on a new machine (setup
++0.85 ps at SS, against +7.7 ps in run 022), run 028 built the top from its views with the budget ECO's
+register pass, and run 029 is run 028 with that pass corrected. Run 029 is what today's ``make`` builds,
+and it is not signed off: besides the open items of runs 022 to 024, its top misses setup by 1.35 ps at
+SS on two spine endpoints and its flat timing by 3.1 ps (see below and the README). Where a figure
+below names run 029, it comes from that run's sign-off run, flat timing or budget check.
+
 Hand-off views
 --------------
 
@@ -341,7 +348,11 @@ Still outside in run 024: the spine-side inputs, up to 54.0 ps late at SS on eve
 023) and 11.3 ps early at FF on ``u_ch0``; the response data, up to 34.1 ps late at SS (47.4 ps in run
 023) and 24.8 ps earlier than their -25 ps minimum; and ``u_ch0/ring_rst_n``, 13.3 ps early at FF
 (review items P16, P21 and P22). Flat timing of the same runs is clean: these are misses against the partition's contract, which a partition built to its budgets
-alone could fail in this top, and they stand in ``signoff/pending``. Run 019 had the spine-side inputs
+alone could fail in this top, and they stand in ``signoff/pending``. On runs 027 and 029 the check fails with 16 failures
+and 1,492 pin margins outside: the spine-side inputs are up to 18.5 ps late at SS (the register pass
+moved their launching flops to SLVT) and 16.4 ps early at FF on ``u_ch0``, the response data up to
+52.8 ps late and 15.2 ps early against -25 ps, ``u_ch1/scan_in[0]`` 7.3 ps late and
+``u_ch3/phy_rd_data[230]`` 0.3 ps late, while ``u_ch0/ring_rst_n`` is within its budget. Run 019 had the spine-side inputs
 up to 77.2 ps late, the response data 66.4 ps late and the receive inputs 8.1 ps early.
 
 What the PHY must meet
@@ -533,7 +544,7 @@ figures that matter most for integration are below, at SS for setup and at the c
      - pass (run 023; in run 019 the ring scan chain ended on a synchronizer's first stage, review item P20)
    * - Top cells of its own, routed
      - 53,977 (run 015)
-     - 56,777 (run 023)
+     - 56,777 (run 023), 56,792 (run 029)
    * - Top DRC, LVS and routing
      - clean, with the DRC deck run on 164 of the die's 816 windows (run 015)
      - clean (run 023)
@@ -541,12 +552,13 @@ figures that matter most for integration are below, at SS for setup and at the c
      - -2.1 ps at SS on one queue clock gate's enable behind ``fab0_rsp_ready`` (review item P14)
        (``make flat-timing`` on runs 014 and 015)
      - 0.0 ps at SS, no endpoint failing, clean in every mode (``make flat-timing`` on runs 022 and 024,
-       as on 022 and 023)
+       as on 022 and 023); -3.1 ps at SS on 10 endpoints, eight of them read capture registers of the
+       partitions (``make flat-timing`` on runs 027 and 029)
    * - Flat timing, hold
      - +19.1 ps at SS; -4.0 ps at FF on 55 request inputs of ``u_ch0`` and ``u_ch3``, in func and shift
        alike (``make flat-timing`` on runs 014 and 015)
      - +17.4 ps at SS, +5.7 ps at FF, clean in every mode (``make flat-timing`` on runs 022 and 024;
-       +5.6 ps at FF on 022 and 023)
+       +5.6 ps at FF on 022 and 023); +19.1 ps at SS, +1.0 ps at FF on runs 027 and 029
    * - Partition scan chains, shifted
      - not run again; the chains are those of run 009's placement
      - in CI on the placed partition (``make scan-shift``)
@@ -559,5 +571,8 @@ Both meet setup (by 0.03 ps at SS) and hold with the partition's views, and flat
 Their sign-off runs are open on the drop analysis's ``tool:`` row (P13) and on the levels check, which
 follows the partition's aspect ratio goal (F1); the ring scan chain's end (P20), the ring reset
 registers' clock slew (P21) and the data slew in the response crossbar (P19) pass. The port budget
-check still fails (see above). Until the items in ``signoff/pending`` are closed, treat the block's
-timing as preliminary.
+check still fails (see above). The top of run 029, built from partition run 027's views by today's
+flow, misses setup by 1.35 ps at SS on two spine endpoints (``u_fab2/head_valid`` into the request
+crossbar) and flat timing by 3.1 ps at the partitions' read capture, so no run yet meets timing with
+the newest partition. Until the items in ``signoff/pending`` are closed, treat the block's timing as
+preliminary.

@@ -665,6 +665,12 @@ cells               28,231             56,777
 
 The block of runs 022 and 023 has 169,701 cells, 18,057 of them hold cells and 4,538 clock buffers.
 
+Runs 027 and 029 (``make cell-accounting``), the same flow on a new machine with the budget ECO's
+register pass at the top: the partition is 28,231 cells routed as in run 022, the top 40,226 at
+synthesis, 47,725 placed, 55,834 after the tree and 56,792 routed (5,614 port buffers, 7,967 repair
+buffers, 1,518 clock buffers, 4,385 hold cells). The block has 169,716 cells, 18,121 of them hold cells
+and 4,518 clock buffers.
+
 Against the plan
 ~~~~~~~~~~~~~~~~
 

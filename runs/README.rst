@@ -241,6 +241,26 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 10,582
+   * - 028
+     - ``ssc_top``, views of run 027, budget ECO with the register pass of commit f93f8b1
+     - GDS, sign-off run stopped after slack failed
+     - 56,792
+     - -9.0
+     - -18.3
+     - pass
+     - 0
+     - 0
+     - 78,001
+   * - 029
+     - ``ssc_top``, run 028 with the register pass's guard counting its own step (commit e11d4ba)
+     - GDS, whole sign-off run
+     - 56,792
+     - -1.35
+     - -1.6
+     - 1.0
+     - 0
+     - 0
+     - 78,001
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.
@@ -256,10 +276,7 @@ clock leaf chains padded towards their target arrival, reached the routed budget
 -1.0 ps after the first ECO; its build folder was lost with its machine before its final stage, and the
 padding was dropped (review item P22, trial 4).
 
-Run 028, the top built by ``make top-final`` from run 027's views on the new machine (synthesis to
-placement at 11 threads, from the tree stage on at 14, with the budget ECO of commit f93f8b1), has no
-record yet: it was in detailed routing when the last records were written. Its tree stage ended at
-setup -41.2 ps (TNS -400.0 ps) with 3,877 hold buffers on 8,887 endpoints (run 023: -34.9 ps, 3,545 and
-6,423), global routing's repair added 508 hold buffers, and global routing had no overflow
-(M2 54.5%, M4 58.0%). Global placement took 656 s and global routing 1,275 s on this machine (run 023:
-271 s and 498 s).
+Run 028, the top built by ``make top-final`` from run 027's views (synthesis to placement at 11
+threads, from the tree stage on at 14), reached GDS in two sessions; its sign-off run was stopped once
+``slack`` had failed on a register that the budget ECO's register pass had slowed (record 028). Run 029
+repeats only its budget ECO, final report and GDS with that pass corrected.
