@@ -62,7 +62,7 @@ outputs keep 15.7 ps (``head_valid``) and 16.5 ps (``data_q[145]``) of hold, so 
 does not take them. The flop that failed run 028 (``g_buffer[1].slot_tag[19]``) is no longer swapped.
 
 The four audit checks timed out at their 60 minutes in the loaded first half; in runs 023 and 024
-they passed in whole runs of about 40 minutes. A run of these four checks alone (``--only``, ``-j 4``, with the machine otherwise idle) was started after the whole run: AUDIT_RESULT
+they passed in whole runs of about 40 minutes. A run of these four checks alone (``--only``, ``-j 4``, with the machine otherwise idle) was started after the whole run; it had not finished after 38 minutes (its extraction, then the audit session for about 28 minutes) when the session had to end, and was stopped. The four checks are therefore not passed on run 029: they stand as failed, from a time-out, not from a finding, and the next session runs them again on an idle machine.
 
 Flat timing
 -----------
