@@ -271,6 +271,16 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 78,001
+   * - 031
+     - ``ssc_channel``, the flow of runs 022 and 027 from an empty build folder at 14 threads (commit 252626c)
+     - GDS, whole sign-off run
+     - 28,359
+     - 0.10
+     - 0.0
+     - 10.2
+     - 0
+     - 0
+     - 10,582
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.
