@@ -21,6 +21,14 @@ give_far_sinks_own_leaves 60 40 BUFx12f_ASAP7_75t_L
 split_wide_leaves 40
 estimate_parasitics -placement
 
+# Balance the spine's ungated registers to those behind clock gates again. At run 032's tree stage the
+# leaf edits above had left the 1,059 ungated registers at 432.6 ps at SS and the 14,336 gated ones at
+# 416.4 ps (a diagnostic probe on the stage's database); the builder had put them 7 ps apart on run
+# 028's placement. Sign-off's worst setup paths of runs 029 and 030 ran from an ungated register
+# (u_fabN/head_valid) to registers behind a clock gate.
+source $::env(TOP_FLOW)/balance.tcl
+balance_ungated_registers core_clk core_clk
+
 # Feed each partition's core_clk pin from the root, so that the registers inside the partition reach the
 # spine registers' mean arrival at SS. The partition's own insertion delay is the midpoint of the clock
 # tree paths in its slow view. A feed starts with one buffer at the root and one beside the pin, and
@@ -94,6 +102,15 @@ foreach entry $::top_partition_clocks {
   puts [format "Clock: %s/%s fed through %d buffers, at %.1f ps at SS and %.1f ps at FF" $inst_name $pin_name \
     $stages [pin_arrival $inst_name/$pin_name slow] [pin_arrival $inst_name/$pin_name fast]]
 }
+
+# Each feed loads the port net, so the arrivals printed above for the earlier feeds come before the later
+# feeds were added: report all four and the spine registers again now
+foreach entry $::top_partition_clocks {
+  lassign $entry inst_name pin_name
+  puts [format "Clock: %s/%s at %.1f ps at SS and %.1f ps at FF with every feed in place" $inst_name $pin_name \
+    [pin_arrival $inst_name/$pin_name slow] [pin_arrival $inst_name/$pin_name fast]]
+}
+puts [format "Clock: spine registers at %.1f ps at SS with every feed in place" [mean_clock_arrival core_clk slow]]
 
 # Buffer each receive clock beside its partition pin. Without a buffer the port's driver (BUFx2 in the SDC)
 # drives the partition's clock pin, its capture gate and two clock buffers, and in run 013 the returned
