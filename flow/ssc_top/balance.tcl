@@ -121,6 +121,11 @@ proc balance_ungated_registers {clock clock_port} {
       }
     }
   }
+  if {[llength $chain] < 2} {
+    puts [format "Clock: %s ungated registers at %.1f ps, gated at %.1f ps at SS, no delay chain to shorten" \
+      $clock $ungated_mean $gated_mean]
+    return 0
+  }
   # chain is ordered from the registers towards the root; its first element is the chain's last buffer
   set last [lindex $chain 0]
   set first [lindex $chain end]
