@@ -458,12 +458,39 @@ whose cover has not run yet says so.
        hold slack at their outputs. A fault found on the way: run 024's ECO
        converted the pins' slack, already in ps, as if it were in seconds, so its 20 ps guard on the
        other side never applied and any cell with positive slack there could be taken; run 024's
-       sign-off hold stayed +16.1 ps at SS and +6.0 ps at FF. Fixed in the same commit. (6) Run 029's sign-off missed setup by 1.35 ps on two of the top's own paths, from ``u_fab2/head_valid`` (LVT, its late clock at 441.5 ps at SS on the ungated register tree) to two request crossbar registers behind a clock gate (early clock 354.5 ps, 62.5 ps of skew once the reconvergence pessimism is removed), with every cell between them SLVT; the pass had kept ``head_valid``, whose scan output keeps 15.7 ps of hold at FF, under the 20 ps guard. The pass now also takes the registers of the top's own paths (spine register to spine register, timed as sign-off times them) within 5 ps of missing, guarded by the 5 ps margin plus the step, and counts each Vt pair's own step (1.548 between LVT and RVT, 1.425 between SLVT and LVT, RVT to SLVT as both, with RVT to LVT as the fallback; commit 97a0eb5). Run 030: 23 registers on own paths, 10 swapped, ``head_valid`` among them; sign-off setup +0.1 ps at SS, hold +1.0 ps at FF, flat timing clean; the budget check moves only ``u_ch3``'s worst spine-side input, 4.1 ps later. The spine's register spread that the miss lies across (375.7 to 439.8 ps at SS in flat timing) is not corrected; at the tree builder's output the gated and ungated registers' means are 7 ps apart (diagnostic probe in run 030's record). Open: the inputs of ``u_ch0`` miss on both sides
-       (late -38.9 ps, early -11.3 ps), which no repair of the data paths alone can close; it needs the
+       sign-off hold stayed +16.1 ps at SS and +6.0 ps at FF. Fixed in the same commit. (6) Run 029's sign-off missed setup by 1.35 ps on two of the top's own paths, from ``u_fab2/head_valid`` (LVT, its late clock at 441.5 ps at SS on the ungated register tree) to two request crossbar registers behind a clock gate (early clock 354.5 ps, 62.5 ps of skew once the reconvergence pessimism is removed), with every cell between them SLVT; the pass had kept ``head_valid``, whose scan output keeps 15.7 ps of hold at FF, under the 20 ps guard. The pass now also takes the registers of the top's own paths (spine register to spine register, timed as sign-off times them) within 5 ps of missing, guarded by the 5 ps margin plus the step, and counts each Vt pair's own step (1.548 between LVT and RVT, 1.425 between SLVT and LVT, RVT to SLVT as both, with RVT to LVT as the fallback; commit 97a0eb5). Run 030: 23 registers on own paths, 10 swapped, ``head_valid`` among them; sign-off setup +0.1 ps at SS, hold +1.0 ps at FF, flat timing clean; the budget check moves only ``u_ch3``'s worst spine-side input, 4.1 ps later. The spine's register spread that the miss lies across (375.7 to 439.8 ps at SS in flat timing) is not corrected; at the tree builder's output the gated and ungated registers' means are 7 ps apart (diagnostic probe in run 030's record). Run 032, the top rebuilt from synthesis by the same flow on channel run 031's views: the register pass slows 3,313 registers (run 030: 477), the spine-side inputs keep their early budget in every copy but miss late by up to 77.9 ps (``u_ch1``), and the responses miss by up to 54.6 ps late and 29.5 ps early; 12 failures, 1,665 pin margins outside. Open: in runs 024 to 030 the inputs of ``u_ch0`` missed on both sides
+       (run 024: late -38.9 ps, early -11.3 ps), which no repair of the data paths alone can close; it needs the
        boundary registers' clocks to follow the partition's mean at both corners, for example leaves
        for the band's registers taken from the partition's own clock feed.
-     - runs 023, 024, 025, 026, 027, 028, 029 and 030 (``make budget-check``, tree stage and ECO logs, the
+     - runs 023, 024, 025, 026, 027, 028, 029, 030 and 032 (``make budget-check``, tree stage and ECO logs, the
        register pass probe)
+   * - P23
+     - The top's tree stage measures two things before the edits that change them. (1) The partition
+       feeds are timed against the spine registers' mean taken before any feed exists, and each feed
+       is timed before the next is added, but every feed buffer hangs on the ``core_clk`` port net,
+       which the port's driver (BUFx2 in the SDC) also drives to the root buffer: with all four in
+       place the root's input is reached at 100.5 ps at SS, the spine's registers move from 386.3 to
+       417.5 ps, and the partition pins are reached at 213.7 to 214.8 ps, not the 191.6 to 213.6 ps
+       that the stage prints. The partitions' registers then sit about 17 ps after the spine's mean
+       at the tree stage, and every feed is at its minimum of two buffers, so the loop cannot correct
+       it. (2) The leaf edits after the tree (far sinks, wide leaf splits) load the ungated registers'
+       branch, whose leaves drive 15 to 17 loads, and leave the 1,059 registers without a clock gate
+       16.2 ps after the 14,336 behind one (432.6 against 416.4 ps at SS), where the tree builder had
+       them 7 ps apart. The worst setup paths of runs 029 and 030 ran from such an ungated register
+       (``u_fabN/head_valid``) to registers behind a clock gate.
+     - moderate
+     - (2) From commit 5bf9041 (after run 032) the stage removes buffers from the ungated branch's
+       chain of single-sink delay buffers next to the root, one for each stage delay (16.2 ps at SS)
+       of the excess, once the leaf edits are made (``flow/ssc_top/balance.tcl``). Rerun from run
+       032's placement (run 033) it removes one of eight and leaves the two groups 0.2 ps apart; the
+       tree stage ends at setup WNS -29.9 ps and TNS -50.0 ps with 3,443 hold buffers (run 032:
+       -48.4 ps, -115.1 ps and 3,497), and global routing's repair at +1.09 ps (run 032: +0.31 ps).
+       Not yet carried to sign-off. (1) The stage now also prints every feed's arrival and the
+       spine's mean with all feeds in place; the feeds themselves are unchanged. Open: a feed that
+       can arrive earlier than its target needs its first buffer off the port net's slow edge, for
+       example one strong buffer beside the port driving the trunk to the root and the feeds.
+     - run 032 (diagnostic probe on the tree stage database), run 033 (tree stage and global
+       routing logs)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

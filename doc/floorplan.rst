@@ -577,6 +577,28 @@ spine-side inputs are 4.1 ps later at worst (-22.6 ps on ``req_data[231]``, wher
 (``g_data[3].data_q[231]``), an RVT flop that run 029 swapped straight to SLVT, goes to LVT now that
 the two steps are counted. Every other row is as in run 029. The item stands in ``signoff/pending``.
 
+Budget check of runs 031 and 032
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs 031 and 032 rebuilt both levels from an empty build folder by the flow of runs 027 and 030. ``make
+budget-check`` on their flat timing fails with 12 failures and 1,665 pin margins outside. The rows, in
+ps, typed from the check's output:
+
+==============================================  ======================  ======================  ======================  ======================
+Group (func), worst late / early margin         u_ch0 (MX)              u_ch1 (MX)              u_ch2 (R0)              u_ch3 (R0)
+==============================================  ======================  ======================  ======================  ======================
+spine-side inputs (``req_*`` and others)        -48.9 SS / 5.3 FF       -77.9 SS / 5.7 FF       -1.4 SS / 3.0 FF        -52.1 SS / 2.4 FF
+pins outside                                    10                      5                       1                       4
+responses (``req_credit``, ``rsp_*``)           -46.6 SS / -29.5 SS     -54.6 SS / -12.5 SS     -50.4 SS / -19.1 SS     -45.2 SS / -15.3 SS
+pins outside                                    250                     224                     248                     249
+phy_rd_valid, phy_rd_data (in)                  4.0 SS / 4.3 SS         3.5 SS / 4.7 SS         4.7 SS / 3.8 SS         3.7 SS / 4.9 SS
+==============================================  ======================  ======================  ======================  ======================
+
+Against runs 027 and 030, the spine-side inputs keep their early budget in every copy, but the late
+misses grow to 77.9 ps on fewer pins, with the register pass slowing 3,313 registers (run 030: 477); the
+responses miss as before, ``u_ch1/scan_in[0]`` is within, and the receive inputs stay inside their
+window. The item stands in ``signoff/pending``.
+
 Building the partition
 ----------------------
 

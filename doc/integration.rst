@@ -28,6 +28,15 @@ FF), and flat timing is clean in every mode. They are not signed off: the open i
 024 remain (F1, the drop analysis's ``tool:`` row, the budget check). Where a figure below names run
 029 or 030, it comes from that run's sign-off run, flat timing or budget check.
 
+Runs 031 and 032 rebuilt both levels from an empty build folder on a new machine, by the same flow
+(commit 252626c). The partition of run 031 gives SIGNOFF OPEN on F1 alone (setup +0.10 ps at SS, hold
++10.2 ps at FF, drop 0.574% and 0.542%, 68.65 mW). The top of run 032 meets setup (+3.0 ps at SS) and
+hold (+2.3 ps at FF) but fails the ring clock's slew at TT (63.39 ps on 9 ring hub registers against 60
+ps); flat timing misses by 0.5 ps at one receive capture register of ``u_ch3``, inside the partition's
+own +0.1 ps; the budget check fails with 12 failures. The block draws 316.87 mW at TT, and ``make
+top-ir-spread`` gives 0.772% and 0.610%. Their records (runs 031 and 032) hold the detail; figures
+below that name older runs were not all measured again.
+
 Hand-off views
 --------------
 
@@ -358,7 +367,10 @@ moved their launching flops to SLVT) and 16.4 ps early at FF on ``u_ch0``, the r
 ``u_ch3/phy_rd_data[230]`` 0.3 ps late, while ``u_ch0/ring_rst_n`` is within its budget. On runs 027 and
 030 it fails with 15 failures and the same 1,492 pins. The receive inputs are now within their window
 (3.0 ps late and 4.4 ps early margin at worst), since the read data buffers beside the pins are SLVT.
-``u_ch3``'s spine-side inputs are up to 22.6 ps late, and the rest is as on run 029. Run 019 had the spine-side inputs
+``u_ch3``'s spine-side inputs are up to 22.6 ps late, and the rest is as on run 029. On runs 031 and 032
+it fails with 12 failures and 1,665 pins: the spine-side inputs are within their early budget in every
+copy but up to 77.9 ps late at SS (``u_ch1``), the response data up to 54.6 ps late and 29.5 ps early,
+and the receive inputs keep 3.5 ps late and 3.8 ps early at worst. Run 019 had the spine-side inputs
 up to 77.2 ps late, the response data 66.4 ps late and the receive inputs 8.1 ps early.
 
 What the PHY must meet

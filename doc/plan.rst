@@ -673,6 +673,12 @@ and 4,518 clock buffers.
 Run 030 (the budget ECO of commit 97a0eb5 on run 029's routed database) changes threshold voltages
 only, and ``make cell-accounting`` gives the same counts.
 
+Runs 031 and 032 (``make cell-accounting``), both levels rebuilt from an empty build folder by the same
+flow: the partition is 23,570 cells at synthesis, 23,776 placed, 28,064 after the tree and 28,359
+routed (3,559 hold cells, 749 clock buffers); the top 40,226 at synthesis, 47,674 placed, 55,409 after
+the tree and 56,355 routed (5,614 port buffers, 7,887 repair buffers, 1,526 clock buffers, 4,020 hold
+cells). The block has 169,791 cells, 18,256 of them hold cells and 4,522 clock buffers.
+
 Against the plan
 ~~~~~~~~~~~~~~~~
 

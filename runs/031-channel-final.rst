@@ -1,5 +1,5 @@
 Run 031: channel rebuilt from an empty build folder at 14 threads
-================================================================
+=================================================================
 
 Run 031 built the channel from synthesis to GDS by ``make channel-final NUM_CORES=14`` on a clean
 checkout of commit 252626c, from an empty build folder: the machine that held runs 027 to 030 was

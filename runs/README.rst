@@ -281,6 +281,16 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 10,582
+   * - 032
+     - ``ssc_top``, views of run 031, the flow of run 030 from synthesis (commit 252626c)
+     - GDS, whole sign-off run
+     - 56,355
+     - 3.0
+     - 0.0
+     - 2.3
+     - 0
+     - 0
+     - 78,001
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.
@@ -304,3 +314,12 @@ repeats only its budget ECO, final report and GDS with that pass corrected.
 Run 030 repeats run 029's budget ECO, final report and GDS with the register pass extended to the
 top's own paths and the read data buffers moved to SLVT (record 030). A first run of that stage, with
 no RVT-to-LVT fallback in the register pass, was stopped before its final stage and has no number.
+
+Runs 031 and 032 rebuilt both levels from an empty build folder on a new machine by ``make
+channel-final`` and ``make top-final`` on a clean checkout of commit 252626c (records 031 and 032).
+Run 033 is run 032's placement taken through the tree stage of commit 5bf9041 (at 4 threads), which balances the
+spine's ungated registers to the gated ones: its tree stage ended at setup WNS -29.9 ps (TNS -50.0 ps)
+with 3,443 hold buffers, and global routing's repair at +1.09 ps with no overflow (run 032: -48.4 ps,
+-115.1 ps, 3,497 and +0.31 ps). Its first detailed routing, at 8 threads, was killed by the kernel for
+want of memory beside run 032's final stage; the second was still running at the session's end, so it
+has no routed figure and no record.
