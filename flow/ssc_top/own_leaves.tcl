@@ -140,3 +140,59 @@ proc give_far_sinks_own_leaves {max_um step_um master_name} {
   puts "Clock: [llength $far] registers far from their leaf buffer or on a long wire given leaves of their own"
   return $moved
 }
+
+# Split every leaf net that drives more than max_sinks registers into ceil(count / max_sinks) groups of
+# neighbouring registers, cut along the wider axis; the leaf buffer keeps the first group, and each other
+# group gets a buffer of the same cell beside it, fed from the leaf buffer's own input net. The tree
+# builder's clusters hold 16 registers, but run 032 had 18 leaf nets of 17 to 22: the ring clock leaf
+# clknet_4_3__leaf_ring_clk_regs, a BUFx12f on 22 ring hub registers over 27 um, reached 63.39 ps of
+# clock slew at TT against sign-off's 60 ps. Returns the number of buffers added.
+proc split_crowded_leaves {max_sinks} {
+  set block [ord::get_db_block]
+  set added 0
+  set leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set feed [[$buffer findITerm A] getNet]
+    if {$feed eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^S?DFF|^SDF} [$master getName]]} { set sinks {}; break }
+      lappend sinks [concat [::far_sink_centre [$iterm getInst]] [list $iterm]]
+    }
+    if {[llength $sinks] <= $max_sinks} continue
+    incr leaves
+    set xs [lmap s $sinks {lindex $s 0}]
+    set ys [lmap s $sinks {lindex $s 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set groups [expr {int(ceil(double([llength $sinks]) / $max_sinks))}]
+    set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
+    for {set start $size} {$start < [llength $sinks]} {incr start $size} {
+      set members [lrange $sinks $start [expr {$start + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / [llength $members] - [[$buffer getMaster] getWidth] / 2}]
+      set y [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / [llength $members]}]
+      set index [incr ::clock_split_count]
+      set new [odb::dbInst_create $block [$buffer getMaster] clkbuf_crowd_$index]
+      $new setLocation $x $y
+      $new setPlacementStatus PLACED
+      [$new findITerm A] connect $feed
+      set new_net [odb::dbNet_create $block clknet_crowd_$index]
+      $new_net setSigType CLOCK
+      [$new findITerm Y] connect $new_net
+      foreach member $members {
+        [lindex $member 2] disconnect
+        [lindex $member 2] connect $new_net
+      }
+      incr added
+    }
+  }
+  puts "Clock: $leaves leaf nets of more than $max_sinks registers split, $added buffers added"
+  return $added
+}

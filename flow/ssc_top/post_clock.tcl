@@ -19,6 +19,10 @@ give_far_sinks_own_leaves 60 40 BUFx12f_ASAP7_75t_L
 # Split the leaf nets whose registers the tree builder spread over more than 40 um. Run 010 had 25 of
 # them, up to 118 um wide, and the clock edge reached 173 ps at TT on 27 response crossbar registers.
 split_wide_leaves 40
+
+# Split the leaf nets that drive more registers than the tree builder's clusters of 16 (run 032: 18 of
+# 17 to 22 registers, one of them 3.4 ps over sign-off's clock slew limit at TT)
+split_crowded_leaves 16
 estimate_parasitics -placement
 
 # Balance the spine's ungated registers to those behind clock gates again. At run 032's tree stage the
