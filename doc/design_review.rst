@@ -491,6 +491,22 @@ whose cover has not run yet says so.
        example one strong buffer beside the port driving the trunk to the root and the feeds.
      - run 032 (diagnostic probe on the tree stage database), run 033 (tree stage and global
        routing logs)
+   * - P24
+     - Run 032's top fails sign-off's clock slew at TT: 63.39 ps against 60 ps on 9 ring hub registers,
+       all on one ring clock leaf, ``clknet_4_3__leaf_ring_clk_regs``, a BUFx12f on 22 registers over
+       27 um by 8.6 um at the die's west edge, more than the tree builder's clusters of 16. The tree
+       stage splits leaves by width only (over 40 um), and its placement estimate put that leaf at
+       48.9 ps at TT (a diagnostic probe on the tree stage database, clock wires on M5), 14.5 ps
+       under the routed figure. The same probe on the routed database finds the partitions' ring clock
+       pins, two to a BUFx12f over long wires, at 131.3 ps (``u_ch0``, ``u_ch2``) and 107.4 ps
+       (``u_ch1``, ``u_ch3``) at TT; sign-off counts only the spine's registers there, so this is not a
+       sign-off item, and flat timing of the ring paths is clean.
+     - moderate
+     - From commit 08239dc the tree stage also splits every leaf of more than 16 registers into
+       groups of at most 16 neighbours, each on a buffer of the leaf's cell fed from the leaf buffer's
+       input (``split_crowded_leaves`` in ``flow/ssc_top/own_leaves.tcl``). Rerun from run 032's placement (run 034, tree stage only, with the balance of P23), the stage splits that one leaf, and the estimate of its worst register pin at TT falls from 48.9 ps to under 32.4 ps, the next leaf's figure; the tree stage ends at setup WNS -29.9 ps with 3,445 hold buffers. Not yet carried to
+       sign-off. The new procedure repeats the net loop of the shared leaf split in ``flow/lib/clock_leaves.tcl`` and of the far-sink procedure (``duplicates``: three runs of 6 to 11 lines); it stays apart because ``clock_leaves.tcl`` is an input of the partition's tree stage. Open: the partitions' ring clock pins have no buffer of their own.
+     - run 032 (sign-off ``clocks``, diagnostic probes), the tree stage rerun of run 032's placement
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

@@ -188,3 +188,18 @@ Other measurements
 * ``make scan-shift-top``: every spine chain shifts (PASS, 354 s).
 * ``make pin-plan``: the pins are where runs 027 and 030 had them; only the header changed.
 * ``make handoff NUM_CORES=2``: every view of both levels written under ``build/handoff``.
+
+Weaknesses found by probes
+--------------------------
+
+Diagnostic probes on this run's databases with the kit's TT Liberty and the partition's typical view
+(not part of the repository):
+
+* The partitions' ``ring_clk`` pins hang two to a BUFx12f (``clkbuf_1_0_0_ring_clk`` for ``u_ch0`` and
+  ``u_ch2``, ``clkbuf_1_1_0_ring_clk`` for ``u_ch1`` and ``u_ch3``) over long wires, and their clock
+  slew at TT is 131.3 ps and 107.4 ps with the final parasitics. Sign-off's clock slew item counts the
+  spine's 15,571 register pins only, so it does not judge these pins; flat timing of the ring paths is
+  clean (shift setup +551.6 ps). Not fixed (review item P24).
+* The tree stage's placement estimate (clock wires on M5) put the failing ring clock leaf at 48.9 ps
+  at TT, 14.5 ps under the routed 63.39 ps, so a slew check at the tree stage needs that margin.
+
