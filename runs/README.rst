@@ -321,11 +321,11 @@ Run 033 is run 032's placement taken through the tree stage of commit 5bf9041 (a
 spine's ungated registers to the gated ones: its tree stage ended at setup WNS -29.9 ps (TNS -50.0 ps)
 with 3,443 hold buffers, and global routing's repair at +1.09 ps with no overflow (run 032: -48.4 ps,
 -115.1 ps, 3,497 and +0.31 ps). Its first detailed routing, at 8 threads, was killed by the kernel for
-want of memory beside run 032's final stage; the second was still running at the session's end, so it
-has no routed figure and no record.
+want of memory beside run 032's final stage; the second was stopped in its second iteration to free the
+machine for run 032's checks and run 034, so it has no routed figure and no record.
 
 Run 034 took run 032's placement through the tree stage of commit 08239dc (6 threads), which adds the
 split of clock leaves of more than 16 registers to run 033's balance: one leaf was split (the ring
 clock leaf that failed sign-off's clock slew in run 032), the tree stage ended at setup WNS -29.9 ps
-(TNS -50.0 ps) with 3,445 hold buffers, and the run was stopped there; it has no record (review items
+(TNS -50.0 ps) with 3,445 hold buffers, and its routing was started at the session's end; it has no record (review items
 P23 and P24).
