@@ -327,5 +327,5 @@ machine for run 032's checks and run 034, so it has no routed figure and no reco
 Run 034 took run 032's placement through the tree stage of commit 08239dc (6 threads), which adds the
 split of clock leaves of more than 16 registers to run 033's balance: one leaf was split (the ring
 clock leaf that failed sign-off's clock slew in run 032), the tree stage ended at setup WNS -29.9 ps
-(TNS -50.0 ps) with 3,445 hold buffers, and its routing was started at the session's end; it has no record (review items
-P23 and P24).
+(TNS -50.0 ps) with 3,445 hold buffers, global routing had no overflow and ended its repair at +0.23 ps, and its detailed routing was
+started at the session's end; it has no record (review items P23 and P24).
