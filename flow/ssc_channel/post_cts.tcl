@@ -217,13 +217,28 @@ report_clock_latency -digits 1
 # Repair setup at both corners
 repair_timing_helper -setup
 
+# Report the receive capture inputs' worst setup slack at SS and hold slack at SS and FF
+proc receive_capture_report {stage} {
+  set pins {}
+  foreach inst $::channel_capture_registers { lappend pins [get_pins [$inst getName]/D] }
+  foreach {corner delay} {slow max slow min fast min} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -to $pins -group_path_count 1]
+    if {[llength $paths] != 1} { error "post_cts.tcl: no receive capture path at $corner ($delay)" }
+    set path [lindex $paths 0]
+    puts [format "Clock: receive capture %s, %s %s slack %.1f ps at %s" $stage $corner \
+      [expr {$delay eq "max" ? "setup" : "hold"}] [sta::time_sta_ui [$path slack]] [get_full_name [[$path vertex] pin]]]
+  }
+}
+
 # Repair hold with the kit's hold buffers in LVT and SLVT alone. Each ps that they add at FF costs 1.75
 # to 1.9 ps at SS (HB4xp67 in SLVT: 38.6 ps at FF, 67.5 ps at SS with 1.5 fF), and each gives two to
 # three times the delay of a BUFx2, which the repair took when it was free: eleven BUFx2 on every receive
 # input and 8,311 hold cells in all in run 009's first tree.
+receive_capture_report "before hold repair"
 set_dont_use [get_lib_cells */BUFx*]
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 repair_timing_helper -hold -max_buffer_percent 40
+receive_capture_report "after hold repair"
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use [get_lib_cells */BUFx*]
 
@@ -232,6 +247,106 @@ source $::env(PROJECT_ROOT)/flow/ssc_channel/fences.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+receive_capture_report "after legalization"
+
+# Trim the hold delay of the receive inputs whose setup at SS is thin. The repair sizes that delay on
+# overlapping cells at its own estimate, and legalization moves the estimate: on run 031's placement the
+# receive inputs' worst setup went from 35.3 to 8.5 ps at SS, and 90 of them ended under 25 ps of setup
+# with 46 to 54 ps of hold, where the repair had aimed at 15 (a diagnostic probe on the stage's database).
+# Routing moved run 031's phy_rd_data[144] a further 9 ps the same way, to 0.1 ps of setup at SS and
+# 62.2 ps of hold at FF behind four HB4xp67, cells that fall about 1.4 times slower than they rise at SS.
+# While a path has less than 25 ps of setup, it loses the hold cell whose own delay (the larger of its
+# rise and fall at the early corner) its hold slack can spare above the repair's margin of 15 ps; failing
+# that, a hold cell takes the smallest size of its kind that keeps the hold slack at 15 ps. Swaps and
+# removals change no other cell's place.
+proc receive_hold_cells {register} {
+  set cells {}
+  set net [[$register findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(HB|BUF)} $master]} break
+    if {[string match HB* $master]} { lappend cells $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+proc early_cell_delay {inst} {
+  sta::worst_slack_cmd min
+  set delay 0
+  foreach rf {rise fall} {
+    set times {}
+    foreach pin {A Y} {
+      set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
+      set path [sta::vertex_worst_arrival_path_rf $vertex $rf min]
+      if {$path eq "NULL"} { error "post_cts.tcl: no early arrival at [$inst getName]/$pin" }
+      lappend times [sta::time_sta_ui [$path arrival]]
+    }
+    set delay [expr {max($delay, [lindex $times 1] - [lindex $times 0])}]
+  }
+  return $delay
+}
+proc try_smaller_hold_cell {inst d_pin hold_floor} {
+  if {![regexp {^HB([1-4])xp67_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> size vt]} { return 0 }
+  set old [$inst getMaster]
+  for {set smaller 1} {$smaller < $size} {incr smaller} {
+    $inst swapMaster [[ord::get_db] findMaster HB${smaller}xp67_ASAP7_75t_$vt]
+    if {[get_property $d_pin slack_min] >= $hold_floor} { return 1 }
+    $inst swapMaster $old
+  }
+  return 0
+}
+set trim_setup 25
+set trim_hold 15
+set trim_removed 0
+set trim_resized 0
+set trim_paths 0
+set kept {}
+foreach register $::channel_capture_registers {
+  set d_pin [get_pins [$register getName]/D]
+  set changed 0
+  while {[get_property $d_pin slack_max] < $trim_setup} {
+    set hold [get_property $d_pin slack_min]
+    set cells [receive_hold_cells $register]
+    set best ""
+    set best_delay 0
+    foreach cell $cells {
+      if {[lsearch -exact $kept [$cell getName]] >= 0} continue
+      set delay [early_cell_delay $cell]
+      if {$hold - $delay >= $trim_hold && $delay > $best_delay} {
+        set best $cell
+        set best_delay $delay
+      }
+    }
+    if {$best ne ""} {
+      set name [$best getName]
+      remove_buffers [list [get_cells $name]]
+      if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        lappend kept $name
+        continue
+      }
+      incr trim_removed
+      incr changed
+      continue
+    }
+    set resized 0
+    foreach cell $cells {
+      if {[try_smaller_hold_cell $cell $d_pin $trim_hold]} {
+        set resized 1
+        break
+      }
+    }
+    if {!$resized} break
+    incr trim_resized
+    incr changed
+  }
+  if {$changed > 0} { incr trim_paths }
+}
+estimate_parasitics -placement
+puts "Clock: receive hold trim on $trim_paths inputs with less than $trim_setup ps of setup, $trim_removed hold cells removed and $trim_resized made smaller ([llength $kept] not removable)"
+receive_capture_report "after the receive hold trim"
 report_wns -max -digits 1
 report_tns -max -digits 1
 report_wns -min -digits 1
