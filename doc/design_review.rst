@@ -507,6 +507,31 @@ whose cover has not run yet says so.
        input (``split_crowded_leaves`` in ``flow/ssc_top/own_leaves.tcl``). Rerun from run 032's placement (run 034, tree stage only, with the balance of P23), the stage splits that one leaf, and the estimate of its worst register pin at TT falls from 48.9 ps to under 32.4 ps, the next leaf's figure; the tree stage ends at setup WNS -29.9 ps with 3,445 hold buffers. Not yet carried to
        sign-off. The new procedure repeats the net loop of the shared leaf split in ``flow/lib/clock_leaves.tcl`` and of the far-sink procedure (``duplicates``: three runs of 6 to 11 lines); it stays apart because ``clock_leaves.tcl`` is an input of the partition's tree stage. Open: the partitions' ring clock pins have no buffer of their own.
      - run 032 (sign-off ``clocks``, diagnostic probes), the tree stage rerun of run 032's placement
+   * - P25
+     - The partition's read capture margin fell from +7.7 ps at SS (run 022) to +0.85 (run 027) and
+       +0.1 ps (run 031), and flat timing of runs 031 and 032 missed by 0.5 ps at ``u_ch3``'s
+       ``capture_data[144]``. The tree stage's hold repair sizes the receive inputs' hold delay on
+       overlapping cells at its own estimate; legalization then moves that estimate, and on run 031's
+       placement the receive inputs' worst setup at SS went from 35.3 ps after the repair to 8.5 ps
+       after legalization, with 90 inputs under 25 ps of setup and 46 to 54 ps of hold where the repair
+       had aimed at 15 ps. ``phy_rd_data[144]`` kept four HB4xp67 and, routed, 0.1 ps of setup at SS with
+       62.2 ps of hold at FF: those cells fall about 1.4 times slower than they rise at SS, so the setup
+       side pays more than the hold side gains. The repair's worst receive hold before it was the SS
+       corner's (-143.3 ps with its margin, against -96.9 ps at FF). A hold repair with a setup margin of
+       20 ps changed nothing, since the setup was still 35.3 ps when the repair ended.
+     - moderate
+     - From commit af3a7d2 the partition's tree stage trims the receive hold delay after legalization
+       (``flow/ssc_channel/post_cts.tcl``): while a receive input has less than 25 ps of setup at SS it
+       loses the hold cell whose own early delay its hold slack can spare above the repair's 15 ps
+       margin, or else a hold cell takes the smallest size of its kind that keeps 15 ps. On run 031's
+       placement (run 035) it trims 141 inputs (78 cells removed, 63 made smaller) and the tree stage
+       ends at setup WNS +25.0 ps (was +8.5 ps). Routed, run 035 keeps setup +22.8 ps at SS and hold
+       +7.7 ps at FF; the worst receive capture hold is 15.5 ps. A trial flat timing of run 035's
+       partition inside run 034's top (not a built pair: the top was built on run 031's views, with
+       the same LEF) is clean in every mode, setup +2.3 ps at SS. The stage also prints the receive
+       capture slacks before and after the repair, after legalization and after the trim.
+     - diagnostic probes on run 031's tree stage and global routing databases; run 035 (tree stage log,
+       sign-off); flat timing of runs 035 and 034 (trial)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

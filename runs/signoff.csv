@@ -6,19 +6,19 @@ ssc_channel,bench_req_to_cmd_cycles,6
 ssc_channel,bench_throughput_gbps,128
 ssc_channel,bench_workload_end_ns,4390.5
 ssc_channel,bench_workload_start_ns,2390.5
-ssc_channel,cell_area_um2,4195.77
+ssc_channel,cell_area_um2,4184.59
 ssc_channel,core_area_um2,10093.6
 ssc_channel,die_area_um2,10581.6
 ssc_channel,excepted_endpoints,428
 ssc_channel,exceptions,20
-ssc_channel,hold_slack_ns,0.010239
+ssc_channel,hold_slack_ns,0.007671
 ssc_channel,max_delays_ns,1
 ssc_channel,period_ns,1
-ssc_channel,power_mw,68.6508
-ssc_channel,setup_slack_ns,0.000103
+ssc_channel,power_mw,68.6411
+ssc_channel,setup_slack_ns,0.022814
 ssc_channel,synth_cells,23570
 ssc_channel,timed_endpoints,24052
-ssc_channel,wire_length_um,193087
+ssc_channel,wire_length_um,192894
 ssc_top,bench_cycles,4856
 ssc_top,bench_four_bank_gbps,128
 ssc_top,bench_rd_to_rsp_cycles,9
