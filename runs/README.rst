@@ -291,6 +291,26 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 78,001
+   * - 034
+     - ``ssc_top``, run 032's placement with the balance and the crowded leaf split (commit 08239dc), views of run 031
+     - GDS, whole sign-off run
+     - 56,278
+     - 4.4
+     - 0.0
+     - 5.1
+     - 0
+     - 0
+     - 78,001
+   * - 035
+     - ``ssc_channel``, run 031's placement with the receive hold trim (commit af3a7d2), 4 threads
+     - GDS, whole sign-off run
+     - 28,275
+     - 22.8
+     - 0.0
+     - 7.7
+     - 0
+     - 0
+     - 10,582
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.
@@ -325,7 +345,12 @@ want of memory beside run 032's final stage; the second was stopped in its secon
 machine for run 032's checks and run 034, so it has no routed figure and no record.
 
 Run 034 took run 032's placement through the tree stage of commit 08239dc (6 threads), which adds the
-split of clock leaves of more than 16 registers to run 033's balance: one leaf was split (the ring
-clock leaf that failed sign-off's clock slew in run 032), the tree stage ended at setup WNS -29.9 ps
-(TNS -50.0 ps) with 3,445 hold buffers, global routing had no overflow and ended its repair at +0.23 ps, and its detailed routing was
-started at the session's end; it has no record (review items P23 and P24).
+split of clock leaves of more than 16 registers to run 033's balance. Its first detailed routing (12
+threads) was stopped; the run was then finished from global routing at 11 threads in the same build
+folder (record 034).
+
+Run 035 took run 031's placement through the partition's tree stage of commit af3a7d2 (record 035). Two
+earlier tries on the same placement were stopped: a hold repair with a 20 ps setup margin, which changed
+nothing (stopped in detailed routing), and a trim that only removed hold cells with 20 ps of hold kept
+(8 cells, setup unchanged; tree stage only). A third, whose trim re-estimated all parasitics after each
+change, was stopped for its run time before the tree stage ended.
