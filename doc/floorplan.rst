@@ -599,6 +599,28 @@ misses grow to 77.9 ps on fewer pins, with the register pass slowing 3,313 regis
 responses miss as before, ``u_ch1/scan_in[0]`` is within, and the receive inputs stay inside their
 window. The item stands in ``signoff/pending``.
 
+Budget check of runs 031 and 034
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 034 is run 032's placement with the balanced spine tree and the crowded leaf split (review items
+P23, P24), on run 031's views. ``make budget-check`` on runs 031 and 034 fails with 14 failures and 1,577
+pin margins outside. The rows, in ps, typed from the check's output:
+
+==============================================  ======================  ======================  ======================  ======================
+Group (func), worst late / early margin         u_ch0 (MX)              u_ch1 (MX)              u_ch2 (R0)              u_ch3 (R0)
+==============================================  ======================  ======================  ======================  ======================
+spine-side inputs (``req_*`` and others)        -27.7 SS / -2.3 FF      -61.9 SS / 5.9 FF       -3.0 SS / 7.0 FF        -41.8 SS / -6.5 FF
+pins outside                                    40                      6                       1                       46
+responses (``req_credit``, ``rsp_*``)           -54.8 SS / -18.9 SS     -49.4 SS / -18.6 SS     -47.7 SS / -17.9 SS     -51.9 SS / -7.2 SS
+pins outside                                    233                     253                     253                     150
+phy_rd_valid, phy_rd_data (in)                  4.0 SS / 4.3 SS         3.5 SS / 4.7 SS         4.7 SS / 3.8 SS         3.7 SS / 4.9 SS
+==============================================  ======================  ======================  ======================  ======================
+
+With the spine's registers closer together (36.5 ps of spread at SS against 71.6 ps), the late misses of
+the spine-side inputs shrink and the responses' early misses too, while ``u_ch0`` and ``u_ch3`` now
+miss their inputs' early side at FF. The register pass again slows about 3,200 registers. The item
+stands in ``signoff/pending``.
+
 Building the partition
 ----------------------
 

@@ -37,6 +37,13 @@ own +0.1 ps; the budget check fails with 12 failures. The block draws 316.87 mW 
 top-ir-spread`` gives 0.772% and 0.610%. Their records (runs 031 and 032) hold the detail; figures
 below that name older runs were not all measured again.
 
+Run 034 is run 032's placement with the balanced spine tree and the crowded leaf split, on run 031's
+views: clock slew 42.2 ps at TT, port skew 28.0 ps, setup +4.4 ps at SS and hold +5.1 ps at FF, 316.83 mW,
+``make top-ir-spread`` 0.775% and 0.614%; flat timing with run 031 misses by 1.4 and 0.5 ps on two
+endpoints at SS. Run 035 is run 031's placement with the receive hold trim: SIGNOFF OPEN on F1 alone,
+setup +22.8 ps at SS, hold +7.7 ps at FF, 68.64 mW; its views have run 031's LEF. No top has been built
+on run 035's views yet; a trial flat timing of run 035 inside run 034's top is clean in every mode.
+
 Hand-off views
 --------------
 
@@ -370,7 +377,9 @@ moved their launching flops to SLVT) and 16.4 ps early at FF on ``u_ch0``, the r
 ``u_ch3``'s spine-side inputs are up to 22.6 ps late, and the rest is as on run 029. On runs 031 and 032
 it fails with 12 failures and 1,665 pins: the spine-side inputs are within their early budget in every
 copy but up to 77.9 ps late at SS (``u_ch1``), the response data up to 54.6 ps late and 29.5 ps early,
-and the receive inputs keep 3.5 ps late and 3.8 ps early at worst. Run 019 had the spine-side inputs
+and the receive inputs keep 3.5 ps late and 3.8 ps early at worst. On runs 031 and 034 it fails
+with 14 failures and 1,577 pins: the spine-side inputs up to 61.9 ps late at SS (``u_ch1``) and 2.3 and
+6.5 ps early at FF (``u_ch0``, ``u_ch3``), the response data up to 54.8 ps late and 18.9 ps early. Run 019 had the spine-side inputs
 up to 77.2 ps late, the response data 66.4 ps late and the receive inputs 8.1 ps early.
 
 What the PHY must meet
