@@ -679,6 +679,12 @@ routed (3,559 hold cells, 749 clock buffers); the top 40,226 at synthesis, 47,67
 the tree and 56,355 routed (5,614 port buffers, 7,887 repair buffers, 1,526 clock buffers, 4,020 hold
 cells). The block has 169,791 cells, 18,256 of them hold cells and 4,522 clock buffers.
 
+Runs 034 and 035 (``make cell-accounting``): the top of run 034 (run 032's placement with the changed
+tree stage) is 55,353 cells after the tree and 56,278 routed (7,874 repair buffers, 1,526 clock
+buffers, 3,956 hold cells), which with four partitions of run 031 makes a block of 169,714 cells, 18,192
+of them hold cells. The partition of run 035 (run 031's placement with the receive hold trim) is 27,986
+cells after the tree and 28,275 routed (902 repair buffers, 3,479 hold cells).
+
 Against the plan
 ~~~~~~~~~~~~~~~~
 
