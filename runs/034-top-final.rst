@@ -84,7 +84,9 @@ gatesim, mutants, drc, exceptions, constrained, sdc and goals. The clock slew at
 032's 63.39 ps to 42.2 ps: the ring clock leaf of 22 registers is split. The only failure of
 ``clocks`` is the pending row written for run 032's miss, which the command requires removed once
 nothing fails under it. The row is removed, and ``signoff run signoff/ssc_top.toml --only clocks``
-was run again on the same database with its own output folder (result in the README's table).
+was run again on the same database with its own output folder (``-j 2``, 82 minutes): ``PASS clocks 16
+of 16 items passed``. Its timing sessions ran on run 031's views; the partition views folder was replaced
+by run 035's (the same LEF) while its last audit session, started before, was still running.
 
 Flat timing
 -----------
