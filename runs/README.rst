@@ -354,3 +354,10 @@ earlier tries on the same placement were stopped: a hold repair with a 20 ps set
 nothing (stopped in detailed routing), and a trim that only removed hold cells with 20 ps of hold kept
 (8 cells, setup unchanged; tree stage only). A third, whose trim re-estimated all parasitics after each
 change, was stopped for its run time before the tree stage ended.
+
+Run 036 is the top that ``make top-final TOP_BUILD=build/top_z NUM_CORES=10`` builds from synthesis on
+run 035's views with the flow of commit af3a7d2 (the top's flow as in run 034). Synthesis to placement
+took 803 s, the tree stage 1,060 s and global routing 688 s. The tree stage ended at setup WNS -2.7 ps
+(TNS -5.5 ps) with 3,202 hold buffers (run 034: -29.9 ps, 3,445). Global routing had no overflow (M2
+53.8%, M4 58.2%), and its repair ended at +0.23 ps with 356 hold buffers. Its detailed routing was
+still running when these notes were written, so it has no routed figure, no sign-off run and no record.
