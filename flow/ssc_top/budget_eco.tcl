@@ -17,8 +17,9 @@
 #
 # Registers are swapped in a pass of their own (BUDGET_ECO_PASS=registers), since replace_cell on a flop
 # stopped this OpenSTA in its next path search with the parasitics loaded. That pass reads the same views
-# and parasitics, takes the spine registers that launch or capture the paths that miss (the boundary
-# flops' clock to output is most of a spine-side input's late miss, review item P22), and writes their
+# and parasitics, takes the spine registers that launch or capture the late paths that miss and those
+# that launch the early ones (the boundary flops' clock to output is most of a spine-side input's late
+# miss, review item P22), and writes their
 # swaps: a register on late paths alone goes to SLVT when every one of its pins keeps more than the guard
 # of early slack, and one on early paths alone goes to the next slower Vt when every pin keeps more than
 # the guard of late slack; its output pins keep the guard plus the swap's own clock-to-output step. The cells pass then makes these swaps with odb's swapMaster before it reads
@@ -138,10 +139,19 @@ proc spine_register {pin} {
   return $cell
 }
 
+# A late path takes the registers at both ends: the launch's clock to output and the capture's setup
+# time both count. An early path takes only its launch: the capture register's own Vt moves neither the
+# data nor the clock at its data pin. Up to run 034 the capture registers of early paths were taken
+# too, and the pass slowed the response buffer's data slots against the responses' early budgets (run
+# 034: 3,203 registers from LVT to RVT), which left the misses where they were (late -101.3 ps on 3,058
+# endpoints and early -65.5 ps on 4,098 before, -101.3 ps on 3,058 and -65.5 ps on 4,096 after). On run
+# 034's routed database this version slows none, and the cells pass ends at late -86.2 ps on 3,058
+# endpoints and early -61.3 ps on 4,094 (run 034: -86.2 ps on 3,058 and -60.5 ps on 4,093).
 proc path_registers {side} {
   set cells {}
+  set ends [expr {$side eq "max" ? {startpoint endpoint} : {startpoint}}]
   foreach path [find_timing_paths -path_delay $side -group_path_count [failing_count $side] -endpoint_path_count 1 -slack_max 0] {
-    foreach end {startpoint endpoint} {
+    foreach end $ends {
       set cell [spine_register [get_property $path $end]]
       if {$cell ne ""} { dict set cells [get_full_name $cell] $cell }
     }
