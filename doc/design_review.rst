@@ -532,6 +532,37 @@ whose cover has not run yet says so.
        capture slacks before and after the repair, after legalization and after the trim.
      - diagnostic probes on run 031's tree stage and global routing databases; run 035 (tree stage log,
        sign-off); flat timing of runs 035 and 034 (trial)
+   * - P26
+     - The responses miss their port budget on both sides in every run since run 023, and the budget
+       ECO cannot close them. A diagnostic probe on flat timing of runs 031 and 034 (func, SS, the
+       late and early paths through ``u_ch0/rsp_data[5]`` and ``rsp_data[43]``) shows why. (1) The
+       top's hold repair put an HB4xp67 (``hold23902``) on the pin net ahead of all six response
+       buffer slots: 115.0 ps at SS with a 113.8 ps slew, after which the slot's setup time is
+       36.8 ps. (2) The slots hang on six clock-gated subtrees whose arrival differs from slot to
+       slot and between the early and late side of one register: ``g_buffer[0].g_slot[3]`` is
+       clocked at 353.2 ps early and ``g_slot[4]`` at 378.4 ps early and 453.1 ps late, against
+       ``u_ch0``'s mean of 404.3 ps. 74.7 ps between the early and late arrival of one register is
+       the 5% derate on about 450 ps of insertion (about 45 ps) and the ``core_clk`` port's own
+       arrival (84.1 ps late, 66.7 ps early, from the port's BUFx2 driving cell), which the
+       reconvergence pessimism removal does not credit (0.0 ps in every report, though the port is
+       common to launch and capture). (3) The derivation of the response budget in
+       ``doc/floorplan.rst`` counts 30 ps of skew at a capture register, but neither the derate on
+       the clock paths nor the port's uncredited pessimism (the budget check nets the clock
+       uncertainty out on both sides). The 175 ps window that the budget leaves the top (150 ps
+       late, 25 ps early) then holds about 75 ps of one slot's clock spread and up to 100 ps between
+       slots, the capture's setup and hold, and whatever delay the early side needs at the other
+       corner.
+     - serious
+     - Found by the probe; not fixed. A register pass of the budget ECO that slowed the slots
+       themselves (3,203 registers in run 034) changed neither side, since a capture register's own
+       Vt moves neither the data nor the clock at its data pin: from commit 928e88e early paths take
+       only their launch register (run 036). Open, for the next top and partition runs: the clock
+       port's driving cell (a chip clock buffer would be far stronger than the BUFx2 that every input
+       has), the slots' clock gates moved to the root of their subtrees or the slots on leaves near
+       the partition's own feed, hold delay on each slot's branch rather than one cell ahead of all
+       six, and a derivation of the budget that counts the derates.
+     - diagnostic probe on flat timing of runs 031 and 034; run 034's register pass log; the register
+       pass of commit 928e88e on run 034's routed database
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

@@ -26,16 +26,16 @@ ssc_top,bench_req_to_cmd_cycles,6
 ssc_top,bench_throughput_gbps,128
 ssc_top,bench_workload_end_ns,4390.5
 ssc_top,bench_workload_start_ns,2390.5
-ssc_top,cell_area_um2,10140.5
+ssc_top,cell_area_um2,10095.5
 ssc_top,core_area_um2,76680.1
 ssc_top,die_area_um2,78001.4
 ssc_top,excepted_endpoints,12
 ssc_top,exceptions,11
-ssc_top,hold_slack_ns,0.005113
+ssc_top,hold_slack_ns,0.003328
 ssc_top,max_delays_ns,1
 ssc_top,period_ns,1
-ssc_top,power_mw,316.83
-ssc_top,setup_slack_ns,0.004365
+ssc_top,power_mw,316.902
+ssc_top,setup_slack_ns,0.002742
 ssc_top,synth_cells,40226
 ssc_top,timed_endpoints,71840
-ssc_top,wire_length_um,1.0842e+06
+ssc_top,wire_length_um,1.08695e+06
