@@ -556,13 +556,27 @@ whose cover has not run yet says so.
      - Found by the probe; not fixed. A register pass of the budget ECO that slowed the slots
        themselves (3,203 registers in run 034) changed neither side, since a capture register's own
        Vt moves neither the data nor the clock at its data pin: from commit 928e88e early paths take
-       only their launch register (run 036). Open, for the next top and partition runs: the clock
+       only their launch register (run 036: 0 slowed, 114 to a faster Vt on late paths and 11 on the top's own paths; its cells pass ended at late -83.6 ps on 3,029 endpoints and early -55.2 ps on 4,403). Open, for the next top and partition runs: the clock
        port's driving cell (a chip clock buffer would be far stronger than the BUFx2 that every input
        has), the slots' clock gates moved to the root of their subtrees or the slots on leaves near
        the partition's own feed, hold delay on each slot's branch rather than one cell ahead of all
        six, and a derivation of the budget that counts the derates.
      - diagnostic probe on flat timing of runs 031 and 034; run 034's register pass log; the register
        pass of commit 928e88e on run 034's routed database
+   * - P27
+     - Run 036's top fails sign-off's clock slew at TT on one pin: ``u_fab3/head_data[197]`` at
+       71.686 ps against 60 ps. The register hangs on the trunk net
+       ``clknet_1_0__leaf_u_fab3/head_data_clk``, whose BUFx12f also drives nine leaf buffers spread
+       over about 35 um by 42 um, so the register sees the trunk's slew, and it is also the spine's
+       earliest port register (359.3 ps at SS against the mean of 389.8 ps, port skew 30.5 ps). The
+       tree stage moves registers far from their leaf buffer or on long leaf wires (P21) and splits
+       wide and crowded leaves (P24), but no step looks for a register on a net that drives clock
+       buffers. Run 034, the same flow on another placement, had no such register (42.2 ps).
+     - moderate
+     - Found in run 036's sign-off and a database probe of the net; not fixed. Open: the tree stage
+       should hang any register that shares a net with clock buffers on a leaf of its own, and report
+       the count.
+     - run 036 (sign-off ``clocks``, a diagnostic probe of the routed database)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

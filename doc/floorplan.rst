@@ -621,6 +621,31 @@ the spine-side inputs shrink and the responses' early misses too, while ``u_ch0`
 miss their inputs' early side at FF. The register pass again slows about 3,200 registers. The item
 stands in ``signoff/pending``.
 
+Budget check of runs 035 and 036
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 036 is the top built by ``make`` from synthesis on partition run 035's views, the pair that today's
+flow builds. ``make budget-check`` on runs 035 and 036 fails with 15 failures and 1,647 pin margins
+outside. The rows, in ps, typed from the check's output:
+
+==============================================  ======================  ======================  ======================  ======================
+Group (func), worst late / early margin         u_ch0 (MX)              u_ch1 (MX)              u_ch2 (R0)              u_ch3 (R0)
+==============================================  ======================  ======================  ======================  ======================
+spine-side inputs (``req_*`` and others)        -16.8 SS / -6.5 FF      -1.2 SS / -16.7 FF      -2.1 SS / -1.7 FF       -54.9 SS / -3.3 FF
+pins outside                                    90                      236                     10                      14
+responses (``req_credit``, ``rsp_*``)           -44.5 SS / -7.2 SS      -58.8 SS / 1.7 SS       -46.8 SS / -14.6 SS     -44.3 SS / -11.5 SS
+pins outside                                    154                     130                     214                     177
+phy_rd_valid, phy_rd_data (in)                  3.9 SS / 4.0 SS         3.6 SS / 4.6 SS         3.8 SS / 4.0 SS         3.5 SS / 4.5 SS
+==============================================  ======================  ======================  ======================  ======================
+
+In flat timing of the same pair the copies' registers sit 1.3 to 22.5 ps after the common mean at SS
+(``u_ch1`` the latest) and the spine's spread over 69.3 ps, so ``u_ch1``'s inputs now miss their early
+side at FF on 236 pins. The register pass of the budget ECO slows no register (run 034: 3,203). The
+responses' misses are traced in review item P26: their capture slots hang on clock-gated subtrees
+whose early and late arrival at SS differ by up to 75 ps, which this section's derivation does not
+count, and the top's hold repair puts one hold cell ahead of all six slots on a pin net. The item
+stands in ``signoff/pending``.
+
 Building the partition
 ----------------------
 

@@ -604,3 +604,12 @@ flow, missed setup by 1.35 ps at SS on two spine endpoints (``u_fab2/head_valid`
 crossbar) and flat timing by 3.1 ps at the partitions' read capture. Run 030 meets both: top setup
 +0.14 ps at SS, flat setup +0.1 ps. These margins are thin. Until the items in ``signoff/pending``
 are closed, treat the block's timing as preliminary.
+
+The latest pair, partition run 035 and top run 036 (the top built by today's ``make`` from synthesis
+on run 035's views), gives: partition setup +22.8 ps at SS and hold +7.7 ps at FF; top setup +2.7 ps
+at SS and hold +3.3 ps at FF with the partition's views; top clock skew at the port registers 30.5 ps;
+top clock slew at TT 71.7 ps on one register that the tree hung on a trunk net (1 of 15,571 pins,
+review item P27, the top's only failing sign-off item); flat timing clean in every mode, setup +2.7 ps
+at SS and hold +4.8 ps at FF; the spine's scan chains shift on run 036's placement; the port budget
+check fails (15 failures, 1,647 pin margins outside, see the floorplan description's budget check of
+runs 035 and 036); 316.90 mW for the block at TT. These figures come from each run's record.

@@ -685,6 +685,11 @@ buffers, 3,956 hold cells), which with four partitions of run 031 makes a block 
 of them hold cells. The partition of run 035 (run 031's placement with the receive hold trim) is 27,986
 cells after the tree and 28,275 routed (902 repair buffers, 3,479 hold cells).
 
+Runs 035 and 036 (``make cell-accounting``): the top of run 036, built from synthesis on run 035's
+views, is 40,226 cells at synthesis, 47,743 placed, 55,195 after the tree and 55,971 routed (5,614 port
+buffers, 7,947 repair buffers, 1,544 clock buffers, 3,558 hold cells), which with four partitions of run
+035 makes a block of 169,071 cells, 17,474 of them hold cells and 4,540 clock buffers.
+
 Against the plan
 ~~~~~~~~~~~~~~~~
 

@@ -311,6 +311,16 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 10,582
+   * - 036
+     - ``ssc_top``, built by ``make`` from synthesis on run 035's views (budget ECO of commit 928e88e)
+     - GDS, whole sign-off run
+     - 55,971
+     - 2.7
+     - 0.0
+     - 3.3
+     - 0
+     - 0
+     - 78,001
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.
@@ -355,9 +365,7 @@ nothing (stopped in detailed routing), and a trim that only removed hold cells w
 (8 cells, setup unchanged; tree stage only). A third, whose trim re-estimated all parasitics after each
 change, was stopped for its run time before the tree stage ended.
 
-Run 036 is the top that ``make top-final TOP_BUILD=build/top_z NUM_CORES=10`` builds from synthesis on
-run 035's views with the flow of commit af3a7d2 (the top's flow as in run 034). Synthesis to placement
-took 803 s, the tree stage 1,060 s and global routing 688 s. The tree stage ended at setup WNS -2.7 ps
-(TNS -5.5 ps) with 3,202 hold buffers (run 034: -29.9 ps, 3,445). Global routing had no overflow (M2
-53.8%, M4 58.2%), and its repair ended at +0.23 ps with 356 hold buffers. Its detailed routing was
-still running when these notes were written, so it has no routed figure, no sign-off run and no record.
+Run 036 is the top that ``make top-final TOP_BUILD=build/top_z`` built from synthesis on run 035's
+views, over two sessions (10 threads to global routing, 14 from global routing on); it was stopped once
+after the routed ECO so that its budget stages ran under a ``make`` that had read commit 928e88e
+(record 036).
