@@ -112,7 +112,10 @@ u_ch3      409.0, +6.6        263.7, +4.9
 
 The spine's registers spread over 333.2 to 413.3 ps at SS (69.3 ps; run 034: 36.5 ps), and ``u_ch1``
 sits 22.5 ps after the common mean, although the tree stage put all four partition pins within 0.8 ps
-of each other; the cause is not traced.
+of each other. A diagnostic probe of the flat session at SS finds ``u_ch1``'s second feed buffer,
+``u_ch1_clock_drive_0``, at 86.8 ps on the late side (in run 034 at most 69.8 ps in any copy), with the
+four feeds placed symmetrically and the extracted load of its output net no larger than ``u_ch0``'s;
+its input slew from the routed feed net is the likely cause, not measured.
 
 Port budgets
 ------------
