@@ -571,12 +571,14 @@ whose cover has not run yet says so.
        earliest port register (359.3 ps at SS against the mean of 389.8 ps, port skew 30.5 ps). The
        tree stage moves registers far from their leaf buffer or on long leaf wires (P21) and splits
        wide and crowded leaves (P24), but no step looks for a register on a net that drives clock
-       buffers. Run 034, the same flow on another placement, had no such register (42.2 ps).
+       buffers. Run 034, the same flow on another placement, had no such register (42.2 ps). The register
+       is already on that net in the tree stage's database (``4_1_cts.odb``); whether the tree builder or
+       one of the stage's leaf edits put it there is not traced.
      - moderate
      - Found in run 036's sign-off and a database probe of the net; not fixed. Open: the tree stage
        should hang any register that shares a net with clock buffers on a leaf of its own, and report
        the count.
-     - run 036 (sign-off ``clocks``, a diagnostic probe of the routed database)
+     - run 036 (sign-off ``clocks``, diagnostic probes of the tree stage and routed databases)
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged
