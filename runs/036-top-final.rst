@@ -80,7 +80,9 @@ equiv, parasitics, electrical (282.4 ps worst slew at SS), slack, corners, lvs, 
 (316.90 mW at TT), routing, gatesim, mutants, drc, exceptions, constrained, sdc and goals. The clock
 slew miss is one register on the trunk net ``clknet_1_0__leaf_u_fab3/head_data_clk``, whose BUFx12f
 also drives nine leaf buffers over about 35 um by 42 um (a diagnostic probe of the routed database);
-review item P27. A pending row now names it.
+review item P27. A pending row now names it, and ``signoff run signoff/ssc_top.toml --only clocks`` on
+the same database with its own output folder (``-j 6``, 56 minutes) then gives ``OPEN clocks 14 of 16
+items passed``, the two slew items open under that row.
 
 Flat timing
 -----------
