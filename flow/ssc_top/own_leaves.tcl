@@ -196,3 +196,112 @@ proc split_crowded_leaves {max_sinks} {
   puts "Clock: $leaves leaf nets of more than $max_sinks registers split, $added buffers added"
   return $added
 }
+
+# Move every register that hangs on a trunk net of the tree, a clock net that also drives leaf buffers
+# (buffers whose own net drives registers alone), onto the nearest of those leaf buffers that drives fewer
+# than max_sinks registers and lies within max_um (Manhattan); a register with no such leaf gets a new
+# buffer of the leaf buffers' cell beside it, fed from the trunk, which the trunk's other such registers
+# within 15 um share. On a trunk the register sees the slew of a wire that runs to every leaf buffer: in
+# run 036, u_fab3/head_data[197] hung on clknet_1_0__leaf_u_fab3/head_data_clk beside nine leaf buffers
+# spread over about 35 by 42 um, and sign-off found 71.7 ps of clock slew at TT on it against 60 ps; it
+# was also the spine's earliest port register, one buffer ahead of its neighbours. Nets whose buffers drive
+# anything other than registers (the partitions' ring clock pins) are not trunks here and are left be.
+# Returns the number of registers moved.
+proc move_registers_off_trunks {max_sinks max_um} {
+  set block [ord::get_db_block]
+  set max_dist [ord::microns_to_dbu $max_um]
+  set share_dist [ord::microns_to_dbu 15]
+  set moved 0
+  set trunks 0
+  set moves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getFirstOutput] eq "NULL"} continue
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[regexp {^S?DFF|^SDF} [$master getName]]} {
+        lappend registers $iterm
+        continue
+      }
+      if {![string match BUF* [$master getName]]} continue
+      set out [$inst findITerm Y]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+      set count 0
+      foreach load [[$out getNet] getITerms] {
+        if {[$load getIoType] ne "INPUT"} continue
+        set load_master [[$load getInst] getMaster]
+        if {[$load_master isBlock] || ![regexp {^S?DFF|^SDF} [$load_master getName]]} { set count -1; break }
+        incr count
+      }
+      if {$count > 0} { lappend leaves [list $inst [$out getNet] $count] }
+    }
+    if {[llength $registers] == 0 || [llength $leaves] == 0} continue
+    incr trunks
+    lappend moves [list $net $registers $leaves]
+  }
+  foreach entry $moves {
+    lassign $entry net registers leaves
+    set counts [dict create]
+    foreach leaf $leaves { dict set counts [[lindex $leaf 1] getName] [lindex $leaf 2] }
+    set own {}
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      lassign [::far_sink_centre $inst] sx sy
+      set best -1
+      set target NULL
+      foreach leaf $leaves {
+        lassign $leaf buffer leaf_net
+        if {[dict get $counts [$leaf_net getName]] >= $max_sinks} continue
+        lassign [::far_sink_centre $buffer] bx by
+        set dist [expr {abs($sx - $bx) + abs($sy - $by)}]
+        if {$dist <= $max_dist && ($best < 0 || $dist < $best)} {
+          set best $dist
+          set target $leaf
+        }
+      }
+      if {$target ne "NULL"} {
+        lassign $target buffer leaf_net
+        $iterm disconnect
+        $iterm connect $leaf_net
+        dict incr counts [$leaf_net getName]
+        puts [format "Clock: %s moved from trunk %s to leaf %s, %.1f um away" [$inst getName] [$net getName] \
+          [$buffer getName] [ord::dbu_to_microns $best]]
+        incr moved
+        continue
+      }
+      set shared 0
+      foreach chain $own {
+        lassign $chain cx cy chain_net
+        if {abs($sx - $cx) + abs($sy - $cy) <= $share_dist && [llength [$chain_net getITerms]] <= $max_sinks} {
+          $iterm disconnect
+          $iterm connect $chain_net
+          set shared 1
+          break
+        }
+      }
+      if {!$shared} {
+        set master [[lindex [lindex $leaves 0] 0] getMaster]
+        set index [incr ::clock_split_count]
+        set new [odb::dbInst_create $block $master clkbuf_trunk_$index]
+        $new setLocation [expr {$sx - [$master getWidth] / 2}] $sy
+        $new setPlacementStatus PLACED
+        [$new findITerm A] connect $net
+        set new_net [odb::dbNet_create $block clknet_trunk_$index]
+        $new_net setSigType CLOCK
+        [$new findITerm Y] connect $new_net
+        $iterm disconnect
+        $iterm connect $new_net
+        lappend own [list $sx $sy $new_net]
+      }
+      puts "Clock: [$inst getName] moved from trunk [$net getName] to a leaf buffer of its own"
+      incr moved
+    }
+  }
+  puts "Clock: $moved registers on $trunks trunk nets moved to leaf buffers"
+  return $moved
+}

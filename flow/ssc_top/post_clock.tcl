@@ -20,6 +20,10 @@ give_far_sinks_own_leaves 60 40 BUFx12f_ASAP7_75t_L
 # them, up to 118 um wide, and the clock edge reached 173 ps at TT on 27 response crossbar registers.
 split_wide_leaves 40
 
+# Move the registers that hang on a trunk net beside leaf buffers onto the nearest leaf with room within
+# 40 um (review item P27: run 036's u_fab3/head_data[197], 71.7 ps of clock slew at TT against 60 ps)
+move_registers_off_trunks 16 40
+
 # Split the leaf nets that drive more registers than the tree builder's clusters of 16 (run 032: 18 of
 # 17 to 22 registers, one of them 3.4 ps over sign-off's clock slew limit at TT)
 split_crowded_leaves 16
