@@ -143,6 +143,27 @@ foreach channel {0 1 2 3} {
 estimate_parasitics -placement
 puts "Clock: each phyN_rx_clk buffered beside its partition pin"
 
+# Buffer each partition's ring clock pin beside the pin. The tree builder hangs the four pins two to a
+# BUFx12f at the spine's centre (u_ch0 with u_ch2, u_ch1 with u_ch3), over wires that run into both halves,
+# and run 032's routed database put the pins at 131.3 ps (u_ch0, u_ch2) and 107.4 ps (u_ch1, u_ch3) of
+# slew at TT (review item P24), against the 60 ps that sign-off holds the spine's own registers to. The
+# ring runs at 4 ns; the hold repair below sees the added delay.
+foreach channel {0 1 2 3} {
+  set partition [$block findInst u_ch$channel]
+  set iterm [$partition findITerm ring_clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { error "post_clock.tcl: u_ch$channel/ring_clk is not connected" }
+  set pin_box [$iterm getBBox]
+  set part_box [$partition getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set outside [ord::microns_to_dbu 1.5]
+  set pin_y [expr {[$pin_box yMin] > ([$part_box yMin] + [$part_box yMax]) / 2 ? [$part_box yMax] + $outside : [$part_box yMin] - $outside - [ord::microns_to_dbu 0.27]}]
+  $iterm disconnect
+  $iterm connect [add_clock_buffer u_ch${channel}_ring_clk_buffer BUFx12f_ASAP7_75t_L $pin_x $pin_y $net]
+}
+estimate_parasitics -placement
+puts "Clock: each partition's ring_clk buffered beside its pin"
+
 # Give each read data and valid bit a buffer beside its partition pin too, as the receive budget assumes
 # (floorplan document, Port budgets: the top buffers the returned clock and the data in the same strip
 # alike). With the clock buffer alone, run 019's flat timing put the read data 18.1 ps ahead of the clock
