@@ -30,14 +30,16 @@ set phy_outputs [get_ports {phy_cmd_* phy_wr_data* phy_sb_*}]
 set_load 12 $spine_outputs
 set_load 3 $phy_outputs
 
-# Spine side on core_clk, registered on both sides of the boundary
+# Spine side on core_clk, registered on both sides of the boundary. The floorplan document derives the
+# budgets (Port budgets, Spine side): 250 ps late each way, and -30 ps early on the inputs and -50 ps on
+# the outputs, which count the derate on the spine's clock insertion and the clock port's pessimism.
 set core_inputs [get_ports {req_valid req_write req_addr* req_tag* req_data* rsp_credit core_rst_n scan_en test_mode}]
 set core_outputs [get_ports {req_credit rsp_valid rsp_write rsp_error rsp_tag* rsp_data*}]
 set core_reference [at_mean_arrival core_clk]
-set_input_delay {*}$core_reference -max 150 $core_inputs
-set_input_delay {*}$core_reference -min -5 $core_inputs
-set_output_delay {*}$core_reference -max 150 $core_outputs
-set_output_delay {*}$core_reference -min -25 $core_outputs
+set_input_delay {*}$core_reference -max 250 $core_inputs
+set_input_delay {*}$core_reference -min -30 $core_inputs
+set_output_delay {*}$core_reference -max 250 $core_outputs
+set_output_delay {*}$core_reference -min -50 $core_outputs
 
 # Scan ports of the core chains. The scan inputs' arcs carry no condition on the enable, so they are
 # timed in this mode too. The top gives its scan ports 500 ps and reaches these pins through a port

@@ -35,13 +35,19 @@ set_load 3 [get_ports {phy_cmd_* phy_wr_data* phy_sb_*}]
 # minimums everywhere, which asked less of the partition's outputs and more of its inputs than the
 # functional mode does, and the budget check found them up to 88.2 ps off.
 set core_reference [at_mean_arrival core_clk]
-set core_inputs [get_ports {req_valid req_write req_addr* req_tag* req_data* rsp_credit core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_en test_mode}]
-set core_outputs [get_ports {req_credit rsp_valid rsp_write rsp_error rsp_tag* rsp_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set core_inputs [get_ports {req_valid req_write req_addr* req_tag* req_data* rsp_credit core_rst_n scan_en test_mode}]
+set core_outputs [get_ports {req_credit rsp_valid rsp_write rsp_error rsp_tag* rsp_data*}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set phy_outputs [get_ports {phy_cmd_* phy_wr_data* phy_sb_*}]
 set_input_delay {*}$core_reference -max 5200 $core_inputs
-set_input_delay {*}$core_reference -min -5 $core_inputs
+set_input_delay {*}$core_reference -min -30 $core_inputs
 set_output_delay {*}$core_reference -max 5200 $core_outputs
-set_output_delay {*}$core_reference -min -25 $core_outputs
+set_output_delay {*}$core_reference -min -50 $core_outputs
+set_input_delay {*}$core_reference -max 5200 $core_scan_inputs
+set_input_delay {*}$core_reference -min -5 $core_scan_inputs
+set_output_delay {*}$core_reference -max 5200 $core_scan_outputs
+set_output_delay {*}$core_reference -min -25 $core_scan_outputs
 set_output_delay {*}$core_reference -max 5200 $phy_outputs
 set_output_delay {*}$core_reference -min 0 $phy_outputs
 

@@ -321,16 +321,40 @@ registers (the request crossbar's output register and the six-entry response buf
 span from a spine register to a pin is about 44 um. The budget uses 60 um, which also covers a wider
 partition.
 
-* The latest input is the sum of clock to QN (56 ps), one buffer over 60 um (52 ps), wire resistance
-  (4 ps) and a spine register clocked 30 ps late, 142 ps in all. The budget is 150 ps, which leaves the
-  partition 820 ps to its ingress register.
-* The earliest input leaves a register clocked 30 ps early after 25 ps of clock to QN at the fast
-  corner, with no wire, and arrives at -5 ps.
-* The latest output needs the buffer and 60 um (55 ps with the response buffer's six loads), the
-  entry's enable multiplexer (25 ps), setup (27 ps) and a capture register clocked 30 ps late, 137 ps in
-  all. The budget is 150 ps.
-* The earliest output passes the multiplexer in 10 ps and must meet a hold time of 3 ps at a capture
-  register clocked 30 ps late, so it must stay 23 ps past the mean edge. The budget is -25 ps.
+The first budgets (150 ps late each way, -5 ps early on the inputs and -25 ps on the outputs, up to
+channel run 035) summed the elements of the path but not the spread between the early and the late
+arrival of one register's clock. Sign-off and flat timing derate the whole clock path, 5% early and 5%
+late, and credit no reconvergence pessimism at the clock port itself, whose BUFx2 driving cell reaches
+the port net at 48.1 ps early and 60.1 ps late at FF and 66.7 and 84.1 ps at SS (diagnostic probes on
+flat timing of runs 035 and 036, and of runs 031 and 034; review item P26). The spine's registers sit
+about 410 ps after the port at SS and 220 ps at FF. The budgets from channel run 038 on count both:
+
+* The latest input is the first sum of clock to QN (56 ps), one buffer over 60 um (52 ps), wire
+  resistance (4 ps) and a spine register clocked 30 ps late, 142 ps, plus the late derate on the
+  spine's insertion (20.5 ps) and the port's pessimism (17.4 ps) at SS: 180 ps. Run 036 measured up to
+  204.9 ps (``u_ch3/req_data[238]``), with the hold delay that the top added for the old -5 ps. The
+  budget is 250 ps, which leaves the partition 720 ps to its ingress register; on run 035's database
+  the partition keeps 402.5 ps of setup slack at SS with it (diagnostic probe).
+* The earliest input leaves a spine register clocked 30 ps early, less the early derate on its
+  insertion at FF (11 ps) and the port's pessimism (12 ps), after 23.8 ps of clock to QN, and arrives
+  at -29.2 ps. The budget is -30 ps. Run 036 measured -21.7 ps (``u_ch1/req_data[177]``). On run 035's
+  database the partition's inputs would miss hold at FF by 11.5 ps with it, which the partition's own
+  hold repair now adds.
+* The latest output is the first sum of the buffer and 60 um (55 ps), the entry's enable multiplexer
+  (25 ps), setup (27 ps) and a capture register clocked 30 ps early, 137 ps, plus the early derate on the
+  capture register's insertion (20.5 ps) and the port's pessimism (17.4 ps) at SS: 175 ps. Run 036
+  measured up to 208.8 ps (``u_ch1/rsp_data[208]``), with a hold cell of 115 ps at SS ahead of the six
+  slots that the old -25 ps required. The budget is 250 ps; the partition keeps 504.4 ps of setup
+  slack at SS at its outputs with it on run 035's database.
+* The earliest output must meet the capture register's hold time (5.4 ps at FF) at a register clocked
+  30 ps late, plus the late derate on its insertion at FF (11 ps) and the port's pessimism (12 ps), less
+  the multiplexer (10 ps): it must stay 48.4 ps past the mean edge. The budget is -50 ps. Run 036 asked
+  up to 39.6 ps at SS (``u_ch2/rsp_data[55]``). On run 035's database the partition's outputs would miss
+  hold at FF by 10 ps with it, which the partition's hold repair adds at its response registers.
+
+The early budgets move hold delay from the top, where one cell on a response pin delays all six slots
+that it feeds, into the partition, which has more than 400 ps of setup slack at these pins. The scan
+ports keep their own budgets (below).
 
 Up to run 013 the top left these registers to the placer, which spread the response buffer slots up to
 189 um from their pins (review item P16). From run 015 the top's floorplan stage fences them
@@ -361,7 +385,7 @@ written (core_clk 209.7 ps at SS and 131.4 ps at FF from the pin, for channel ru
 margin on each side. An input's setup arc becomes period - 30 ps uncertainty - mean - budget + margin,
 and its hold arc mean + minimum - 8 ps + margin; an output's clock to output becomes mean - minimum, the
 earliest time the budget allows, and its latest time is a maximum delay through the pin to the spine's
-registers of late budget - minimum + 30 ps - margin (200 ps for the responses). A routed ECO reads
+registers of late budget - minimum + 30 ps - margin (325 ps for the responses with the budgets of channel run 038 on, 200 ps before). A routed ECO reads
 these views with the extracted parasitics and swaps Vt on the paths that miss, changing no wire
 (``make top-budget-eco``); from the commit after run 027 a first pass of that ECO also swaps the spine
 registers at either end of the missing paths, since the boundary flops' clock to output is most of
@@ -449,9 +473,9 @@ Summary
 =============================================  ===========  ============  ==========  =========
 Ports                                          Clock        Counted from  Max         Min
 =============================================  ===========  ============  ==========  =========
-``req_*``, ``rsp_credit``, ``core_rst_n``,     core_clk     mean arrival  150 ps      -5 ps
+``req_*``, ``rsp_credit``, ``core_rst_n``,     core_clk     mean arrival  250 ps      -30 ps
 ``scan_en``, ``test_mode``
-``rsp_*`` outputs, ``req_credit``              core_clk     mean arrival  150 ps      -25 ps
+``rsp_*`` outputs, ``req_credit``              core_clk     mean arrival  250 ps      -50 ps
 ``scan_in[5:0]`` / ``scan_out[5:0]``           core_clk     mean arrival  650 ps      -5 / -25 ps
 ``phy_cmd_*``, ``phy_wr_data``, ``phy_sb_*``   core_clk     mean arrival  730 ps      0 ps
 ``phy_rd_valid``, ``phy_rd_data``              phy_rx_clk   pin           670 ps      -10 ps

@@ -349,7 +349,8 @@ clocks of 10 ns.
 
 Inside the block, one set of partition budgets holds for all four copies in both orientations, because
 the spine edge faces the spine and the PHY edge faces the TSV field in R0 and in MX alike. The spine
-side has 150 ps each way, the PHY transmit outputs 730 ps (the top's 650 ps, its port buffer's 50 ps and
+side has 250 ps each way late, and -30 ps early on the inputs and -50 ps on the outputs (from channel
+run 038; 150 ps, -5 ps and -25 ps before), the PHY transmit outputs 730 ps (the top's 650 ps, its port buffer's 50 ps and
 30 ps of clock skew), the receive inputs 670 ps and -10 ps from the ``phy_rx_clk`` pin, and the ring
 1,000 ps. The scan ports of the core and receive chains have 650 ps each way, because the top's 500 ps
 reaches them through a port buffer and up to 150 um of wire, and the ring chain's scan ports have the

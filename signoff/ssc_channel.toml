@@ -66,7 +66,12 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["req_*", "rsp_credit", "core_rst_n", "scan_in*", "scan_en", "test_mode", "ring_in_*", "ring_rst_n"]
+name = ["req_*", "rsp_credit", "core_rst_n", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [-0.03, 0.25]
+
+[[timing.port]]
+name = ["scan_in*", "ring_in_*", "ring_rst_n"]
 modes = ["func"]
 input_ns = [-0.005, 0.15]
 
@@ -75,7 +80,12 @@ name = ["req_credit", "rsp_valid", "rsp_write", "rsp_error", "rsp_tag*", "rsp_da
 load_ff = 12
 
 [[timing.port]]
-name = ["req_credit", "rsp_valid", "rsp_write", "rsp_error", "rsp_tag*", "rsp_data*", "scan_out*", "ring_out_*"]
+name = ["req_credit", "rsp_valid", "rsp_write", "rsp_error", "rsp_tag*", "rsp_data*"]
+modes = ["func"]
+output_ns = [-0.05, 0.25]
+
+[[timing.port]]
+name = ["scan_out*", "ring_out_*"]
 modes = ["func"]
 output_ns = [-0.025, 0.15]
 
