@@ -1,5 +1,20 @@
 # Top level clock leaf edits after the tree, beside flow/lib/clock_leaves.tcl
 
+# Create a clock buffer of the given master at (x, y), fed from input_net, driving a new clock net, and
+# return that net. Instances and nets are named clkbuf_KIND_N and clknet_KIND_N.
+proc ::place_clock_buffer {master x y input_net kind} {
+  set block [ord::get_db_block]
+  set index [incr ::clock_split_count]
+  set new [odb::dbInst_create $block $master clkbuf_${kind}_$index]
+  $new setLocation $x $y
+  $new setPlacementStatus PLACED
+  [$new findITerm A] connect $input_net
+  set net [odb::dbNet_create $block clknet_${kind}_$index]
+  $net setSigType CLOCK
+  [$new findITerm Y] connect $net
+  return $net
+}
+
 # Give every register that the tree builder left more than max_um (Manhattan) from its leaf buffer, or on
 # a leaf net that also feeds a buffer more than max_um away, a leaf of its own. For each such register the buffer of the leaf's path from the root that lies nearest
 # to it is taken as the feed, and a chain of buffers of the given master runs from the feed to the
@@ -120,14 +135,7 @@ proc give_far_sinks_own_leaves {max_um step_um master_name} {
     set net [[$feed findITerm Y] getNet]
     foreach site $sites {
       lassign $site px py
-      set index [incr ::clock_split_count]
-      set new [odb::dbInst_create $block $master clkbuf_own_$index]
-      $new setLocation [expr {$px - [$master getWidth] / 2}] $py
-      $new setPlacementStatus PLACED
-      [$new findITerm A] connect $net
-      set net [odb::dbNet_create $block clknet_own_$index]
-      $net setSigType CLOCK
-      [$new findITerm Y] connect $net
+      set net [::place_clock_buffer $master [expr {$px - [$master getWidth] / 2}] $py $net own]
     }
     $iterm disconnect
     $iterm connect $net
@@ -178,14 +186,7 @@ proc split_crowded_leaves {max_sinks} {
       set members [lrange $sinks $start [expr {$start + $size - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / [llength $members] - [[$buffer getMaster] getWidth] / 2}]
       set y [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / [llength $members]}]
-      set index [incr ::clock_split_count]
-      set new [odb::dbInst_create $block [$buffer getMaster] clkbuf_crowd_$index]
-      $new setLocation $x $y
-      $new setPlacementStatus PLACED
-      [$new findITerm A] connect $feed
-      set new_net [odb::dbNet_create $block clknet_crowd_$index]
-      $new_net setSigType CLOCK
-      [$new findITerm Y] connect $new_net
+      set new_net [::place_clock_buffer [$buffer getMaster] $x $y $feed crowd]
       foreach member $members {
         [lindex $member 2] disconnect
         [lindex $member 2] connect $new_net
@@ -286,14 +287,7 @@ proc move_registers_off_trunks {max_sinks max_um} {
       }
       if {!$shared} {
         set master [[lindex [lindex $leaves 0] 0] getMaster]
-        set index [incr ::clock_split_count]
-        set new [odb::dbInst_create $block $master clkbuf_trunk_$index]
-        $new setLocation [expr {$sx - [$master getWidth] / 2}] $sy
-        $new setPlacementStatus PLACED
-        [$new findITerm A] connect $net
-        set new_net [odb::dbNet_create $block clknet_trunk_$index]
-        $new_net setSigType CLOCK
-        [$new findITerm Y] connect $new_net
+        set new_net [::place_clock_buffer $master [expr {$sx - [$master getWidth] / 2}] $sy $net trunk]
         $iterm disconnect
         $iterm connect $new_net
         lappend own [list $sx $sy $new_net]

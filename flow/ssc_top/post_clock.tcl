@@ -120,6 +120,17 @@ foreach entry $::top_partition_clocks {
 }
 puts [format "Clock: spine registers at %.1f ps at SS with every feed in place" [mean_clock_arrival core_clk slow]]
 
+# Where a buffer goes beside a partition pin: over the pin's middle, 1.5 um outside the partition's edge
+# (0.27 um further out below a south edge)
+proc partition_pin_site {partition iterm} {
+  set pin_box [$iterm getBBox]
+  set part_box [$partition getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set outside [ord::microns_to_dbu 1.5]
+  set pin_y [expr {[$pin_box yMin] > ([$part_box yMin] + [$part_box yMax]) / 2 ? [$part_box yMax] + $outside : [$part_box yMin] - $outside - [ord::microns_to_dbu 0.27]}]
+  return [list $pin_x $pin_y]
+}
+
 # Buffer each receive clock beside its partition pin. Without a buffer the port's driver (BUFx2 in the SDC)
 # drives the partition's clock pin, its capture gate and two clock buffers, and in run 013 the returned
 # clock reached the partition's first clock cells 32 ps after the port edge at SS, while the read data
@@ -132,11 +143,7 @@ foreach channel {0 1 2 3} {
   if {$port_net eq "NULL" || [$iterm getNet] ne $port_net} {
     error "post_clock.tcl: phy${channel}_rx_clk does not reach u_ch$channel/phy_rx_clk directly"
   }
-  set pin_box [$iterm getBBox]
-  set part_box [$partition getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set outside [ord::microns_to_dbu 1.5]
-  set pin_y [expr {[$pin_box yMin] > ([$part_box yMin] + [$part_box yMax]) / 2 ? [$part_box yMax] + $outside : [$part_box yMin] - $outside - [ord::microns_to_dbu 0.27]}]
+  lassign [partition_pin_site $partition $iterm] pin_x pin_y
   $iterm disconnect
   $iterm connect [add_clock_buffer phy${channel}_rx_clk_port_buffer BUFx12f_ASAP7_75t_L $pin_x $pin_y $port_net]
 }
@@ -153,11 +160,7 @@ foreach channel {0 1 2 3} {
   set iterm [$partition findITerm ring_clk]
   set net [$iterm getNet]
   if {$net eq "NULL"} { error "post_clock.tcl: u_ch$channel/ring_clk is not connected" }
-  set pin_box [$iterm getBBox]
-  set part_box [$partition getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set outside [ord::microns_to_dbu 1.5]
-  set pin_y [expr {[$pin_box yMin] > ([$part_box yMin] + [$part_box yMax]) / 2 ? [$part_box yMax] + $outside : [$part_box yMin] - $outside - [ord::microns_to_dbu 0.27]}]
+  lassign [partition_pin_site $partition $iterm] pin_x pin_y
   $iterm disconnect
   $iterm connect [add_clock_buffer u_ch${channel}_ring_clk_buffer BUFx12f_ASAP7_75t_L $pin_x $pin_y $net]
 }
