@@ -321,6 +321,26 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 78,001
+   * - 037
+     - ``ssc_top``, run 036's placement with registers moved off trunk nets and the ring clock pins buffered (commit 140cd14), 14 threads
+     - GDS, whole sign-off run
+     - 55,903
+     - 1.6
+     - 0.0
+     - -11.7
+     - 0
+     - 0
+     - 78,001
+   * - 038
+     - ``ssc_channel``, built from synthesis to the re-derived spine-side budgets (commit fc1a34a), 4 and 8 threads
+     - GDS, whole sign-off run
+     - 28,785
+     - 19.8
+     - 0.0
+     - 11.0
+     - 0
+     - 0
+     - 10,582
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.
@@ -369,3 +389,12 @@ Run 036 is the top that ``make top-final TOP_BUILD=build/top_z`` built from synt
 views, over two sessions (10 threads to global routing, 14 from global routing on); it was stopped once
 after the routed ECO so that its budget stages ran under a ``make`` that had read commit 928e88e
 (record 036).
+
+Run 037 took run 036's placement through the tree stage of commit 140cd14 (record 037). Its tree stage
+was started once at commit 8c4597e and stopped after a few minutes, to add the ring clock pin buffers.
+Its routed hold at FF misses sign-off (review item P28); a scripted hold ECO on its routed database was
+stopped in its detailed routing and is not in the flow.
+
+Run 038 is the partition built from synthesis to the re-derived spine-side budgets of commit fc1a34a
+(record 038). Synthesis to the tree stage ran at 4 threads beside run 037's routing, and from global
+routing on at 8 threads once run 037's detailed routing had ended. No top has yet been built on it.
