@@ -489,6 +489,16 @@ whose cover has not run yet says so.
        spine's mean with all feeds in place; the feeds themselves are unchanged. Open: a feed that
        can arrive earlier than its target needs its first buffer off the port net's slow edge, for
        example one strong buffer beside the port driving the trunk to the root and the feeds.
+       Flat timing of runs 035 and 036 put ``u_ch1``'s registers 22.5 ps after the common mean. A
+       diagnostic probe of run 036's routed database and its route guides finds the cause in the
+       routing of that copy's feed: global routing took ``u_ch1_clock_feed_out`` 73.5 um along M2,
+       and its extracted resistance is 3.72 kOhm against 1.80 to 2.21 kOhm for the other three feeds,
+       which puts ``u_ch1_clock_drive_0`` at 68.4 ps at FF against 41.5 ps for ``u_ch2``'s. The
+       kit's clock layers (M4 and up) do not hold the router off M2 here: run 037's global route,
+       and a global route of run 037's tree stage database with the clock layers set again just
+       before it (diagnostic, one thread), both leave 21.7 to 24.5 um of ``u_ch0``'s feed on M2,
+       while ``u_ch1``'s moved up. Open: route the four feeds before the rest (or give them a
+       non-default rule that keeps them on M5 to M7), so that all four see the same wire.
      - run 032 (diagnostic probe on the tree stage database), run 033 (tree stage and global
        routing logs)
    * - P24
@@ -505,7 +515,7 @@ whose cover has not run yet says so.
      - From commit 08239dc the tree stage also splits every leaf of more than 16 registers into
        groups of at most 16 neighbours, each on a buffer of the leaf's cell fed from the leaf buffer's
        input (``split_crowded_leaves`` in ``flow/ssc_top/own_leaves.tcl``). Rerun from run 032's placement (run 034, tree stage only, with the balance of P23), the stage splits that one leaf, and the estimate of its worst register pin at TT falls from 48.9 ps to under 32.4 ps, the next leaf's figure; the tree stage ends at setup WNS -29.9 ps with 3,445 hold buffers. Not yet carried to
-       sign-off. The new procedure repeats the net loop of the shared leaf split in ``flow/lib/clock_leaves.tcl`` and of the far-sink procedure (``duplicates``: three runs of 6 to 11 lines); it stays apart because ``clock_leaves.tcl`` is an input of the partition's tree stage. Open: the partitions' ring clock pins have no buffer of their own.
+       sign-off. The new procedure repeats the net loop of the shared leaf split in ``flow/lib/clock_leaves.tcl`` and of the far-sink procedure (``duplicates``: three runs of 6 to 11 lines); it stays apart because ``clock_leaves.tcl`` is an input of the partition's tree stage. From commit 140cd14 the tree stage also buffers each partition's ring clock pin with a BUFx12f of its own beside the pin, fed from the net that fed the pair. In run 037 the four pins' clock slew at TT is 11.3 to 12.6 ps, against 133.2 to 140.2 ps in run 036 (a diagnostic probe of both routed databases).
      - run 032 (sign-off ``clocks``, diagnostic probes), the tree stage rerun of run 032's placement
    * - P25
      - The partition's read capture margin fell from +7.7 ps at SS (run 022) to +0.85 (run 027) and
@@ -560,9 +570,16 @@ whose cover has not run yet says so.
        port's driving cell (a chip clock buffer would be far stronger than the BUFx2 that every input
        has), the slots' clock gates moved to the root of their subtrees or the slots on leaves near
        the partition's own feed, hold delay on each slot's branch rather than one cell ahead of all
-       six, and a derivation of the budget that counts the derates.
+       six, and a derivation of the budget that counts the derates. From commit fc1a34a the spine-side
+       budgets count the derate on the clock insertion and the port's pessimism (floorplan document,
+       Port budgets): 250 ps late each way, -30 ps early on the inputs and -50 ps on the outputs (were
+       150, -5 and -25 ps). The early budgets move the hold delay from the top, where one cell delays
+       all six slots, into the partition, which keeps more than 400 ps of setup slack at these pins.
+       Channel run 038 is built with them and its sign-off is open on F1 alone; the top built on its
+       views is not yet built, so the top's side of the change is not yet measured.
      - diagnostic probe on flat timing of runs 031 and 034; run 034's register pass log; the register
-       pass of commit 928e88e on run 034's routed database
+       pass of commit 928e88e on run 034's routed database; diagnostic probes of run 035's database
+       with the new budgets; run 038
    * - P27
      - Run 036's top fails sign-off's clock slew at TT on one pin: ``u_fab3/head_data[197]`` at
        71.686 ps against 60 ps. The register hangs on the trunk net
@@ -575,10 +592,35 @@ whose cover has not run yet says so.
        is already on that net in the tree stage's database (``4_1_cts.odb``); whether the tree builder or
        one of the stage's leaf edits put it there is not traced.
      - moderate
-     - Found in run 036's sign-off and a database probe of the net; not fixed. Open: the tree stage
-       should hang any register that shares a net with clock buffers on a leaf of its own, and report
-       the count.
-     - run 036 (sign-off ``clocks``, diagnostic probes of the tree stage and routed databases)
+     - From commit 8c4597e the tree stage moves every register on a trunk net (a clock net that also
+       drives leaf buffers) to the nearest leaf with room within 40 um, or to a leaf buffer of its own
+       (``move_registers_off_trunks`` in ``flow/ssc_top/own_leaves.tcl``), and reports the count. On
+       run 036's tree stage database it moves that one register and, on a second pass, none. In run
+       037 it moved the same register to a buffer of its own; a diagnostic probe of the routed
+       database at TT gives its clock pin 7.3 ps of slew (the same probe gives run 036's 71.7 ps, as
+       sign-off did). Run 037's whole sign-off run passes every clock item: clock slew at TT 47.8 ps, none of
+       15,571 pins over, and port skew 24.0 ps at SS.
+     - run 036 (sign-off ``clocks``, diagnostic probes of the tree stage and routed databases), run 037
+   * - P28
+     - Run 037's top fails sign-off's hold at FF: 11.7 ps short on ``scan_in[36]`` to
+       ``u_request_xbar/g_data[1].data_q[63]/SI`` (4.7 ps at TT) and 1.6 ps on ``fab0_req_addr[10]``
+       to ``u_fab0/skid_addr[10]``. The first path's port buffer is already the slowest Vt, and its
+       capture register sits behind ``clkbuf_leaf_5_core_clk_spine20102``, 74.8 ps at FF behind a long
+       routed wire, 44 ps after the reference register that sign-off picks at the mean arrival. The
+       routed ECO counts hold against the flow's own SDC over both corners (-7.5 ps there) and has no
+       hold move. A session that re-extracts the routed wires and reads the project's SDC after them,
+       one corner alone, picks another reference register and finds the first path at -25.8 ps and 20
+       endpoints under 2 ps, 1,108 under 20 ps: hold on port paths moves by more than 10 ps with the
+       choice of reference.
+     - serious
+     - Tried once, not in the flow: a scripted hold ECO on run 037's routed database that put one
+       HB4xp67 before the data pin of each of the 20 endpoints under 2 ps, legalized them and routed
+       incrementally. The detailed router, started on the whole routed database, counted 1,557,669
+       violations at 30% of its first pass and was stopped. Open: hold repair at global routing with
+       room for the reference register's move on port paths, or an ECO whose routing touches only the
+       changed nets.
+     - run 037 (sign-off ``slack``, ``--only slack`` and the whole run), diagnostic sessions on its
+       routed database
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

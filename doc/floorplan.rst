@@ -670,6 +670,26 @@ whose early and late arrival at SS differ by up to 75 ps, which this section's d
 count, and the top's hold repair puts one hold cell ahead of all six slots on a pin net. The item
 stands in ``signoff/pending``.
 
+Budget check of runs 035 and 037, re-derived budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From commit fc1a34a the check reads the re-derived budgets above. ``make budget-check`` on runs 035 and
+037 (run 037 is run 036's placement with the tree stage of commit 140cd14) gives 2 failures and 2 pin
+margins outside. Run 035 was built to the old budgets and run 037's budget ECO worked against them, so
+this pair shows what the top gives and asks, not a pair built to these budgets; partition run 038 is
+built to them and no top has yet been built on its views. The rows, in ps, typed from the check's output:
+
+==============================================  ======================  ======================  ======================  ======================
+Group (func), worst late / early margin         u_ch0 (MX)              u_ch1 (MX)              u_ch2 (R0)              u_ch3 (R0)
+==============================================  ======================  ======================  ======================  ======================
+spine-side inputs (``req_*`` and others)        71.2 SS / 16.4 FF       87.2 SS / 19.9 FF       105.0 SS / 19.2 FF      78.3 SS / 34.0 FF
+responses (``req_credit``, ``rsp_*``)           56.4 SS / 19.2 SS       42.7 SS / 3.4 SS        59.3 SS / 18.1 SS       54.3 SS / -0.2 SS
+pins outside                                    0                       0                       0                       1
+==============================================  ======================  ======================  ======================  ======================
+
+The one pin outside is ``u_ch3/rsp_data[56]``, 0.2 ps early at SS in both modes. The item stays in
+``signoff/pending`` until a top built on run 038's views is checked.
+
 Building the partition
 ----------------------
 

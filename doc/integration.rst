@@ -614,3 +614,10 @@ review item P27, the top's only failing sign-off item); flat timing clean in eve
 at SS and hold +4.8 ps at FF; the spine's scan chains shift on run 036's placement; the port budget
 check fails (15 failures, 1,647 pin margins outside, see the floorplan description's budget check of
 runs 035 and 036); 316.90 mW for the block at TT. These figures come from each run's record.
+
+Run 037 is run 036's placement with registers moved off trunk nets and each partition's ring clock pin
+buffered beside the pin (the pins' clock slew at TT falls from about 140 ps to about 12 ps). It misses
+sign-off's hold at FF by 11.7 ps on one scan input and 1.6 ps on one fabric input, and flat timing with
+run 035 misses hold at FF by 4.9 ps (review item P28). The spine-side budgets above changed at commit
+fc1a34a; partition run 038 is built to them (SIGNOFF OPEN on F1 alone, setup +19.8 ps at SS, hold
++11.0 ps at FF, 68.74 mW), and no top has yet been built on its views.

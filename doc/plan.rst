@@ -690,6 +690,12 @@ views, is 40,226 cells at synthesis, 47,743 placed, 55,195 after the tree and 55
 buffers, 7,947 repair buffers, 1,544 clock buffers, 3,558 hold cells), which with four partitions of run
 035 makes a block of 169,071 cells, 17,474 of them hold cells and 4,540 clock buffers.
 
+Runs 035 and 037 (``make cell-accounting``): the top of run 037 (run 036's placement with the trunk and
+ring clock edits) is 55,197 cells after the tree and 55,903 routed (7,941 repair buffers, 1,549 clock
+buffers, 3,491 hold cells), a block of 169,003 cells with 17,407 hold cells. The partition of run 038,
+built to the re-derived budgets, is 28,785 cells routed (its final timing report): 510 more than run
+035, mostly hold cells at the spine-side pins (3,508 at its tree stage against 3,269).
+
 Against the plan
 ~~~~~~~~~~~~~~~~
 
