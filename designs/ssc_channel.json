@@ -80,7 +80,8 @@
       "+test=training",
       "+test=ring",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=core_reset_slow_phy"
     ]
   },
   "spec": "doc/plan.rst",

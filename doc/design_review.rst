@@ -621,6 +621,20 @@ whose cover has not run yet says so.
        changed nets.
      - run 037 (sign-off ``slack``, ``--only slack`` and the whole run), diagnostic sessions on its
        routed database
+   * - P29
+     - With a PHY round trip of 80 cycles, a 4-cycle core reset in mid-traffic leaves lines of the last
+       reads before it on their way when the 64-cycle drain ends. The read pointer is realigned before
+       they arrive, they enter the read-return FIFO with no tag FIFO entry, the next training run
+       centres lanes on lines that are not its own (lane 0 at code 36 where the centre is 31), and every
+       later read returns the line of the read before it with no error.
+     - serious
+     - Each channel counts the read commands in its PHY transmit register and the lines written into
+       its read-return FIFO, in pointers that neither a core reset clears (a receive reset clears both).
+       The drain after a core reset lasts at least 64 cycles and then until no line is owed, so lines of
+       reads issued before the reset are discarded whatever the round trip. The hub raises its
+       ``core_ready`` only when every channel has returned its first request credit after the reset,
+       so ``ring_cmd_ready`` stays low until every channel's drain has passed.
+     - bench run ``core_reset_slow_phy``
    * - F1
      - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged

@@ -292,10 +292,12 @@ So the spine and all four partitions leave a core or ring reset in the same cycl
 ``ring_rst_n`` low for at least four cycles of their clock, which covers the two synchronizer stages, the
 distribution register and the partition's input register. Hold ``phyN_rx_rst_n`` low for at least three
 cycles of both ``core_clk`` and ``phyN_rx_clk``, because the core side must see it before the receive
-side's write pointer returns to zero. The resets can be applied in any order and each alone. What each
-does, and when each port accepts again, is given in the specification's section on clocks, resets and
-modes and in the interface description's table of first acceptances. In scan shift every reset is held
-high.
+side's write pointer returns to zero. The resets can be applied in any order and each alone. At
+power-up, assert every ``phyN_rx_rst_n`` as well as ``core_rst_n``, because only a receive reset clears a
+channel's count of read lines owed by the PHY. Until then the channel's drain after a core reset may not
+end, and the ring accepts no command. What each reset does, and when each port accepts again, is given
+in the specification's section on clocks, resets and modes and in the interface description's table of
+first acceptances. In scan shift every reset is held high.
 
 Port budgets
 ------------
@@ -397,7 +399,8 @@ For that to hold, the PHY must meet the following:
   at the block's pins they change no earlier than the ``phyN_rx_clk`` edge and are stable at most 650 ps
   after it. The budget counts from the pin, so the PHY's own latency to that pin does not enter it.
 * Keep ``phyN_rx_clk`` running at 1.0 GHz whenever ``phyN_rx_rst_n`` is low, and hold that reset as the
-  section on resets gives.
+  section on resets gives. It may stop while ``phyN_rx_rst_n`` is high and no read line is owed, once it
+  has given the edge after the one that samples the last line, which writes that line into the FIFO.
 * Serve the protocol that the interface description gives: no stall of the command stream, one line
   per read in command order, full bandwidth up to a round trip of 48 core cycles, and a sideband code
   in effect within ``TRAIN_SETTLE`` cycles.

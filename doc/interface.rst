@@ -27,6 +27,7 @@ Port                   Width  Direction    Meaning
 
 A request is transferred at an edge where ``fabN_req_valid`` and ``fabN_req_ready`` are both high.
 ``fabN_req_ready`` is a register output and does not depend on ``fabN_req_valid`` in the same cycle.
+A request that has not been taken may be withdrawn or changed.
 Tags are not interpreted, so the fabric may reuse a tag while an earlier request with it is outstanding,
 but it then cannot tell the two responses apart.
 
@@ -69,7 +70,7 @@ Port                   Width  Direction    Meaning
 =====================  =====  ===========  ======================================================
 ``phyN_cmd_valid``     1      out          one command in this cycle
 ``phyN_cmd_write``     1      out          1 for a write
-``phyN_cmd_die``       4      out          die select, one-hot
+``phyN_cmd_die``       4      out          die select, one-hot (bit d selects die d)
 ``phyN_cmd_bank``      3      out          bank within the die
 ``phyN_cmd_row``       13     out          row
 ``phyN_wr_data``       256    out          write data, in the same cycle as its command
@@ -93,7 +94,8 @@ The PHY returns exactly one line for every read command, in command order, on it
 Full bandwidth holds for a round trip from command to read data of up to 48 core cycles. Any longer
 latency is served correctly at a lower rate. While ``phyN_rx_rst_n`` is low, ``phyN_rd_valid`` is
 ignored. After a receive reset the PHY may still return lines for reads issued before or during it, up to
-48 cycles after their commands, and these lines are discarded.
+48 cycles after their commands, and these lines are discarded. Across a core reset the round trip is not
+bounded. Lines for reads issued before the reset are discarded, and the channel's drain waits for them.
 
 PHY sideband (``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,19 +126,21 @@ Port                   Width  Direction    Meaning
 ``ring_cmd_data``      32     in           write data
 ``ring_rsp_valid``     1      out          one-cycle pulse with the response
 ``ring_rsp_error``     1      out          the command was not carried out
-``ring_rsp_data``      32     out          read data; 0 for a write
+``ring_rsp_data``      32     out          read data; 0 for a write or an error response
 =====================  =====  ===========  ======================================================
 
 A command is transferred at an edge where ``ring_cmd_valid`` and ``ring_cmd_ready`` are both high. The hub
-takes one command at a time, so ``ring_cmd_ready`` stays low until the command's response has been sent.
-The spine's own registers answer in the next ring cycle. A channel node answers within 15 ring cycles of
-acceptance, so ``RING_TIMEOUT`` must be at least 13. After a time-out the hub holds ``ring_cmd_ready`` low
-and drops frames for 32 more ring cycles, so that a late answer is never taken for the next command's.
-Every accepted command gets exactly one response, unless a ring reset comes first. The response has no
-ready and must be taken when it comes. ``ring_rsp_error`` is set for a node number of 5 to 7, an address
-that the node does not have, a write to a read-only register, a command that no node answers within
-``RING_TIMEOUT`` ring cycles, and a command that needs the channel's core logic while that logic goes
-into reset.
+takes one command at a time. For a spine register, or a node number of 5 to 7, ``ring_rsp_valid`` is high
+in the ring cycle after the accepting edge, and ``ring_cmd_ready`` stays high. A command for a channel
+node takes ``ring_cmd_ready`` low from the accepting edge until the cycle of its response, and its
+``ring_rsp_valid`` is sampled high at most 15 ring edges after the accepting edge, so ``RING_TIMEOUT``
+must be at least 13. After a time-out the hub drops frames, and ``ring_cmd_ready`` stays low for 32 ring
+cycles, counted from the cycle of the time-out's error response, so that a late answer is never taken for
+the next command's. Every accepted command gets exactly one response, unless a ring reset comes first. The
+response has no ready and must be taken when it comes. ``ring_rsp_error`` is set for a node number of 5 to
+7, an address that the node does not have, a write to a read-only register, a command that no node answers
+within ``RING_TIMEOUT`` ring cycles, and a command that needs the channel's core logic while that logic is
+not ready (``STATUS`` bit 4 low) or goes into reset.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,6 +178,8 @@ cycles after a core reset, which is more than four ring cycles at the slow end.
 Ring registers
 --------------
 
+Bits above a register's field read 0, and writes to them are ignored.
+
 Channel node (``ring_cmd_node`` 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -186,24 +192,37 @@ Address      Name              Access  Reset      Meaning
 0x01         ``STATUS``        R       0          bit 0 trained, bit 1 training busy, bit 2 training failed,
                                                   bit 3 stopped by a receive reset, bit 4 core logic ready
 0x02         ``TRAIN_SETTLE``  RW      16         cycles to wait after each sideband broadcast (7:0)
-0x03         ``TRAIN_LINES``   RW      4          pattern lines per code, 1 to 8 (3:0; 0 counts as 1)
+0x03         ``TRAIN_LINES``   RW      4          pattern lines per code, 1 to 8 (3:0)
 0x04         ``TRAIN_SEED``    RW      1          pattern seed (31:0)
 0x05         ``FAIL_COUNT``    R       0          lanes without a passing window in the last run (7:0)
 0x80-0xFF    ``LANE``          R       0          lane (address - 0x80): bit 18 window found, 17:12 first
                                                   passing code, 11:6 last passing code, 5:0 code set
 ===========  ================  ======  =========  ==========================================================
 
+``TRAIN_LINES`` and ``TRAIN_SEED`` read back as written, 0 and 9 to 15 included, because the substitution
+is made in the core logic. It counts a ``TRAIN_LINES`` of 0 as 1 and one of 9 to 15 as 8, and a
+``TRAIN_SEED`` of 0 as 1. ``TRAIN_SETTLE``, ``TRAIN_LINES`` and ``TRAIN_SEED`` take effect in the core
+logic only on ``UPDATE``. The core copy returns to the reset values (16, 4 and 1) on a core reset.
+``UPDATE`` while a run is busy is not supported, and the run may then use either value.
+
+A ``CONTROL`` write with bits 1:0 clear does nothing. Any other ``CONTROL`` write is answered once the core
+logic has taken it, and reading ``FAIL_COUNT`` or ``LANE`` fetches the value from the core logic. These
+are the commands that need the core logic. A ``TRAIN`` command while a run is busy is answered without an
+error and ignored.
+
 ``STATUS`` bits cross from the core domain as separate synchronized levels, so they can be read a few
-ring cycles after the core logic changes them. The busy bit stays set for 15 core cycles after a run
-ends, so a read that sees it clear also sees the final trained and failed bits. A ``TRAIN`` command
-while a run is busy is answered without an error and ignored. A ``CONTROL`` write with bits 1:0 clear
-does nothing. ``TRAIN_LINES`` values of 9 to 15 count as 8, and a ``TRAIN_SEED`` of 0 counts as 1. A
-``LANE`` read of a lane without a window returns 0. ``TRAIN_SETTLE``, ``TRAIN_LINES`` and ``TRAIN_SEED`` take
-effect in the core logic only on ``UPDATE``. The core copy returns to the reset values (16, 4 and 1) on a
-core reset. ``UPDATE`` while a run is busy is not supported, and the run may then use either value. A write to ``CONTROL`` is answered once the core logic has
-taken it. Reading ``FAIL_COUNT`` or ``LANE`` fetches the value from the core logic. Ring writes to
-``CONTROL`` and reads of ``FAIL_COUNT`` and ``LANE`` are answered with an error if the channel's core
-logic goes into reset before taking them.
+ring cycles after the core logic changes them. A ``STATUS`` read accepted after the response to the
+``CONTROL`` write that starts a run sees busy set, unless the run has already ended. The busy bit stays
+set for 15 core cycles after a run ends, so a read that sees it clear also sees the final trained and
+failed bits. Bit 4 is low from a core reset until the channel's drain after that reset has passed, and a
+receive reset never lowers it.
+
+A run clears trained, failed, ``FAIL_COUNT`` and every lane's window when it starts. During a run,
+``LANE`` shows the windows found so far, with bits 5:0 at the middle of the window so far, and
+``FAIL_COUNT`` stays 0 until the run sets each lane's code, when it counts the lanes without a window. A
+``LANE`` read of a lane without a window returns 0. A run that a receive reset ends stops before it sets
+the codes, so ``FAIL_COUNT`` then reads 0, and ``LANE`` holds the windows of the codes read back before
+the reset, with bits 5:0 that were never sent to the PHY.
 
 Spine (``ring_cmd_node`` 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,7 +299,8 @@ Two ports, requests to one line             Served in the order in which the req
                                             them to the channel, which is free. A read returns the data
                                             of a write to that line that was accepted before the read's
                                             response, and never data older than the newest write whose
-                                            response the fabric had received before it offered the read.
+                                            response the fabric had received before it offered the read,
+                                            older in the order in which the channel served the writes.
 Requests to one bank                        Issued in the order in which they reach the channel.
 Requests to different banks                 May be issued in any order. Their responses on one port may
                                             return in any order.
@@ -304,9 +324,11 @@ Receive reset of channel N against traffic  Reads to channel N picked from then 
                                             been answered.
 Ring reset against traffic                  Fabric traffic is not affected. A ring command in flight gets
                                             no response. ``ring_cmd_ready`` is low during the reset.
-Ring command against core reset             ``ring_cmd_ready`` is low from the core reset until the drain
-                                            has passed. A command accepted before and needing a channel's
-                                            core logic is answered with an error.
+Ring command against core reset             ``ring_cmd_ready`` is low from the core reset until every
+                                            channel's drain has passed, also when a drain waits for lines
+                                            owed by the PHY. Commands for the spine's own registers wait
+                                            as well. A command accepted before the reset and needing a
+                                            channel's core logic is answered with an error.
 ==========================================  =============================================================
 
 When each port accepts again
@@ -316,7 +338,10 @@ Each reset is synchronized and distributed through registers, so a port accepts 
 its reset pin rises. Edges are counted from the first ``core_clk`` edge after the pin rises. After a core
 reset, edges 1 and 2 are the spine's synchronizer, 3 and 4 the distribution registers (spine, then
 partition), 5 to 68 the drain, 69 to 72 the credit's return and grant, and 73 to 77 the request path to
-the PHY. After a receive reset, edges 1 and 2 are the channel's synchronizer, 3 to 66 the drain, 67 the
+the PHY, when the PHY owes no line for a read sent before the reset. The hub takes each channel's first
+credit pulse (edge 69) into a flag of its own at edge 70, and raises its ready at the next edge once
+every channel's flag is set (edge 71). Two synchronizer stages and the ready register on ``ring_clk``
+follow. After a receive reset, edges 1 and 2 are the channel's synchronizer, 3 to 66 the drain, 67 the
 end of the stop, and 68 to 70 the pick, formatter and PHY registers.
 
 ==================  ===============================================================================
@@ -325,7 +350,15 @@ Reset               First acceptance after the pin rises
 ``core_rst_n``      ``fabN_req_ready`` is high from the fifth core edge. A write offered from then on
                     waits in the port for the channel's credits and reaches the PHY at the 77th
                     core edge (78th when the synchronizer catches the rise one edge late).
-                    ``ring_cmd_ready`` rises within the drain plus four ring cycles.
+                    When the PHY still owes lines for reads sent before the reset, the channel's
+                    drain ends at the third core edge after the ``phyN_rx_clk`` edge that follows
+                    the one sampling the last owed line (the fourth when the pointer synchronizer
+                    catches it one edge late), if that is after the 68th edge, and the write
+                    reaches the PHY as many edges later. ``ring_cmd_ready`` rises at the third
+                    ``ring_clk`` edge after the core edge that comes three edges after the last
+                    channel's drain ends (the fourth ring edge when its synchronizer catches the
+                    change one edge late). With no line owed, that core edge is the 71st, or the
+                    72nd when the reset synchronizer catches the rise one edge late.
 ``ring_rst_n``      ``ring_cmd_ready`` rises within six ring cycles.
 ``phyN_rx_rst_n``   ``phyN_rd_valid`` is sampled again within three receive cycles. Reads to channel N
                     return data again after the drain of 64 core cycles, once every old read has been

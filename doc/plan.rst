@@ -49,6 +49,14 @@ Responses from one channel leave in the order in which that channel issued the c
 from different channels are merged by the response crossbar in any order, so a port can receive its
 responses out of request order and must match them by tag.
 
+Throughput
+~~~~~~~~~~
+
+Each channel moves one 256-bit line per cycle, 128 GB/s for the four, when each channel's requests
+rotate over four or more banks in turn and arrive at one per cycle. This also needs a PHY round trip
+within the full-bandwidth limit of the interface description and a fabric that takes every response when
+it is offered. The rate for other bank orders is not specified.
+
 Request latency
 ~~~~~~~~~~~~~~~
 
@@ -188,14 +196,20 @@ holds a command and the transmit register is not launching one.
 Read-return FIFO
 ~~~~~~~~~~~~~~~~
 
-``ssc_read_fifo`` captures ``phy_rd_valid`` and ``phy_rd_data`` on ``phy_rx_clk`` in registers at
-the south edge. At the next receive edge the line is written into four ``fakeregfile_64x64`` macros
-behind ``ssc_ram_2clk`` (write on ``phy_rx_clk``, read on ``core_clk``) and the binary and Gray write
-pointers advance. The seven-bit Gray write pointer is synchronized into the core domain by two-flop
-synchronizers and converted to binary. A line is available while that pointer differs from the read
-pointer. A pop advances the read pointer and registers the read address. The macro reads at the next
-edge, and the data is valid in the second cycle after the pop. The FIFO has no full flag, because the
-tag credits never let more than 64 reads be outstanding.
+``ssc_read_fifo`` captures ``phy_rd_valid`` and ``phy_rd_data`` on ``phy_rx_clk`` in registers at the
+south edge. At the next receive edge the line is written into four ``fakeregfile_64x64`` macros behind
+``ssc_ram_2clk`` (write on ``phy_rx_clk``, read on ``core_clk``) and the binary and Gray write pointers
+advance. The pointers count lines modulo 256, four times the depth, so that the difference from the
+command count below keeps its sign. The eight-bit Gray write pointer is synchronized into the core
+domain by two-flop synchronizers and converted to binary. A line is available while that pointer differs
+from the read pointer. A pop advances the read pointer and registers the read address. The macro reads
+at the next edge, and the data is valid in the second cycle after the pop. The FIFO has no full flag,
+because the tag credits never let more than 64 reads be outstanding.
+
+The FIFO also counts the read commands that leave the PHY transmit register, modulo 256 as well. This
+count less the synchronized write pointer is the number of lines that the PHY still owes, and a
+difference below zero counts as none. A core reset clears neither count, and a receive reset clears both.
+At every realignment the command count takes the synchronized write pointer.
 
 The receive side resets from ``phy_rx_rst_n`` through a synchronizer on ``phy_rx_clk``. The core side
 takes the raw ``phy_rx_rst_n`` through its own reset synchronizer, so it learns of a receive reset
@@ -241,7 +255,8 @@ read data (lane i carries bits 2i and 2i+1). A run starts on a ring command and 
    lane has a window, and sets the failure status otherwise.
 
 The pattern comes from a 32-bit Galois LFSR (x^32 + x^22 + x^2 + x + 1) loaded with the seed at the
-start of each write or read pass, where a seed of 0 counts as 1. Lines come in pairs: the even line
+start of each write or read pass, where a seed of 0 counts as 1. Each step shifts the word right by one
+bit and, when the bit shifted out is 1, XORs 0x80200003 into it. Lines come in pairs: the even line
 uses the current word and the odd line its complement, and the generator then advances 32 steps. Slice k
 of a line (bits 32k+31 to 32k) is the word rotated left by 5k bits, inverted when k is odd.
 
@@ -377,17 +392,26 @@ asynchronous and are synchronized inside the partition.
 Core reset
 ~~~~~~~~~~
 
-Every core-domain register in the spine and all channels returns to its reset state. Requests in flight
-are dropped without a response. A write that was already in the pick register or the formatter may or
-may not reach the stack, so after a core reset its line holds either the old or the new data. Each channel then discards PHY read data for ``READ_DRAIN_CYCLES``
-(64) core cycles, because the stack can still return data for reads issued before the reset. At the end
-of the drain the read pointer takes the synchronized write pointer and the channel returns its
-``QUEUE_DEPTH`` request credits. The tag FIFO is empty and all 64 tag credits are free from the reset
-on. The spine's credit counts reset to zero. Fabric ports hold ``req_ready`` and ``rsp_valid`` low
-during the reset. A request accepted in the first cycle after the reset waits in the fabric port's
+Every core-domain register in the spine and all channels returns to its reset state, apart from the
+read-return FIFO's command count. Requests in flight are dropped without a response. A write that was
+already in the pick register or the formatter may or may not reach the stack, so after a core reset its
+line holds either the old or the new data. The tag FIFO is empty and all 64 tag credits are free from
+the reset on. The spine's credit counts reset to zero. Fabric ports hold ``req_ready`` and ``rsp_valid``
+low during the reset. A request accepted in the first cycle after the reset waits in the fabric port's
 buffer until credits arrive. ``trained`` is cleared, so reads return errors until each channel is
 trained again. The ring's handshakes into the core domain are reinitialized on both sides, as described
 under ring reset below.
+
+After the reset each channel discards PHY read data until its drain has passed, because the stack can
+still return lines for reads issued before the reset. The drain lasts at least ``READ_DRAIN_CYCLES``
+(64) core cycles and, beyond that, until the PHY owes no line for a read command sent before the reset,
+so nothing bounds the PHY's round trip across a core reset. Even after the shortest core reset, a line
+that the PHY returns within about 62 cycles of its command (from the edge that launches the command to
+the receive edge that samples the line) is counted before the 64 cycles have passed, so only a longer
+round trip lengthens the drain. A receive reset clears the count of owed lines, so a drain that waits
+for them can end a few cycles after the core side sees a receive reset. At the end of the drain the read
+pointer takes the synchronized write pointer, which discards every line of an old read, and the channel
+returns its ``QUEUE_DEPTH`` request credits.
 
 Receive reset of channel N
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,7 +444,8 @@ receive side without the core side seeing it, and a read whose line is lost then
 
 A core reset during a receive drain ends that drain, and the core drain realigns the read pointer in its
 place. If the receive reset is still seen when the core drain ends, the channel stays stopped and the
-receive drain realigns later.
+receive drain realigns later. A receive reset that falls and rises inside a core drain stops the channel
+as usual, and the channel stays stopped until its own drain has passed, after the end of the core drain.
 
 Ring reset
 ~~~~~~~~~~
@@ -435,14 +460,19 @@ it was sent with.
 Core reset seen from the ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel and the spine raise a core-domain ``core_ready`` flag at the end of the read drain. The hub
-synchronizes the spine's flag into the ring domain and holds ``ring_cmd_ready`` low while it is low, so
-no ring command is accepted while the core logic behind it is in reset or draining. Each ring node
-synchronizes its channel's flag as well. A node that is waiting on a core-domain handshake when its
-flag falls drops the request and answers the command with an error. The core side of the handshake
-comes out of reset treating a request that is already high as old, and acts only on a request that
-rises after it has seen it low. The flag is low for at least ``READ_DRAIN_CYCLES`` core cycles, which
-is longer than the ring side needs to see it.
+Each channel raises a core-domain ``core_ready`` flag at the end of its read drain, and its ingress
+sends the first request credit pulse in the next cycle. The hub derives its own ``core_ready`` from
+these pulses. It sets a flag for each channel on that channel's first credit pulse after the reset, and
+registers ``core_ready`` from the AND of the four flags. A two-flop synchronizer takes it into the ring
+domain, and the hub holds ``ring_cmd_ready`` low while it is low, so no ring command is accepted until
+every channel's drain has passed, however long the PHY keeps a drain waiting for owed lines.
+
+Each ring node synchronizes its channel's flag as well, and answers a command that needs the core logic
+with an error at once while that flag is low. A node that is waiting on a core-domain handshake when its
+flag falls drops the request and answers the command with an error. The core side of the handshake comes
+out of reset treating a request that is already high as old, and acts only on a request that rises after
+it has seen it low. Every flag is low for at least ``READ_DRAIN_CYCLES`` core cycles, which is longer
+than the ring side needs to see it.
 
 Modes
 ~~~~~

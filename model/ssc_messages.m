@@ -704,8 +704,8 @@ ruleset kept0: 0..TAG_CREDITS; kept1: 0..TAG_CREDITS do
   end;
 end;
 
--- The drain of READ_DRAIN_CYCLES outlasts the PHY's read latency and the
--- pointer synchronizer, so no old read is on its way back when it ends.
+-- The drain waits until the channel owes no line for a read launched before
+-- the reset, so no old read is on its way back when it ends.
 ruleset c: ChannelId do
   rule "core drain ends"
     !channels[c].core_ready

@@ -120,6 +120,11 @@ module ssc_channel
   logic                        line_pop;
   logic [LINE_BITS-1:0]        line_pop_data;
   logic                        realign;
+  logic                        read_command;
+  logic                        lines_owed;
+
+  // a read command in the PHY transmit register, counted until its line returns
+  assign read_command = phy_cmd_valid && !phy_cmd_write;
 
   // channel state
   logic                        core_ready;
@@ -266,6 +271,8 @@ module ssc_channel
     .test_mode         (test_mode),
     .rx_reset_core     (rx_reset_core),
     .realign           (realign),
+    .read_command      (read_command),
+    .lines_owed        (lines_owed),
     .line_available    (line_available),
     .line_pop          (line_pop),
     .line_pop_data     (line_pop_data)
@@ -281,6 +288,7 @@ module ssc_channel
     .pick_train        (pick_train),
     .pick_tag          (pick_tag),
     .rx_reset_core     (rx_reset_core),
+    .lines_owed        (lines_owed),
     .line_available    (line_available),
     .line_pop          (line_pop),
     .line_pop_data     (line_pop_data),

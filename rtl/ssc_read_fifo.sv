@@ -15,12 +15,16 @@ module ssc_read_fifo
   input  logic                 test_mode,
   output logic                 rx_reset_core,
   input  logic                 realign,
+  input  logic                 read_command,
+  output logic                 lines_owed,
   output logic                 line_available,
   input  logic                 line_pop,
   output logic [LINE_BITS-1:0] line_pop_data
 );
 
-  localparam int POINTER_BITS = LINE_INDEX_BITS + 1;
+  // The pointers count lines modulo four times the FIFO's depth, so that the signed difference
+  // between read commands sent and lines written spans the depth in both directions.
+  localparam int POINTER_BITS = LINE_INDEX_BITS + 2;
 
   // receive reset
   logic rx_rst_n;
@@ -165,6 +169,26 @@ module ssc_read_fifo
       read_pointer <= read_pointer + 1'b1;
     end
   end
+
+  // Count the read commands in the PHY transmit register. Neither count is cleared by a core reset,
+  // so the difference is the number of lines that the PHY still owes for reads issued before it. A
+  // receive reset clears both, and lines of older reads that arrive after it (up to 48 cycles after
+  // their commands) make the difference negative until the next realignment, which discards them.
+  logic [POINTER_BITS-1:0] command_pointer;
+  logic [POINTER_BITS-1:0] owed_count;
+
+  always_ff @(posedge clk) begin
+    if (rx_reset_core) begin
+      command_pointer <= '0;
+    end else if (realign) begin
+      command_pointer <= write_pointer_sync + POINTER_BITS'(read_command);
+    end else if (read_command) begin
+      command_pointer <= command_pointer + 1'b1;
+    end
+  end
+
+  assign owed_count = command_pointer - write_pointer_sync;
+  assign lines_owed = !owed_count[POINTER_BITS-1] && (owed_count != '0);
 
   // register the macro read address
   always_ff @(posedge clk) begin

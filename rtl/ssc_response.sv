@@ -16,6 +16,7 @@ module ssc_response
 
   // read-return FIFO
   input  logic                        rx_reset_core,
+  input  logic                        lines_owed,
   input  logic                        line_available,
   output logic                        line_pop,
   input  logic [LINE_BITS-1:0]        line_pop_data,
@@ -179,19 +180,24 @@ module ssc_response
     end
   end
 
-  // drain after core reset
+  // Drain after core reset: at least READ_DRAIN_CYCLES, and until the PHY owes no line for a read
+  // issued before the reset, however long its round trip.
   logic [DRAIN_BITS-1:0] core_drain_count;
+  logic                  core_drain_passed;
   logic                  core_drain_done;
 
-  assign core_drain_done = !core_ready && (core_drain_count == DRAIN_BITS'(READ_DRAIN_CYCLES - 1));
+  assign core_drain_passed = (core_drain_count == DRAIN_BITS'(READ_DRAIN_CYCLES - 1));
+  assign core_drain_done   = !core_ready && core_drain_passed && !lines_owed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_ready       <= 1'b0;
       core_drain_count <= '0;
     end else if (!core_ready) begin
-      core_ready       <= core_drain_done;
-      core_drain_count <= core_drain_count + 1'b1;
+      core_ready <= core_drain_done;
+      if (!core_drain_passed) begin
+        core_drain_count <= core_drain_count + 1'b1;
+      end
     end
   end
 

@@ -10,6 +10,7 @@ module ssc_ring_hub
   // core domain
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic [CHANNEL_COUNT-1:0]  channel_credit,
 
   // command and response ports
   input  logic                      ring_cmd_valid,
@@ -44,7 +45,6 @@ module ssc_ring_hub
   localparam logic [RING_ADDR_BITS-1:0] TIMEOUT_ADDR  = 8'h02;
   localparam logic [RING_DATA_BITS-1:0] SPINE_ID      = 32'h5353_4301;
   localparam logic [7:0]                TIMEOUT_RESET = 8'd255;
-  localparam int                        DRAIN_BITS    = $clog2(READ_DRAIN_CYCLES);
 
   // After a time-out the hub stays busy and drops frames for 32 ring cycles,
   // more than twice the longest answer time of a node (13 cycles from launch
@@ -52,18 +52,19 @@ module ssc_ring_hub
   // command's.
   localparam logic [7:0]                QUIET_LOAD    = 8'd31;
 
-  // core_ready of the spine, raised after the read drain
-  logic [DRAIN_BITS-1:0] drain_count;
-  logic                  core_ready;
-  logic                  core_ready_ring;
+  // Raise the spine's core_ready once every channel's drain has passed, which its first request
+  // credit after the core reset shows. A channel's drain lasts as long as its PHY owes lines.
+  logic [CHANNEL_COUNT-1:0] channel_drained;
+  logic                     core_ready;
+  logic                     core_ready_ring;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_ready  <= 1'b0;
-      drain_count <= '0;
-    end else if (!core_ready) begin
-      core_ready  <= drain_count == DRAIN_BITS'(READ_DRAIN_CYCLES - 1);
-      drain_count <= drain_count + 1'b1;
+      channel_drained <= '0;
+      core_ready      <= 1'b0;
+    end else begin
+      channel_drained <= channel_drained | channel_credit;
+      core_ready      <= &channel_drained;
     end
   end
 

@@ -365,6 +365,7 @@ module ssc_top
     .ring_rst_n        (spine_ring_rst_n),
     .clk               (core_clk),
     .rst_n             (spine_core_rst_n),
+    .channel_credit    (ch_req_credit),
     .ring_cmd_valid    (ring_cmd_valid),
     .ring_cmd_ready    (ring_cmd_ready),
     .ring_cmd_write    (ring_cmd_write),

@@ -29,7 +29,7 @@ reason = "scan flops are swapped in and stitched after placement"
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_read_fifo.write_gray", "u_read_fifo.write_pointer[6]", "u_response.core_ready", "u_response.rx_stopped",
+from = ["u_read_fifo.write_gray", "u_read_fifo.write_pointer[7]", "u_response.core_ready", "u_response.rx_stopped",
         "u_ring_node.acknowledge", "u_ring_node.busy_status", "u_ring_node.request", "u_trainer.train_failed",
         "u_trainer.trained"]
 reason = "two-flop synchronizers on the receive write pointer in Gray code (synthesis shares its top bit with the binary pointer), the response unit's ready and receive-stop levels, the ring handshake and the training status levels"

@@ -195,6 +195,18 @@ package ssc_bench_pkg;
     windows_version[channel]++;
   endfunction
 
+  // pass every lane at every code
+  function automatic void open_windows(int channel);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      lane_low[channel][lane] = 0;
+      lane_high[channel][lane] = CODE_COUNT - 1;
+      lane_second_low[channel][lane] = -1;
+      lane_second_high[channel][lane] = -1;
+      lane_dead[channel][lane] = 0;
+    end
+    windows_version[channel]++;
+  endfunction
+
   function automatic void set_lane_dead(int channel, int lane, bit dead);
     lane_dead[channel][lane] = dead;
     windows_version[channel]++;

@@ -272,6 +272,7 @@ module ssc_tb;
   longint cycle = 0;
   bit judging = 1'b0;
   int core_reset_age = -1;
+  int core_fall_age = -1;
   int core_release_age = -1;
   longint core_release_cycle = 0;
   longint core_release_ring_cycle = 0;
@@ -396,6 +397,13 @@ module ssc_tb;
       end
       core_reset_age = -1;
     end
+
+    // Count edges from the fall as well, because a reset shorter than the grace acts after its pin rises.
+    if (core_reset_age == 0) begin
+      core_fall_age = 0;
+    end else if (core_fall_age >= 0) begin
+      core_fall_age++;
+    end
     if (!judging && core_reset_age == 12) begin
       judging = 1'b1;
       phy_judging = 1'b1;
@@ -430,8 +438,10 @@ module ssc_tb;
         end
       end
 
-      // drop an offer that a core reset has overtaken
-      if (core_reset_age == CORE_RESET_GRACE && offered[port] != null) begin
+      // Drop an offer that a core reset has overtaken. After a reset shorter than the grace, drop it at
+      // the release instead, so that the offers made from then on are kept.
+      if ((core_reset_age == CORE_RESET_GRACE || (core_release_age == 0 && core_fall_age < CORE_RESET_GRACE)) &&
+          offered[port] != null) begin
         model.tag_busy[port][offered[port].tag] = 1'b0;
         offered[port] = null;
       end
@@ -502,7 +512,7 @@ module ssc_tb;
     end
 
     // drop requests in flight once the core reset has acted
-    if (core_reset_age == CORE_RESET_GRACE) begin
+    if (core_fall_age == CORE_RESET_GRACE) begin
       model.drop_in_flight();
     end
 
@@ -1626,6 +1636,91 @@ module ssc_tb;
     ring_reset_phase();
   endtask
 
+  // short core reset with reads in flight on a slow PHY
+  task automatic test_core_reset_slow_phy();
+    // The model drives a line one receive edge before the channel samples it, so 79 gives a round trip
+    // of 80 cycles. Lines of reads launched just before the reset then arrive after the 64-cycle drain.
+    localparam int SLOW_LATENCY = 79;
+    int pending [CHANNEL_COUNT];
+    ssc_request first [4];
+    real edge_one;
+    int waited = 0;
+
+    note("core reset with reads in flight on a PHY of 80 cycles");
+    make_pool(64, 16);
+    fill_pool();
+    set_latency_all(SLOW_LATENCY, SLOW_LATENCY);
+    start_traffic(4'b1111, 100000, 10, 4'b1111, 0);
+    wait_cycles(200);
+
+    // check the reads in flight at the reset
+    pending = phy_pending;
+    note($sformatf("reads in flight at PHYs 0 to 3: %0d, %0d, %0d, %0d", pending[0], pending[1], pending[2],
+                   pending[3]));
+    for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+      if (pending[channel] <= 30) begin
+        fail($sformatf("PHY %0d: only %0d reads in flight before the core reset", channel, pending[channel]));
+      end
+    end
+
+    // hold the pin low across four core edges, with a write offered for the first cycle after
+    core_reset(5);
+    for (int port = 0; port < 4; port++) begin
+      first[port] = send(port, 1'b1, pool[port]);
+    end
+    core_release();
+    @(posedge core_clk);
+    edge_one = $realtime;
+
+    // check that lines are still owed at the 68th edge, when a drain of 64 cycles would end
+    wait_cycles(READ_DRAIN_CYCLES + 3);
+    pending = phy_pending;
+    note($sformatf("lines still owed at the end of the drain: %0d, %0d, %0d, %0d", pending[0], pending[1],
+                   pending[2], pending[3]));
+    for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+      if (pending[channel] == 0) begin
+        fail($sformatf("PHY %0d: every old line returned inside the drain", channel));
+      end
+    end
+
+    // wait for the last owed lines
+    while (phy_pending[0] + phy_pending[1] + phy_pending[2] + phy_pending[3] != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 100) begin
+        fail("old lines still owed 100 cycles after the drain");
+        break;
+      end
+    end
+    wait_traffic();
+    wait_quiet();
+
+    // The drain ends at the third core edge after the receive edge that follows the last owed line's
+    // sampling edge, and the first write reaches the PHY nine edges after the drain.
+    for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+      real follow = phy_sample_time[channel] + rx_period[channel];
+      int drain_end = int'($floor((follow - edge_one) / core_period)) + 4;
+      drain_end = drain_end > READ_DRAIN_CYCLES + 4 ? drain_end : READ_DRAIN_CYCLES + 4;
+      check_restart(first[channel].phy_cycle, core_release_cycle, drain_end + CORE_RESTART_EDGES -
+                    READ_DRAIN_CYCLES - 4, $sformatf("channel %0d: first write after the core reset", channel));
+    end
+
+    // retrain once every channel's core logic is ready again
+    for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+      bit [31:0] status = '0;
+      while (!status[STATUS_READY]) begin
+        ring_read(channel, REG_STATUS, status);
+      end
+    end
+    train(4'b1111, 4'b1111, 1, 1, 1'b0);
+
+    // read back fresh lines
+    note("reads of fresh lines after the retraining");
+    make_pool(64, 16);
+    fill_pool();
+    verify_pool();
+  endtask
+
   task automatic check_lane_register(int channel, int lane);
     bit [31:0] value;
     bit [31:0] expected;
@@ -1932,6 +2027,13 @@ module ssc_tb;
       make_windows(channel, seed);
       phy_settle[channel] = 2;
     end
+
+    // Pass every code where a training run must centre each lane at code 31.
+    if (test_name == "core_reset_slow_phy") begin
+      for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+        open_windows(channel);
+      end
+    end
     set_latency_all(2, 8);
     model = new;
     note($sformatf("run %s, seed %0d, core_clk %.3f ns", test_name, seed, core_period));
@@ -1976,6 +2078,7 @@ module ssc_tb;
         "resets": test_resets();
         "training": test_training();
         "random": test_random();
+        "core_reset_slow_phy": test_core_reset_slow_phy();
         default: fail($sformatf("no run named %s", test_name));
       endcase
     end
