@@ -41,6 +41,6 @@ max = 10800
 
 [[goal]]
 figure = "aspect_ratio"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 2.2
 max = 2.8
