@@ -94,8 +94,9 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Global routing's repairs keep the fanout limit of the placement repair
+# Global routing's repairs keep the fanout limit of the placement repair, and repair port hold with margin
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_limits.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_release.tcl
 
 # Final report, whose drop analysis needs a resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -226,12 +226,13 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 
 # Repair hold with the scan enable free, so that the shift paths from the scan inputs and between
 # flops are repaired too. Run 006 held scan_en at 0 here and missed hold on the scan inputs by 36.9 ps.
-# The fabric request inputs are repaired against a minimum input delay 20 ps below their budget of 0 ps.
-# In run 010 this repair left them at +10 ps, and sign-off, with the routed tree and extracted wires,
-# found 40 of them 15.3 ps short of hold at FF, into skid registers clocked 47.6 ps after the reference
-# register. The budget itself is restored after the repair. The response ready inputs are left out: in
-# run 011 the margin gave them hold buffers of 94 ps at SS in front of the queue clock gates, whose
-# enable then missed setup by 107 ps.
+# The fabric request inputs and the spine's core clock scan inputs are repaired against a minimum input
+# delay 20 ps below their budget of 0 ps. In run 010 this repair left the request inputs at +10 ps, and
+# sign-off, with the routed tree and extracted wires, found 40 of them 15.3 ps short of hold at FF, into
+# skid registers clocked 47.6 ps after the reference register. In run 037, without the margin,
+# scan_in[36] was 11.7 ps short at FF (review item P28). The budget itself is restored after the repair.
+# The response ready inputs are left out: in run 011 the margin gave them hold buffers of 94 ps at SS in
+# front of the queue clock gates, whose enable then missed setup by 107 ps.
 #
 # The partitions' arcs are derated early by 10% rather than 5% for this repair, which takes about 20 ps at
 # SS off each partition output's earliest arrival, so that the spine is repaired for outputs that change
@@ -247,7 +248,8 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 # The PHY read data are repaired against a minimum input delay 15 ps below their budget of 0 ps. In run
 # 015 the returned clock reached the partitions' first clock cells 33.9 ps after the port edge at SS,
 # and the read data their first cells after 15.9 ps, 8.1 ps earlier than the receive budget's -10 ps.
-set request_inputs [get_ports -filter "direction == input" fab*_req_*]
+set request_inputs [concat [get_ports -filter "direction == input" fab*_req_*] \
+  [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38]}]]
 set_input_delay {*}$core_reference -min -20 $request_inputs
 foreach channel {0 1 2 3} {
   set_input_delay -clock phy${channel}_rx_clk -min -15 [get_ports "phy${channel}_rd_*"]

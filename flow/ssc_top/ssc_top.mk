@@ -109,7 +109,7 @@ top-clean:
 # The partition's GDS for the merge. Its register files have no layout in the kit.
 TOP_PARTITION_GDS ?= $(CHANNEL_RESULTS)/6_final.gds
 TOP_BACKEND_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_leaves.tcl flow/lib/scan.tcl \
-	$(addprefix flow/ssc_top/,clock.tcl post_clock.tcl own_leaves.tcl balance.tcl route_limits.tcl final_rc.tcl)
+	$(addprefix flow/ssc_top/,clock.tcl post_clock.tcl own_leaves.tcl balance.tcl route_limits.tcl route_release.tcl final_rc.tcl)
 # Repairs keep 30% of the slew limit and 10% of the load limit in hand. Run 010 left 32 pins over the slew
 # limit at SS with no margin, and run 015 46 pins with 20%.
 # Setup repair removes no buffers: removal is the move that joins nets, and in run 020 it took nets of the
