@@ -249,18 +249,24 @@ whose cover has not run yet says so.
        010's parasitics, power (313.86 mW for the block at TT) and drop checks run.
      - runs 006 and 010 (sign-off ``parasitics``, ``power``, ``ir``)
    * - P12
-     - Two survivors of the top's mutants check (28 of 30). Mutant 6 makes ``hold_update`` of a channel's
-       ring node toggle on every ring edge after a request, but the core reads it within three core
-       cycles of the request edge, before the next ring edge at every accepted ratio (4 to 15 core
-       cycles per ring cycle). Only a ring clock faster than about 345 MHz would show it. Mutant 20 holds
-       ``next_line`` bit 5 at 0, and at ``QUEUE_DEPTH`` 16 no line above 15 is ever chosen.
+     - Two survivors of the top's mutants check (28 of 30) and one of the partition's (29 of 30). The
+       top's mutant 5 makes ``hold_update`` of a channel's ring node toggle on every ring edge after a
+       request, but the core reads it within three core cycles of the request edge, before the next
+       ring edge at every accepted ratio (4 to 15 core cycles per ring cycle). Only a ring clock faster
+       than about 345 MHz would show it. The top's mutant 20 holds ``next_line`` bit 5 at 0, and at
+       ``QUEUE_DEPTH`` 16 no line above 15 is ever chosen. The partition's mutant 8 inverts bit 2 of the
+       write queue's lowest-free-line choice at line 55, which reaches ``free_line`` only when lines 0
+       to 55 are all taken, and the request credits never let more than 16 lines be in use.
      - minor
-     - The interface description now states the accepted ring ratios and why lines above 15 are never
+     - The interface description states the accepted ring ratios and why lines above 15 are never
        chosen. The bench's ``ring`` run repeats its test at 14.29 core cycles per ring cycle with a
-       drifting phase, which does not catch mutant 6 either. Both stay listed survivors with their
-       reasons, since the sign-off command cannot declare a mutant equivalent and its own proof does not
-       finish on the top. Neither the design nor the draw was changed.
-     - bench run ``ring`` (second pass), top mutants check (28 of 30, control 20 of 20)
+       drifting phase, which does not catch the ring mutant either. All three stay listed survivors
+       with their reasons, since the sign-off command cannot declare a mutant equivalent and its own
+       proof does not finish on them. Neither the design nor the draw was changed. The partition's
+       other survivor of the control draw, the training pattern's step condition inverted, is caught
+       since the PHY model checks every training write against the pattern of the specification.
+     - bench run ``ring`` (second pass) and ``training``, mutants checks (top 28 of 30, control 20 of
+       20; partition 29 of 30, control 20 of 20)
    * - P13
      - The top's static drop is 9.47% on ``VDD`` and 6.62% on ``VSS`` against its 1.4% share, worst at
        each partition's supply node and in the PHY strips at the die's north and south edges (54 mV at

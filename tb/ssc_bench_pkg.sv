@@ -116,6 +116,37 @@ package ssc_bench_pkg;
     end
   endfunction
 
+  // training pattern generator
+  localparam bit [31:0] PATTERN_TAPS = 32'h8020_0003;
+
+  function automatic bit [31:0] pattern_word(int unsigned seed, int pair);
+    bit [31:0] word = seed_setting(seed);
+    for (int step = 0; step < 32 * pair; step++) begin
+      bit shifted_out = word[0];
+      word = {1'b0, word[31:1]};
+      if (shifted_out) begin
+        word ^= PATTERN_TAPS;
+      end
+    end
+    return word;
+  endfunction
+
+  // Build pattern line n from word n/2, complemented for odd n, with slice k rotated left by 5k bits.
+  function automatic bit [LINE_BITS-1:0] pattern_line(int unsigned seed, int line);
+    bit [31:0] word = pattern_word(seed, line / 2);
+    bit [LINE_BITS-1:0] expected;
+    if (line % 2 == 1) begin
+      word = ~word;
+    end
+    for (int slice = 0; slice < LINE_BITS / 32; slice++) begin
+      int rotation = (5 * slice) % 32;
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        expected[32*slice + bit_index] = word[(bit_index - rotation + 32) % 32] ^ (slice % 2 == 1);
+      end
+    end
+    return expected;
+  endfunction
+
   // Compare a run's pattern block with the blocks of earlier runs of the same length.
   function automatic void check_pattern(training_pattern block);
     bit known = 1'b0;

@@ -185,6 +185,7 @@ module ssc_phy_model
   // once at every code.
   function automatic void training_command(int bank_id);
     int excess;
+    bit [LINE_BITS-1:0] expected;
     if (bank_id >= train_lines[CHANNEL]) begin
       fail($sformatf("PHY %0d: pattern %s of bank %0d with TRAIN_LINES %0d", CHANNEL,
                      cmd_write ? "write" : "read", bank_id, train_lines[CHANNEL]));
@@ -198,6 +199,14 @@ module ssc_phy_model
       end
       lines_written[bank_id] = 1'b1;
       block.data[bank_id] = wr_data;
+
+      // compare with the generator for the seed in the core logic
+      expected = pattern_line(train_seed[CHANNEL], bank_id);
+      if (wr_data != expected) begin
+        fail($sformatf("PHY %0d: pattern line of bank %0d, seed 0x%08h, has %0d wrong bit(s) (0x%08h for 0x%08h)",
+                       CHANNEL, bank_id, seed_setting(train_seed[CHANNEL]), $countones(wr_data ^ expected),
+                       wr_data[31:0], expected[31:0]));
+      end
       return;
     end
 
