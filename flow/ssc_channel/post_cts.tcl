@@ -93,6 +93,71 @@ if {[dict size $macro_buffers] < 8 || [dict size $macro_buffers] > 16} {
 source $::env(PROJECT_FLOW_LIB)/clock_leaves.tcl
 split_wide_leaves 40
 
+# Move each register that hangs on a trunk net, beside the leaf buffers that the net drives, onto the
+# nearest of those leaves within 20 um that drives fewer than 17 registers. Run 040's tree left
+# u_trainer/window_last[181] on clknet_4_0__leaf_core_clk_regs beside 16 leaf buffers spread over 37 um,
+# and sign-off found 89.6 ps of clock slew at TT on it against 60 ps (review item P30).
+proc is_clock_register {master} {
+  return [regexp {^S?DFF|^SDF} [$master getName]]
+}
+
+set limit [ord::microns_to_dbu 20]
+set leaf_sinks [dict create]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[is_clock_register [$inst getMaster]]} {
+      lappend registers $iterm
+      continue
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set leaf_net [[$inst findITerm Y] getNet]
+    if {$leaf_net eq "NULL"} continue
+    set sinks 0
+    foreach load [$leaf_net getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      if {![is_clock_register [[$load getInst] getMaster]]} { set sinks -1; break }
+      incr sinks
+    }
+    if {$sinks > 0} {
+      lappend leaves [list $inst $leaf_net]
+      dict set leaf_sinks [$leaf_net getName] $sinks
+    }
+  }
+  if {[llength $leaves] == 0} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best -1
+    set target {}
+    foreach leaf $leaves {
+      lassign $leaf buffer leaf_net
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      set sinks [dict get $leaf_sinks [$leaf_net getName]]
+      if {$sinks < 17 && $distance <= $limit && ($best < 0 || $distance < $best)} {
+        set best $distance
+        set target $leaf
+      }
+    }
+    if {$target eq {}} {
+      error "post_cts.tcl: no leaf within 20 um for [[$iterm getInst] getName] on trunk [$net getName]"
+    }
+    lassign $target buffer leaf_net
+    $iterm disconnect
+    $iterm connect $leaf_net
+    dict incr leaf_sinks [$leaf_net getName]
+    incr moved
+    puts [format "Clock: %s moved from trunk %s to leaf %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$buffer getName] [ord::dbu_to_microns $best]]
+  }
+}
+puts "Clock: $moved registers moved off trunk nets"
+
 # Build the receive capture tree: the gate on the phy_rx_clk pin's own net, one driver beside it and a
 # leaf buffer for every 32 registers in x order, each at the middle of its registers
 set block [ord::get_db_block]
