@@ -619,14 +619,14 @@ whose cover has not run yet says so.
        endpoints under 2 ps, 1,108 under 20 ps: hold on port paths moves by more than 10 ps with the
        choice of reference.
      - serious
-     - Tried once, not in the flow: a scripted hold ECO on run 037's routed database that put one
-       HB4xp67 before the data pin of each of the 20 endpoints under 2 ps, legalized them and routed
-       incrementally. The detailed router, started on the whole routed database, counted 1,557,669
-       violations at 30% of its first pass and was stopped. Open: hold repair at global routing with
-       room for the reference register's move on port paths, or an ECO whose routing touches only the
-       changed nets.
-     - run 037 (sign-off ``slack``, ``--only slack`` and the whole run), diagnostic sessions on its
-       routed database
+     - Global routing's repair now works against a minimum input delay 20 ps below budget on the
+       fabric request inputs and the spine's core clock scan inputs, and the tree stage's hold repair
+       gives the scan inputs the same margin; the budgets are restored after each repair. Run 041
+       passes sign-off's hold at every corner (+2.6 ps at FF, +14.5 ps at TT) and flat timing with
+       run 040 is clean (hold +2.6 ps at FF). A scripted hold ECO with incremental routing, tried once
+       on run 037's routed database, was stopped when its detailed routing took the whole database
+       again, and is not in the flow.
+     - run 037 (sign-off ``slack``), run 041 (sign-off ``slack``, ``make flat-timing`` with run 040)
    * - P29
      - With a PHY round trip of 80 cycles, a 4-cycle core reset in mid-traffic leaves lines of the last
        reads before it on their way when the 64-cycle drain ends. The read pointer is realigned before
@@ -641,15 +641,30 @@ whose cover has not run yet says so.
        ``core_ready`` only when every channel has returned its first request credit after the reset,
        so ``ring_cmd_ready`` stays low until every channel's drain has passed.
      - bench run ``core_reset_slow_phy``
-   * - F1
-     - The locked aspect ratio goal divides ``width_um`` by ``height_um``, but the sign-off command
-       reports the outline as ``die_width_um`` and ``die_height_um``, so the goal can never be judged
-       and the partition can never pass.
+   * - P30
+     - Run 040's partition fails sign-off's clock slew at TT on one pin: 89.6 ps against 60 ps at
+       ``u_trainer/window_last[181]/CLK``. The tree builder hung this register on the trunk net
+       ``clknet_4_0__leaf_core_clk_regs`` beside the 16 leaf buffers that the net drives over 37 um,
+       so the register sees the slew at the far end of the trunk's wire (43 ps at the driver). This is
+       the top's fault of P27, which the partition's tree stage did not mend.
      - serious
-     - Open: the limit is in the locked file, which the project does not edit. The item stands in
-       ``signoff/pending`` with the measured 2.52:1, and the floorplan check holds the ratio to 2.2 to
-       2.8 meanwhile.
-     - floorplan check in ``make channel-gpl`` (run 009), bad-layout test ``make channel-check-test``
+     - The partition's tree stage now moves each register that hangs on a trunk net onto the nearest
+       leaf of that trunk with room within 20 um, before the repairs. On run 040's placement it moves
+       exactly that register, 2.0 um to ``clkbuf_leaf_168_core_clk_regs``; routed, run 042 gives 39.6
+       ps of clock slew at TT with none of 5,363 pins over. A BUFx12f of the faster Vt at the trunk's
+       driver had given only 87.0 ps, and a routed ECO that moved the pin was stopped when its detailed
+       routing took the whole partition again.
+     - run 040 (sign-off ``clocks``, diagnostic probes), run 042 (sign-off ``clocks``)
+   * - F1
+     - The locked aspect ratio goal divided ``width_um`` by ``height_um``, but the sign-off command
+       reports the outline as ``die_width_um`` and ``die_height_um``, so the goal could not be judged
+       and the partition could not pass.
+     - serious
+     - The locked goal now divides ``die_width_um`` by ``die_height_um``. Run 040's sign-off run judges
+       the outline of 163.296 um by 64.8 um at 2.52:1 and passes it, and the pending row is removed. The
+       floorplan check still holds the ratio to 2.2 to 2.8 from the first placement on.
+     - run 040 sign-off (``goals``), floorplan check in ``make channel-gpl``, bad-layout test ``make
+       channel-check-test``
    * - F2
      - The grid's derivation used a vectorless share of the register files' power (71%) where sign-off
        gives 82%, which leaves the estimated 3.1 mV drop at about 3.9 mV against 4.2 mV. The drop along

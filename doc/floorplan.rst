@@ -670,25 +670,26 @@ whose early and late arrival at SS differ by up to 75 ps, which this section's d
 count, and the top's hold repair puts one hold cell ahead of all six slots on a pin net. The item
 stands in ``signoff/pending``.
 
-Budget check of runs 035 and 037, re-derived budgets
+Budget check of runs 040 and 041, re-derived budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From commit fc1a34a the check reads the re-derived budgets above. ``make budget-check`` on runs 035 and
-037 (run 037 is run 036's placement with the tree stage of commit 140cd14) gives 2 failures and 2 pin
-margins outside. Run 035 was built to the old budgets and run 037's budget ECO worked against them, so
-this pair shows what the top gives and asks, not a pair built to these budgets; partition run 038 is
-built to them and no top has yet been built on its views. The rows, in ps, typed from the check's output:
+Partition run 040 and top run 041 are the first pair built to the re-derived budgets, both by
+``make`` at commit 214c9d7. ``make budget-check`` on them gives 1 failure and 1 pin margin outside. The
+rows, in ps, typed from the check's output:
 
 ==============================================  ======================  ======================  ======================  ======================
 Group (func), worst late / early margin         u_ch0 (MX)              u_ch1 (MX)              u_ch2 (R0)              u_ch3 (R0)
 ==============================================  ======================  ======================  ======================  ======================
-spine-side inputs (``req_*`` and others)        71.2 SS / 16.4 FF       87.2 SS / 19.9 FF       105.0 SS / 19.2 FF      78.3 SS / 34.0 FF
-responses (``req_credit``, ``rsp_*``)           56.4 SS / 19.2 SS       42.7 SS / 3.4 SS        59.3 SS / 18.1 SS       54.3 SS / -0.2 SS
-pins outside                                    0                       0                       0                       1
+spine-side inputs (``req_*`` and others)        72.7 SS / 6.6 FF        38.6 SS / 22.6 FF       78.0 SS / 21.3 FF       69.7 SS / 11.5 FF
+responses (``req_credit``, ``rsp_*``)           104.8 SS / 14.2 SS      80.5 SS / 9.6 SS        55.6 SS / 10.0 SS       68.0 SS / 22.3 SS
+core clock scan inputs (``scan_in[5:0]``)       9.4 SS / 14.1 FF        -1.9 SS / 14.9 FF       10.5 SS / 14.6 FF       5.5 SS / 11.9 FF
+read data (``phy_rd_*``)                        2.4 SS / 4.8 SS         2.1 SS / 5.4 SS         3.1 SS / 4.8 SS         2.3 SS / 5.3 SS
+pins outside                                    0                       1                       0                       0
 ==============================================  ======================  ======================  ======================  ======================
 
-The one pin outside is ``u_ch3/rsp_data[56]``, 0.2 ps early at SS in both modes. The item stays in
-``signoff/pending`` until a top built on run 038's views is checked.
+The one pin outside is ``u_ch1/scan_in[0]``, 1.9 ps late at SS in func mode against its 650 ps budget.
+The spine-side inputs and the responses keep their budgets in every copy and both orientations. The item
+stays in ``signoff/pending``.
 
 Building the partition
 ----------------------

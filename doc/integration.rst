@@ -609,18 +609,12 @@ crossbar) and flat timing by 3.1 ps at the partitions' read capture. Run 030 mee
 +0.14 ps at SS, flat setup +0.1 ps. These margins are thin. Until the items in ``signoff/pending``
 are closed, treat the block's timing as preliminary.
 
-The latest pair, partition run 035 and top run 036 (the top built by today's ``make`` from synthesis
-on run 035's views), gives: partition setup +22.8 ps at SS and hold +7.7 ps at FF; top setup +2.7 ps
-at SS and hold +3.3 ps at FF with the partition's views; top clock skew at the port registers 30.5 ps;
-top clock slew at TT 71.7 ps on one register that the tree hung on a trunk net (1 of 15,571 pins,
-review item P27, the top's only failing sign-off item); flat timing clean in every mode, setup +2.7 ps
-at SS and hold +4.8 ps at FF; the spine's scan chains shift on run 036's placement; the port budget
-check fails (15 failures, 1,647 pin margins outside, see the floorplan description's budget check of
-runs 035 and 036); 316.90 mW for the block at TT. These figures come from each run's record.
-
-Run 037 is run 036's placement with registers moved off trunk nets and each partition's ring clock pin
-buffered beside the pin (the pins' clock slew at TT falls from about 140 ps to about 12 ps). It misses
-sign-off's hold at FF by 11.7 ps on one scan input and 1.6 ps on one fabric input, and flat timing with
-run 035 misses hold at FF by 4.9 ps (review item P28). The spine-side budgets above changed at commit
-fc1a34a; partition run 038 is built to them (SIGNOFF OPEN on F1 alone, setup +19.8 ps at SS, hold
-+11.0 ps at FF, 68.74 mW), and no top has yet been built on its views.
+The latest pair, partition run 040 and top run 041 (both built by ``make`` from an empty build folder
+at commit 214c9d7, the top on run 040's views), gives: partition setup +21.2 ps at SS and hold +9.7 ps
+at FF; top setup +2.7 ps at SS and hold +2.6 ps at FF with the partition's views; top clock skew at the
+port registers 28.0 ps and clock slew at TT 44.2 ps; flat timing clean in every mode, setup +2.7 ps at
+SS and hold +2.6 ps at FF; the spine's scan chains shift on run 041's placement; the port budget check
+finds one pin 1.9 ps late (``u_ch1/scan_in[0]``); ``make top-ir-spread`` 0.666% and 0.683%; 317.55 mW
+for the block at TT. The partition's sign-off is open on one register clock pin at 89.6 ps of slew at
+TT (review item P30), which the partition's tree stage mends from commit 7f5f977. These figures come
+from each run's record.

@@ -726,6 +726,13 @@ buffers, 3,491 hold cells), a block of 169,003 cells with 17,407 hold cells. The
 built to the re-derived budgets, is 28,785 cells routed (its final timing report): 510 more than run
 035, mostly hold cells at the spine-side pins (3,508 at its tree stage against 3,269).
 
+Runs 040 and 041 (``make cell-accounting``), both levels rebuilt from an empty build folder with the
+drain that waits for owed lines: the partition is 23,765 cells at synthesis, 23,960 placed, 28,574
+after the tree and 28,729 routed (910 repair buffers, 748 clock buffers, 3,755 hold cells); the top
+40,203 at synthesis, 47,905 placed, 54,587 after the tree and 55,520 routed (5,614 port buffers, 8,126
+repair buffers, 1,520 clock buffers, 2,973 hold cells). The block has 170,436 cells, 17,993 of them hold
+cells and 4,512 clock buffers.
+
 Against the plan
 ~~~~~~~~~~~~~~~~
 

@@ -341,6 +341,36 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 10,582
+   * - 040
+     - ``ssc_channel``, built from synthesis with the core drain that waits for owed lines (commit 09e453f), 8 threads
+     - GDS, whole sign-off run
+     - 28,729
+     - 21.2
+     - 0.0
+     - 9.7
+     - 0
+     - 0
+     - 10,582
+   * - 041
+     - ``ssc_top``, built from synthesis on run 040's views with port hold repaired at global routing (commit 214c9d7), 12 threads
+     - GDS, whole sign-off run
+     - 55,520
+     - 2.7
+     - 0.0
+     - 2.6
+     - 0
+     - 0
+     - 78,001
+   * - 042
+     - ``ssc_channel``, run 040's placement with registers moved off trunk nets at the tree stage (commit 7f5f977), 3 and 6 threads
+     - GDS, whole sign-off run
+     - 28,731
+     - 20.9
+     - 0.0
+     - 11.9
+     - 0
+     - 0
+     - 10,582
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.
@@ -398,3 +428,11 @@ stopped in its detailed routing and is not in the flow.
 Run 038 is the partition built from synthesis to the re-derived spine-side budgets of commit fc1a34a
 (record 038). Synthesis to the tree stage ran at 4 threads beside run 037's routing, and from global
 routing on at 8 threads once run 037's detailed routing had ended. No top has yet been built on it.
+
+Run 039, the top that ``make top-final`` started on run 038's views, reached global routing (tree stage
+setup WNS -41.6 ps, TNS -316.4 ps, 2,771 hold buffers) before its build folder was lost with its
+machine; it has no record. Run 040 is the partition rebuilt from synthesis on an empty build folder with
+the RTL of commit 09e453f (record 040). Run 041 is the top built by ``make top-final`` on run
+040's views (record 041); run 040 and run 041 are the pair of flat timing and the budget check. Run 042
+is run 040's placement through the tree stage of commit 7f5f977 (record 042), built beside run 041's
+sign-off; no top has been built on it.
