@@ -290,9 +290,14 @@ least two edges late.
 
 So the spine and all four partitions leave a core or ring reset in the same cycle. Hold ``core_rst_n`` and
 ``ring_rst_n`` low for at least four cycles of their clock, which covers the two synchronizer stages, the
-distribution register and the partition's input register. Hold ``phyN_rx_rst_n`` low for at least three
-cycles of both ``core_clk`` and ``phyN_rx_clk``, because the core side must see it before the receive
-side's write pointer returns to zero. The resets can be applied in any order and each alone. At
+distribution register and the partition's input register. Hold ``phyN_rx_rst_n`` low for at least eight
+cycles of ``core_clk`` and three of ``phyN_rx_clk``. Three cycles of each clock let the core side see
+the reset before the receive side's write pointer returns to zero. The eight core cycles keep it low
+until the PHY has taken the last read that the channel sends before it stops, which can be seven core
+cycles after the pin falls (the 1,000 ps to the synchronizer, its two stages, the stop register, and the
+pick, formatter and PHY command registers). The PHY then returns that read's line within 48 cycles of
+its command, as for any read issued during the reset, or not at all, and the channel discards it. The
+resets can be applied in any order and each alone. At
 power-up, assert every ``phyN_rx_rst_n`` as well as ``core_rst_n``, because only a receive reset clears a
 channel's count of read lines owed by the PHY. Until then the channel's drain after a core reset may not
 end, and the ring accepts no command. What each reset does, and when each port accepts again, is given

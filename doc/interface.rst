@@ -94,7 +94,9 @@ The PHY returns exactly one line for every read command, in command order, on it
 Full bandwidth holds for a round trip from command to read data of up to 48 core cycles. Any longer
 latency is served correctly at a lower rate. While ``phyN_rx_rst_n`` is low, ``phyN_rd_valid`` is
 ignored. After a receive reset the PHY may still return lines for reads issued before or during it, up to
-48 cycles after their commands, and these lines are discarded. Across a core reset the round trip is not
+48 cycles after their commands, and these lines are discarded. With the minimum low time of
+``phyN_rx_rst_n`` in the port table, every read that the channel sends before it stops reaches the PHY
+while that reset is low. Across a core reset the round trip is not
 bounded. Lines for reads issued before the reset are discarded, and the channel's drain waits for them.
 
 PHY sideband (``core_clk``)
@@ -154,7 +156,8 @@ Port                   Width  Direction    Meaning
 ``ring_rst_n``         1      in           ring reset, asynchronous
 ``phyN_rx_clk``        1      in           PHY N's returned clock, 1.0 GHz
 ``phyN_rx_rst_n``      1      in           PHY N's receive reset, asynchronous, low for at least
-                                             three cycles of ``core_clk`` and ``phyN_rx_clk``
+                                             eight cycles of ``core_clk`` and three of
+                                             ``phyN_rx_clk``
 ``scan_en``            1      in           scan shift enable
 ``test_mode``          1      in           test mode: clock gates open, scan shift clocks
 ``scan_in``            40     in           scan chain inputs

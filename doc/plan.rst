@@ -442,6 +442,22 @@ core-side synchronizer goes metastable on the same edge. For this reason ``phyN_
 for at least three cycles of both ``core_clk`` and ``phyN_rx_clk``. A shorter pulse can reset the
 receive side without the core side seeing it, and a read whose line is lost then waits for ever.
 
+The stop path sets the longer minimum on ``core_clk``: eight cycles. Reads go to the PHY until the stop.
+Counting from the core edge at which the synchronizer's first stage takes the low level as edge 1, the
+second stage reports the reset at edge 2 and ``rx_stopped`` rises at edge 3. The pick register still
+takes a read at edge 3, because the scheduler reads ``rx_stopped`` from before that edge. That read
+passes the formatter stage at edge 4 and the PHY command register at edge 5, and the PHY takes it at
+edge 6. The fall reaches the synchronizer up to 1,000 ps (one core cycle) after the pin, the bound that
+the constraints set, and the first stage takes it within one more core cycle, counting an edge at which
+it goes metastable and resolves high. The PHY therefore takes the channel's last read up to seven core
+cycles after the pin falls. With the reset low for eight core cycles, every read that the channel sends
+before it stops reaches the PHY while the reset is low, so its line comes back within the 48-cycle bound
+on lines after a receive reset, or not at all, and the drain discards it. After a shorter pulse the
+last of these reads can reach the PHY after the pin has risen. The PHY serves them as ordinary reads,
+while the channel counts them as old ones, so with a round trip above 48 cycles such a line can arrive
+after the drain's realignment. It then answers the channel's next read, and every later read of the
+channel gets the line of the read before it, until the next receive reset.
+
 A core reset during a receive drain ends that drain, and the core drain realigns the read pointer in its
 place. If the receive reset is still seen when the core drain ends, the channel stays stopped and the
 receive drain realigns later. A receive reset that falls and rises inside a core drain stops the channel
@@ -858,6 +874,8 @@ What the models found or forced the specification to decide:
   which the 64-cycle drain does.
 * A read issued just before a receive reset loses its line, so the channel may resume reads only once
   no such read is left in the tag FIFO (S1), and every answer must return its credit (S2).
-* The write pointer's jump to zero must reach the core side after the stop, which sets the minimum
-  receive reset pulse of three cycles of each clock.
+* The write pointer's jump to zero must reach the core side after the stop, which needs the receive
+  reset low for at least three cycles of each clock. The longer minimum of eight cycles on
+  ``core_clk`` comes from the stop path (receive reset section), which neither model times: the
+  message model has no cycles, and the pipeline model leaves out the resets.
 * A write still in the pick pipeline at a core reset may or may not reach the stack.
