@@ -655,6 +655,21 @@ whose cover has not run yet says so.
        driver had given only 87.0 ps, and a routed ECO that moved the pin was stopped when its detailed
        routing took the whole partition again.
      - run 040 (sign-off ``clocks``, diagnostic probes), run 042 (sign-off ``clocks``)
+   * - P31
+     - The partition's own timing report of the routed database read hold -30.8 ps at FF (TNS -1,490 ps)
+       and -12.5 ps at SS in runs 040 and 042, where the final SPEF and sign-off read +9.7 and +11.9 ps.
+       Its session extracted the routed wires in memory, and this OpenROAD's timer reads an extraction
+       only through ``write_spef`` and ``read_spef``: the report's paths carried pin loads alone (1.1 fF
+       on a net that the SPEF gives 3.8 fF). A flow stage that trusted the report would have repaired
+       hold that was not missing.
+     - moderate
+     - The routed report now reads the routed ECO's SPEF, which ``flow/lib/eco.tcl`` extracts from the
+       same wires and writes and reads as the final report does. On run 042's routed database it reads
+       setup +20.9 ps at SS and hold +11.9 ps at FF, as the final SPEF does; writing and reading the
+       in-session extraction instead gives the same +11.9 ps. The extraction branch of
+       ``flow/ssc_channel/timing.tcl`` still has the fault and no stage uses it; the file is in the
+       tree stage's hash, so it is left as it is until that stage changes.
+     - run 042's routed database (the report, by hand, at SS and FF)
    * - F1
      - The locked aspect ratio goal divided ``width_um`` by ``height_um``, but the sign-off command
        reports the outline as ``die_width_um`` and ``die_height_um``, so the goal could not be judged

@@ -23,7 +23,8 @@ routed ECO 37 s and 11 s, final report 77 s, GDS 5 s.
 
 The project's own timing report of the routed database, with its own extraction before the final
 stage, reads hold -30.8 ps at FF here and in run 040, where the final SPEF and sign-off read +11.9 and
-+9.7 ps. The difference was not traced.
++9.7 ps. The cause was traced after this run (review item P31): that session's in-memory extraction
+never reached the timer, so its paths carried pin loads alone.
 
 Sign-off
 --------

@@ -30,12 +30,18 @@ CHANNEL_TIMES := $(CHANNEL_BUILD)/run_times.txt
 channel_liberty = $(sort $(wildcard $(CHANNEL_PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_$(1)_nldm_2*.lib*)) \
 	$(CHANNEL_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 
-# Time a database at one corner in a session of its own
+# Time a database at one corner in a session of its own, with the SPEF named in the fifth argument
+# (the final one by default). The routed database is timed on the routed ECO's SPEF, which eco.tcl
+# extracts from the same wires (its changes are Vt swaps on unchanged footprints): timing.tcl's own
+# extraction branch leaves the timer without wire parasitics, because this OpenROAD's timer reads an
+# extraction only through write_spef and read_spef (runs 040 and 042 read hold -30.8 ps at FF that
+# way, +9.7 and +11.9 ps from a SPEF). timing.tcl stays as it is, since it is in the tree stage's hash.
 define channel_timing
 	@echo "== channel timing of $(notdir $(1)) at $(2)"
 	TIMING_ODB=$(1) TIMING_CORNER=$(2) TIMING_LIBERTY="$(call channel_liberty,$(3))" TIMING_PARASITICS=$(4) \
 	TIMING_SDC=$(abspath $(CHANNEL_FUNC_SDC)) TIMING_LAYER_RC=$(CHANNEL_PLATFORM)/setRC.tcl \
-	TIMING_RCX_RULES=$(CHANNEL_PLATFORM)/rcx_patterns.rules TIMING_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
+	TIMING_RCX_RULES=$(CHANNEL_PLATFORM)/rcx_patterns.rules \
+	TIMING_SPEF=$(if $(5),$(5),$(CHANNEL_RESULTS)/6_final.spef) \
 	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/ssc_channel/timing.tcl 2>&1 \
 		| tee $(CHANNEL_BUILD)/timing_$(basename $(notdir $(1)))_$(2).txt | grep "^Timing"
 	@grep -q "^Timing: done" $(CHANNEL_BUILD)/timing_$(basename $(notdir $(1)))_$(2).txt
@@ -76,8 +82,8 @@ $(CHANNEL_ROUTE_STAMP): | $(CHANNEL_CTS_STAMP)
 	$(call channel_timed,$(CHANNEL_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
 		> /dev/null,ECO applied)
 	@grep -q "^ECO: applied" $(CHANNEL_LOGS)/5_5_eco_apply.log
-	$(call channel_timing,$(CHANNEL_RESULTS)/5_route.odb,slow,SS,extraction)
-	$(call channel_timing,$(CHANNEL_RESULTS)/5_route.odb,fast,FF,extraction)
+	$(call channel_timing,$(CHANNEL_RESULTS)/5_route.odb,slow,SS,spef,$(CHANNEL_RESULTS)/5_4_eco.spef)
+	$(call channel_timing,$(CHANNEL_RESULTS)/5_route.odb,fast,FF,spef,$(CHANNEL_RESULTS)/5_4_eco.spef)
 	$(call write_stamp,route,$(CHANNEL_BACKEND_SCRIPTS))
 
 # Metal fill, the final database, netlist and parasitics, then the GDS
