@@ -81,7 +81,8 @@
       "+test=ring",
       "+test=random",
       "+test=random +seed=2",
-      "+test=core_reset_slow_phy"
+      "+test=core_reset_slow_phy",
+      "+test=rx_reset_slow_phy"
     ]
   },
   "spec": "doc/plan.rst",

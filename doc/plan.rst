@@ -456,7 +456,12 @@ on lines after a receive reset, or not at all, and the drain discards it. After 
 last of these reads can reach the PHY after the pin has risen. The PHY serves them as ordinary reads,
 while the channel counts them as old ones, so with a round trip above 48 cycles such a line can arrive
 after the drain's realignment. It then answers the channel's next read, and every later read of the
-channel gets the line of the read before it, until the next receive reset.
+channel gets the line of the read before it, until the next receive reset. Bench run
+``rx_reset_slow_phy`` holds the reset low for 8.15 core cycles on a round trip of 90 cycles, with a
+read reaching the PHY in every cycle up to the stop, and every later read returns its own line; with the
+pulse cut to three cycles in a copy of the bench, three of those reads reach the PHY after the rise and
+later reads return wrong lines. The bench has neither the pin's delay to the synchronizer nor
+metastability, so it shows the rule with about two cycles in hand, not the worst case.
 
 A core reset during a receive drain ends that drain, and the core drain realigns the read pointer in its
 place. If the receive reset is still seen when the core drain ends, the channel stays stopped and the

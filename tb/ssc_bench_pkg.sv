@@ -60,6 +60,7 @@ package ssc_bench_pkg;
   real phy_sample_time [CHANNEL_COUNT] = '{default: 0};
   int phy_pending [CHANNEL_COUNT] = '{default: 0};
   int phy_max_pending [CHANNEL_COUNT] = '{default: 0};
+  int phy_dropped [CHANNEL_COUNT] = '{default: 0};
 
   function automatic void finish_fail();
     if (finished) begin

@@ -33,6 +33,7 @@ module ssc_phy_model
   bit [LINE_BITS-1:0] return_data [$];
   real return_due [$];
   bit return_garbage [$];
+  real return_launch [$];
 
   longint cycle = 0;
   longint bank_last [BANK_COUNT] = '{default: -100};
@@ -298,6 +299,7 @@ module ssc_phy_model
     latency = phy_latency_min[CHANNEL] + int'($urandom % (phy_latency_max[CHANNEL] - phy_latency_min[CHANNEL] + 1));
     return_data.push_back(line);
     return_due.push_back($realtime - core_period + latency * core_period);
+    return_launch.push_back($realtime - core_period);
 
     // A read issued inside the settle interval of a sideband write returns every bit inverted, because
     // the delay lines have not settled.
@@ -329,7 +331,28 @@ module ssc_phy_model
         command();
       end
     end
+    if (!rx_rst_n) begin
+      drop_late_lines();
+    end
   end
+
+  // The interface description, PHY read data: after a receive reset the PHY may still return lines for
+  // reads issued before or during it, up to 48 cycles after their commands. While the reset is low this
+  // PHY therefore drops every line that would come back later than that, so that a slower round trip
+  // never returns an old line after the reset. A line driven 47 cycles after its command's launching
+  // edge is sampled at the 48th.
+  function automatic void drop_late_lines();
+    for (int index = return_data.size() - 1; index >= 0; index--) begin
+      if (return_due[index] > return_launch[index] + 47 * core_period + 0.001) begin
+        return_data.delete(index);
+        return_due.delete(index);
+        return_garbage.delete(index);
+        return_launch.delete(index);
+        phy_dropped[CHANNEL]++;
+      end
+    end
+    phy_pending[CHANNEL] = return_data.size();
+  endfunction
 
   // read data on the receive clock
   always @(posedge rx_clk) begin
@@ -345,6 +368,7 @@ module ssc_phy_model
       void'(return_data.pop_front());
       void'(return_due.pop_front());
       void'(return_garbage.pop_front());
+      void'(return_launch.pop_front());
       phy_pending[CHANNEL] = return_data.size();
       phy_sample_time[CHANNEL] = $realtime + rx_period;
     end else if (!rx_rst_n && $urandom % 4 == 0) begin

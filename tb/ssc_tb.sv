@@ -898,8 +898,9 @@ module ssc_tb;
   // training through the ring
 
   // Without update, the run must keep the settings of the last UPDATE although the ring holds new ones.
+  // The PHY answers a training run within 3 cycles unless keep_latency leaves its round trip as set.
   task automatic train(bit [3:0] channels, bit [3:0] expect_pass, int settle, int lines, bit keep_data,
-                       bit update = 1'b1);
+                       bit update = 1'b1, bit keep_latency = 1'b0);
     bit [3:0] remaining = channels;
     bit [3:0] busy_seen = '0;
     longint start = cycle;
@@ -918,7 +919,9 @@ module ssc_tb;
       if (channels[channel]) begin
         phy_settle[channel] = update ? settle : train_settle[channel];
         phy_training[channel] = 1'b1;
-        set_latency(channel, 1, 3);
+        if (!keep_latency) begin
+          set_latency(channel, 1, 3);
+        end
         if (!keep_data) begin
           model.set_outcome(channel, EXPECT_EITHER);
         end
@@ -1721,6 +1724,58 @@ module ssc_tb;
     verify_pool();
   endtask
 
+  // Training and a receive reset on a PHY whose round trip is longer than the 48 cycles of full bandwidth.
+  // The receive reset is held low for the interface's minimum of eight core cycles (8.15 here). The PHY
+  // model drops every line that would return more than 48 cycles after its command while the reset is
+  // low, as the interface allows, so every later read must return its own line. The reads offered just
+  // before the fall reach the PHY in every cycle up to the channel's stop, the last at the sixth core edge
+  // after the fall; a pulse of three cycles lets three of them reach it after the rise, and their lines
+  // then answer later reads. The bench has neither the pin's delay to the synchronizer nor
+  // metastability, so here the minimum holds with about two cycles in hand.
+  task automatic test_rx_reset_slow_phy();
+    localparam int RX_RESET_LEAD = 6;
+    longint dropped;
+
+    note("training of channel 0 at a round trip of 60 to 100 cycles");
+    set_latency_all(59, 99);
+    train(4'b0001, 4'b0001, 1, 2, 1'b0, 1'b1, 1'b1);
+
+    note("receive reset of channel 0 for the minimum low time on a round trip of 90 cycles");
+    set_latency_all(89, 89);
+    make_pool(64, 16);
+    fill_pool();
+    start_traffic(4'b0011, 100000, 50, 4'b0001, 0);
+    wait_cycles(300);
+    if (phy_pending[0] <= 20) begin
+      fail($sformatf("PHY 0: only %0d reads in flight before the receive reset", phy_pending[0]));
+    end
+    dropped = phy_dropped[0];
+    // With the tag credits back, offer reads on every port, so that the channel picks a read in each
+    // cycle up to its stop while older lines are still on their way
+    stop_traffic();
+    while (phy_pending[0] > 16) begin
+      @(posedge core_clk);
+    end
+    for (int index = 0; index < 32; index++) begin
+      void'(send(index % 4, 1'b0, pool_pick(4'b0001)));
+    end
+    // the first of them reach the PHY about eight cycles after they are offered
+    wait_cycles(RX_RESET_LEAD);
+    receive_reset(0, 8, 4'b0000);
+    wait_quiet();
+    wait_outcome(0, EXPECT_DATA);
+    note($sformatf("PHY 0 dropped %0d lines at the receive reset", phy_dropped[0] - dropped));
+    if (phy_dropped[0] == dropped) begin
+      fail("PHY 0 dropped no line at the receive reset, so no read outlived the 48-cycle bound");
+    end
+
+    note("reads and writes of channel 0 after the receive reset");
+    start_traffic(4'b1111, 200, 30, 4'b0001, 0);
+    wait_traffic();
+    wait_quiet();
+    verify_pool();
+  endtask
+
   task automatic check_lane_register(int channel, int lane);
     bit [31:0] value;
     bit [31:0] expected;
@@ -2079,6 +2134,7 @@ module ssc_tb;
         "training": test_training();
         "random": test_random();
         "core_reset_slow_phy": test_core_reset_slow_phy();
+        "rx_reset_slow_phy": test_rx_reset_slow_phy();
         default: fail($sformatf("no run named %s", test_name));
       endcase
     end
