@@ -297,9 +297,8 @@ until the PHY has taken the last read that the channel sends before it stops, wh
 cycles after the pin falls (the 1,000 ps to the synchronizer, its two stages, the stop register, and the
 pick, formatter and PHY command registers). The PHY then returns that read's line within 48 cycles of
 its command, as for any read issued during the reset, or not at all, and the channel discards it. The
-resets can be applied in any order and each alone. At
-power-up, assert every ``phyN_rx_rst_n`` as well as ``core_rst_n``, because only a receive reset clears a
-channel's count of read lines owed by the PHY. Until then the channel's drain after a core reset may not
+resets can be applied in any order and each alone. At power-up, assert every ``phyN_rx_rst_n`` as well
+as ``core_rst_n``, because only a receive reset clears a channel's count of read lines owed by the PHY. Until then the channel's drain after a core reset may not
 end, and the ring accepts no command. What each reset does, and when each port accepts again, is given
 in the specification's section on clocks, resets and modes and in the interface description's table of
 first acceptances. In scan shift every reset is held high.

@@ -96,8 +96,8 @@ latency is served correctly at a lower rate. While ``phyN_rx_rst_n`` is low, ``p
 ignored. After a receive reset the PHY may still return lines for reads issued before or during it, up to
 48 cycles after their commands, and these lines are discarded. With the minimum low time of
 ``phyN_rx_rst_n`` in the port table, every read that the channel sends before it stops reaches the PHY
-while that reset is low. Across a core reset the round trip is not
-bounded. Lines for reads issued before the reset are discarded, and the channel's drain waits for them.
+while that reset is low. Across a core reset the round trip is not bounded. Lines for reads issued
+before the reset are discarded, and the channel's drain waits for them.
 
 PHY sideband (``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
