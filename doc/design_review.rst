@@ -278,8 +278,9 @@ whose cover has not run yet says so.
        centres, where the command's analysis draws each partition's whole current, so the item stays
        open on a ``tool:`` row. ``make top-ir-spread``, with the current along the pins, gives 0.775%
        and 0.750%. The partition meets its own 0.6% (runs 009 and 012), so the split between the levels
-       is not the cause.
-     - runs 010 and 013 (sign-off ``ir``, ``make top-ir-spread``, ``make top-ir-spread-bad``)
+       is not the cause. Run 043, the latest top, gives 3.257% and 2.730% in sign-off and 0.661% and
+       0.651% with ``make top-ir-spread``; ``ir`` is the only item open in its sign-off run.
+     - runs 010 and 013 (sign-off ``ir``, ``make top-ir-spread``, ``make top-ir-spread-bad``), run 043
    * - P14
      - The hold repair at the top's tree puts hold buffers of up to 94 ps at SS on the fabric response
        ready inputs, which feed both a register that needs hold delay and the enables of the fabric

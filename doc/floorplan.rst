@@ -533,8 +533,8 @@ Outside their budget in run 023:
   late margin is thin.
 
 The shift mode repeats these minimums and passes every maximum. The check fails on run 023 (16
-failures, 1,866 pin margins outside; run 019: 17 and 2,721), and the item stands in
-``signoff/pending``.
+failures, 1,866 pin margins outside; run 019: 17 and 2,721), and the item stood in
+``signoff/pending`` until runs 042 and 043.
 
 Run 024 adds the routed ECO against the budgets to run 023 and changes no wire. Its check fails with 15
 failures and 1,698 pin margins outside. The rows it moves, from its record: the spine-side inputs
@@ -574,7 +574,7 @@ inputs are 16.4 ps early at FF (11.3 ps in run 024) on 207 pins, and ``u_ch1``'s
 are up to 52.8 ps late (34.1 ps), while their early margins improved (-15.2 ps at worst, from -24.8 ps);
 ``u_ch1/scan_in[0]`` is 7.3 ps late again; and ``u_ch3/phy_rd_data[230]`` is 0.3 ps late, the receive
 margin being thinner in partition run 027 (+0.85 ps of setup at its read capture, against +7.7 ps in
-run 022). The item stands in ``signoff/pending``.
+run 022). The item stood in ``signoff/pending`` until runs 042 and 043.
 
 Budget check of runs 027 and 030
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,7 +599,7 @@ The receive inputs are now inside their window on both sides in every copy (late
 spine-side inputs are 4.1 ps later at worst (-22.6 ps on ``req_data[231]``, where run 029's worst was
 -18.5 ps on ``req_data[54]``; 9 pins from 8): the launch register of ``req_data[231]``
 (``g_data[3].data_q[231]``), an RVT flop that run 029 swapped straight to SLVT, goes to LVT now that
-the two steps are counted. Every other row is as in run 029. The item stands in ``signoff/pending``.
+the two steps are counted. Every other row is as in run 029. The item stood in ``signoff/pending`` until runs 042 and 043.
 
 Budget check of runs 031 and 032
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,7 +621,7 @@ phy_rd_valid, phy_rd_data (in)                  4.0 SS / 4.3 SS         3.5 SS /
 Against runs 027 and 030, the spine-side inputs keep their early budget in every copy, but the late
 misses grow to 77.9 ps on fewer pins, with the register pass slowing 3,313 registers (run 030: 477); the
 responses miss as before, ``u_ch1/scan_in[0]`` is within, and the receive inputs stay inside their
-window. The item stands in ``signoff/pending``.
+window. The item stood in ``signoff/pending`` until runs 042 and 043.
 
 Budget check of runs 031 and 034
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -643,7 +643,7 @@ phy_rd_valid, phy_rd_data (in)                  4.0 SS / 4.3 SS         3.5 SS /
 With the spine's registers closer together (36.5 ps of spread at SS against 71.6 ps), the late misses of
 the spine-side inputs shrink and the responses' early misses too, while ``u_ch0`` and ``u_ch3`` now
 miss their inputs' early side at FF. The register pass again slows about 3,200 registers. The item
-stands in ``signoff/pending``.
+stood in ``signoff/pending`` until runs 042 and 043.
 
 Budget check of runs 035 and 036
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -668,7 +668,7 @@ side at FF on 236 pins. The register pass of the budget ECO slows no register (r
 responses' misses are traced in review item P26: their capture slots hang on clock-gated subtrees
 whose early and late arrival at SS differ by up to 75 ps, which this section's derivation does not
 count, and the top's hold repair puts one hold cell ahead of all six slots on a pin net. The item
-stands in ``signoff/pending``.
+stood in ``signoff/pending`` until runs 042 and 043.
 
 Budget check of runs 040 and 041, re-derived budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,8 +688,30 @@ pins outside                                    0                       1       
 ==============================================  ======================  ======================  ======================  ======================
 
 The one pin outside is ``u_ch1/scan_in[0]``, 1.9 ps late at SS in func mode against its 650 ps budget.
-The spine-side inputs and the responses keep their budgets in every copy and both orientations. The item
-stays in ``signoff/pending``.
+The spine-side inputs and the responses keep their budgets in every copy and both orientations.
+
+Budget check of runs 042 and 043
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition run 042 and top run 043, the top built from synthesis on run 042's views, are the pair that
+``make`` builds at the current commit. ``make budget-check`` on them finds every pin of every copy within
+its budget in every mode at SS and FF. The rows, in ps, typed from the check's output:
+
+==============================================  ======================  ======================  ======================  ======================
+Group (func), worst late / early margin         u_ch0 (MX)              u_ch1 (MX)              u_ch2 (R0)              u_ch3 (R0)
+==============================================  ======================  ======================  ======================  ======================
+spine-side inputs (``req_*`` and others)        42.3 SS / 32.7 FF       68.8 SS / 26.7 FF       90.1 SS / 25.2 FF       42.8 SS / 23.2 FF
+responses (``req_credit``, ``rsp_*``)           92.5 SS / 5.8 SS        66.9 SS / 8.1 SS        100.6 SS / 5.8 SS       109.2 SS / 18.6 SS
+core clock scan inputs (``scan_in[5:0]``)       5.8 SS / 22.4 FF        2.0 SS / 15.2 FF        12.1 SS / 27.0 FF       10.6 SS / 13.3 FF
+read data (``phy_rd_*``)                        3.0 SS / 4.7 SS         2.1 SS / 5.3 SS         2.9 SS / 4.6 SS         2.6 SS / 5.5 SS
+pins outside                                    0                       0                       0                       0
+==============================================  ======================  ======================  ======================  ======================
+
+The thinnest margins are the read data (2.1 ps late at SS) and ``u_ch1/scan_in[0]`` (2.0 ps late at SS
+in func). Against the budget views, the routed budget ECO of run 043 mended its one late path (-0.8 ps)
+with one swap to SLVT and ended with one path 0.3 ps late after its early swaps; its log does not name
+the pin. Timed flat, every pin of the pair is within its budget, and the pending item of the budget
+check is removed.
 
 Building the partition
 ----------------------

@@ -613,12 +613,12 @@ crossbar) and flat timing by 3.1 ps at the partitions' read capture. Run 030 mee
 +0.14 ps at SS, flat setup +0.1 ps. These margins are thin. Until the items in ``signoff/pending``
 are closed, treat the block's timing as preliminary.
 
-The latest pair, partition run 040 and top run 041 (both built by ``make`` from an empty build folder
-at commit 214c9d7, the top on run 040's views), gives: partition setup +21.2 ps at SS and hold +9.7 ps
-at FF; top setup +2.7 ps at SS and hold +2.6 ps at FF with the partition's views; top clock skew at the
-port registers 28.0 ps and clock slew at TT 44.2 ps; flat timing clean in every mode, setup +2.7 ps at
-SS and hold +2.6 ps at FF; the spine's scan chains shift on run 041's placement; the port budget check
-finds one pin 1.9 ps late (``u_ch1/scan_in[0]``); ``make top-ir-spread`` 0.666% and 0.683%; 317.55 mW
-for the block at TT. The partition's sign-off is open on one register clock pin at 89.6 ps of slew at
-TT (review item P30), which the partition's tree stage mends from commit 7f5f977. These figures come
-from each run's record.
+The latest pair, partition run 042 and top run 043 (the pair that ``make`` builds at the current
+commit, the top built from synthesis on run 042's views), gives: partition setup +20.9 ps at SS and hold
++11.9 ps at FF, and SIGNOFF PASS for the partition; top setup +5.0 ps at SS and hold +6.9 ps at FF with
+the partition's views; top clock skew at the port registers 27.8 ps and clock slew at TT 50.7 ps; flat
+timing clean in every mode, setup +5.0 ps at SS and hold +2.3 ps at FF; the spine's scan chains shift
+on run 043's placement; every partition pin within its port budget, the thinnest
+(``u_ch1/scan_in[0]``) 2.0 ps inside; ``make top-ir-spread`` 0.661% and 0.651%; 317.66 mW for the
+block at TT. The top's sign-off is open only on its static drop, on the ``tool:`` row of review item
+P13. These figures come from each run's record.

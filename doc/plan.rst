@@ -754,6 +754,13 @@ after the tree and 28,729 routed (910 repair buffers, 748 clock buffers, 3,755 h
 repair buffers, 1,520 clock buffers, 2,973 hold cells). The block has 170,436 cells, 17,993 of them hold
 cells and 4,512 clock buffers.
 
+Runs 042 and 043 (``make cell-accounting``), the pair that ``make`` builds at the current commit: the
+partition of run 042 is run 040's placement with one register moved off a trunk net at its tree stage,
+28,579 cells after the tree and 28,731 routed (910 repair buffers, 748 clock buffers, 3,757 hold cells);
+the top of run 043, built from synthesis on run 042's views, is 40,203 cells at synthesis, 47,970 placed,
+55,189 after the tree and 56,167 routed (5,614 port buffers, 8,197 repair buffers, 1,506 clock buffers,
+3,563 hold cells). The block has 171,091 cells, 18,591 of them hold cells and 4,498 clock buffers.
+
 Against the plan
 ~~~~~~~~~~~~~~~~
 

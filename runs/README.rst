@@ -371,6 +371,16 @@ violation count, both blank until routing has run. Area is the die area in um2.
      - 0
      - 0
      - 10,582
+   * - 043
+     - ``ssc_top``, built from synthesis on run 042's views (flow of commit 214c9d7), 12 threads
+     - GDS, whole sign-off run
+     - 56,167
+     - 5.0
+     - 0.0
+     - 6.9
+     - 0
+     - 0
+     - 78,001
 
 Run 017, the top built from run 016's views at commit f94ea62, reached GDS, but its build folder was
 lost before its sign-off run; it has no record and no figure.
@@ -435,4 +445,6 @@ machine; it has no record. Run 040 is the partition rebuilt from synthesis on an
 the RTL of commit 09e453f (record 040). Run 041 is the top built by ``make top-final`` on run
 040's views (record 041); run 040 and run 041 are the pair of flat timing and the budget check. Run 042
 is run 040's placement through the tree stage of commit 7f5f977 (record 042), built beside run 041's
-sign-off; no top has been built on it.
+sign-off. Run 043 is the top built by ``make top-final`` on run 042's views (record 043); run 042 and
+run 043 are the pair that ``make`` builds at the current commit, and the pair of flat timing, the budget
+check, the cell accounting, the pin plan and the hand-off views.

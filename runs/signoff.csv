@@ -27,16 +27,16 @@ ssc_top,bench_req_to_cmd_cycles,6
 ssc_top,bench_throughput_gbps,128
 ssc_top,bench_workload_end_ns,4394.5
 ssc_top,bench_workload_start_ns,2394.5
-ssc_top,cell_area_um2,10044.2
+ssc_top,cell_area_um2,10112.7
 ssc_top,core_area_um2,76680.1
 ssc_top,die_area_um2,78001.4
 ssc_top,excepted_endpoints,12
 ssc_top,exceptions,11
-ssc_top,hold_slack_ns,0.002605
+ssc_top,hold_slack_ns,0.006863
 ssc_top,max_delays_ns,1
 ssc_top,period_ns,1
-ssc_top,power_mw,317.553
-ssc_top,setup_slack_ns,0.002728
+ssc_top,power_mw,317.66
+ssc_top,setup_slack_ns,0.005025
 ssc_top,synth_cells,40203
 ssc_top,timed_endpoints,71832
-ssc_top,wire_length_um,1.09311e+06
+ssc_top,wire_length_um,1.09375e+06
